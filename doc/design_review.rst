@@ -1,0 +1,158 @@
+=========================
+Sealane-FLB design review
+=========================
+
+1 Findings
+----------
+
+The architecture plan was reviewed against the requirements by reviewers who had
+no part in it, and the reviewed plan was then reviewed again. Every fault
+reported with a failing case is listed below with its fix and the item that
+covers it. R1 to R10 are the findings of the first review and C1 to C5 the cases
+of the second. Section and rule numbers refer to the current Sealane-FLB
+architecture plan and interface specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A record written while the host's last read and acknowledge cross the
+       domains left the log non-empty with the interrupt disarmed, so the log
+       filled and dropped records with no interrupt.
+     - high
+     - ``irq`` is a level, high while enabled and the log holds a record
+       (interface, section 8.2).
+     - testbench run ``ring_log``
+   * - R2
+     - A lookup compared the stale SRAM row while a move had rewritten the slot
+       in the row buffer, and returned the new flow's port for the moved flow.
+     - high
+     - Row-buffer tags compared at edge 4, buffered row selected before the
+       compares at edge 5, writes at edges 4 and 5 forwarded (plan, rule 2).
+     - testbench run ``table_race``, both table-protocol models
+   * - R3
+     - A move and a new flow chose the same free slot, and the moved flow was
+       lost from both banks. A rebind queued for a slot was applied after a move
+       had put another flow there.
+     - high
+     - Moves take a tracker entry under the victim's signature, destinations are
+       reserved, and every write checks the slot's signature (rules 3, 11, 13).
+     - testbench runs ``table_race`` and ``table_full``, message model
+   * - R4
+     - With the table full, each descriptor of an unlearned flow took a new
+       least-loaded pick, so the flow was spread over all 16 ports.
+     - high
+     - Misses that cannot be learned are decided by the rendezvous hash of
+       their signature (rule 9).
+     - testbench run ``table_full``
+   * - R5
+     - After reset every insert went to bank 0, and the 12-entry tracker filled
+       about 26 cycles into a burst of new flows.
+     - high
+     - Inserts go to the bank with the fewest outstanding commands, and entries
+       are freed 8 cycles after their reply (rules 7 and 12).
+     - testbench run ``all_miss`` (peak occupancy, flows not learned)
+   * - R6
+     - A move's outcome is known only after the decision leaves, so a flag
+       saying learned or dropped would be a guess.
+     - medium
+     - Flags report only what is known at the hit merge, the outcome goes to
+       the log and counters, one move search at a time (interface, section 4).
+     - testbench run ``table_full``
+   * - R7
+     - A core reset of a few cycles was missed by the ring side, which then read
+       stale records, and restored settings went unnoticed.
+     - medium
+     - Log cleared by a handshake on either reset, sticky core-reset bit raises
+       ``irq``, ``desc_ready`` waits for RUN (plan, section 7).
+     - testbench runs ``core_reset`` and ``ring_reset``
+   * - R8
+     - The disable term of the rebind select was ORed after the pick, entry and
+       load update had been taken, so stepping B could not remove it by a rewire.
+     - medium
+     - One named OR in the hit merge is the only source of the rebind select,
+       and the eviction term is active-low for one NOR2 per slot (plan,
+       section 12).
+     - the stepping-B trial on a routed database, open until then
+   * - R9
+     - The spare group named a 2:1 multiplexer, which ASAP7 does not have, so the
+       group could not be built and its area was wrong.
+     - medium
+     - The group uses an AO22 with an inverted select as the multiplexer, about
+       1.44 um2 (plan, section 10).
+     - floorplan checks: spare area share and 30 um distance
+   * - R10
+     - The centre column left a 75 um channel between ``u_bank1`` and
+       ``u_bank2`` and held the top's logic at 64% to 77%.
+     - high
+     - ``u_load`` fills the column, the top's logic moves to two 19 um strips,
+       outline about 635 x 133 um (plan, section 6).
+     - floorplan checks: channel widths and outline
+   * - C1
+     - A flow first decided by the hash took a new pick, and so another port,
+       when it was learned later.
+     - high
+     - A 16-entry filter of hash-decided signatures. A miss that matches it is
+       learned with the rendezvous port (rule 6).
+     - testbench runs ``all_miss`` and ``table_full``, message model
+   * - C2
+     - A hit on a down port with the tracker full was covered by no rule, and
+       repeated rebinds of one flow could disagree.
+     - high
+     - Every rebind takes the rendezvous port over the up ports, and is written
+       only when an entry is free (rules 4 and 5).
+     - testbench run ``port_down``, message model
+   * - C3
+     - The group was not part of the key, so a hit could return a port of
+       another group.
+     - high
+     - ``group[1:0]`` is in the folded key (interface, section 10.1).
+     - testbench run ``mixed``
+   * - C4
+     - A move could copy back the old port of a flow whose rebind was pending.
+     - high
+     - A flow with a tracker entry is never moved and never rebound by a write,
+       and its decisions use the hash (rules 4 and 13).
+     - testbench run ``table_race``, message model
+   * - C5
+     - Ring accesses to core registers had no defined behaviour during a core
+       reset.
+     - medium
+     - Such frames get RESP_NACK, and an access open when the core reset starts
+       ends with RESP_NACK (interface, section 9.1).
+     - testbench run ``core_reset``
+
+2 Watch items
+-------------
+
+Two points were not faults but are checked at the first placement:
+
+* A row buffer eight rows deep puts each 256x128 channel at about 63% local
+  density, and the channel cannot grow. The floorplan checks report it.
+* The decision output registers sit behind the deepest part of the top's clock
+  tree. Their skew is checked against the 0.50 ns output budget.
+
+3 State of the covering items
+-----------------------------
+
+The state of each covering item is listed below.
+
+===================================  ===========================================
+Item                                 State
+===================================  ===========================================
+Testbench runs                       all eleven written, not yet run against
+                                     the complete RTL
+Message model                        written, in the project
+Pipeline model                       does not exist yet
+Floorplan checks                     do not exist yet
+Stepping-B trial                     does not exist yet, needs a routed A
+                                     database
+===================================  ===========================================
+
+No finding is closed until its covering item has run and passed.
