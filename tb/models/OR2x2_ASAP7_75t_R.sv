@@ -1,0 +1,13 @@
+// ----------------------------------------------------------------
+// OR2x2_ASAP7_75t_R.sv
+// Behavioural model of the two-input OR cell
+// ----------------------------------------------------------------
+module OR2x2_ASAP7_75t_R (
+  input  logic A,
+  input  logic B,
+  output logic Y
+);
+
+  assign Y = A | B;
+
+endmodule
