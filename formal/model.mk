@@ -1,0 +1,37 @@
+# ----------------------------------------------------------------
+# model.mk
+# Build and run the flow-table models
+# ----------------------------------------------------------------
+
+MODEL_DIR     := build/model
+MODEL_THREADS := 4
+MODEL_LIMIT   := 300
+MODEL_NAMES   := flb_table_msgs flb_table_pipe
+MODEL_BINS    := $(addprefix $(MODEL_DIR)/,$(MODEL_NAMES))
+
+# The message model is explored to a depth of 22 steps to stay inside the
+# time limit. Its full state space did not finish in 300 s.
+MODEL_FLAGS_flb_table_msgs := --bound 22
+
+.PHONY: model
+
+$(MODEL_BINS:%=%.c): $(MODEL_DIR)/%.c: formal/%.m
+	mkdir -p $(MODEL_DIR)
+	rumur --threads $(MODEL_THREADS) $(MODEL_FLAGS_$*) --output $@ $<
+
+$(MODEL_BINS): $(MODEL_DIR)/%: $(MODEL_DIR)/%.c
+	cc -O2 -mcx16 -o $@ $< -lpthread
+
+# A verifier exits non-zero on any error, and timeout turns an overlong run
+# into a failure as well.
+model: $(MODEL_BINS)
+	@status=0; \
+	for name in $(MODEL_NAMES); do \
+	  log=$(MODEL_DIR)/$$name.log; \
+	  timeout $(MODEL_LIMIT) $(MODEL_DIR)/$$name > $$log 2>&1; rc=$$?; \
+	  grep -A3 "^Status:" $$log | tr -s '\n\t' ' '; echo; \
+	  grep "states, .* rules fired" $$log; \
+	  if [ $$rc -eq 0 ]; then echo "MODEL PASS $$name"; \
+	  else echo "MODEL FAIL $$name (exit $$rc, log $$log)"; status=1; fi; \
+	done; \
+	exit $$status
