@@ -1,0 +1,200 @@
+=====================
+Sealane-FLB testbench
+=====================
+
+1 Design
+--------
+
+The testbench ``flb_tb`` (tb/flb_tb.sv) places flb_top once, as ``dut``, with
+no parameter override and no reference into its hierarchy. It drives the
+descriptor and link-status pins and the ring on their own clocks, checks every
+decision against a reference model (tb/flb_ref_pkg.sv), and ends with
+``BENCH PASS`` only when every check of the run has held. The first mismatch
+prints one ``ERROR`` line, which names the run, the phase, the time, the cycle,
+the descriptor's tag and signature and the expected value, followed by
+``BENCH FAIL``.
+
+The reference model is written from the interface specification alone. It
+computes the key fold, the signature and base hashes, the bank index hash and
+the rendezvous port from their published formulas, and keeps a
+transaction-level model of the flow bindings, the hash-decided filter, the port
+state (link_up and ENABLE) and the 64 load counters. The simulator macro models
+in tb/models/ stand for the SRAMs.
+
+The core clock period is taken from ``+period_ns`` (1.12 ns by default). The
+ring clock has a period of 10 ns and starts 3.3 ns late, so that its edges
+never line up with the core clock. Inputs are driven on the falling edge of
+their clock and outputs are sampled on the rising edge. A watchdog ends a run
+that has not finished after 4 ms of simulated time.
+
+2 Stimulus and figures
+----------------------
+
+Descriptors come from a source queue that offers the head at a set rate and
+holds it until it is accepted. The decision sink raises ``dec_ready`` at a set
+rate. Flows are drawn from a seeded generator of the package, so a seed gives
+the same flows in every simulator. Each descriptor is sent in a random
+direction, with random bits in the ignored upper IPv4 address bits and in the
+reserved field, so that a fold error shows as a lost binding. The bench
+programs the block over the ring as a station master: it waits for CSTATUS[0],
+writes its settings and sets CTRL.RUN.
+
+Every run prints the figures listed below.
+
+====================================  ================================================================
+Figure                                Meaning
+====================================  ================================================================
+``FIGURE latency_cycles N``           largest count of cycles from accept to the first cycle in which
+                                      the decision is offered, less the cycles in which an earlier
+                                      decision was offered and not taken
+``FIGURE cycles_per_descriptor X``    (last accept - first accept) / (accepted - 1) over a window in
+                                      which the source always offers (workload, all_miss, mixed,
+                                      all_hit)
+``FIGURE cycles N``                   simulated core cycles of the run
+``FIGURE tracker_peak N``             largest CSTATUS[5:2] read while all_miss runs
+``FIGURE learned`` and others         CNT_* registers read at the end of all_miss, table_full and
+                                      table_race
+====================================  ================================================================
+
+3 Checks on every decision
+--------------------------
+
+The checks below hold in every run and do not depend on internal timing.
+
+- Decisions leave in descriptor order with the descriptor's tag, bits 31:28
+  are 0, exactly one kind flag is set, and rebound appears only with hit.
+- A decision that is offered and not taken stays offered, unchanged.
+- The port lies in the descriptor's group, and it was up and enabled when the
+  descriptor was decided.
+- no_port is set exactly when the group has no up port, and its port is 0.
+- A hit returns a port that the flow was bound to. A hit on a flow never
+  decided since the last core reset fails.
+- A rebound comes from a port that was down or disabled, and goes to exactly
+  the rendezvous port over the up ports of the group.
+- learn_pending, not_learned and a learned decision of a flow in the model's
+  filter give exactly the rendezvous port.
+- A flow that was learned is never learned again and never decided by the hash
+  (aging is kept out of reach, except in the last phase of table_race).
+- A learned flow that is not in the filter gets a least-loaded port within the
+  tolerance of section 5.
+- The latency is at most 15 cycles.
+- ``desc_ready`` and ``dec_valid`` stay low from 5 cycles after ``rst_n`` is
+  sampled low until the bench sends the write that sets RUN.
+- ``ring_out_valid`` and ``irq`` stay low from 5 ring cycles after
+  ``ring_rst_n`` is asserted until it is released, and no frame sent in that
+  time is ever answered. ``irq`` is low while IRQ_EN is clear.
+- Every response has op RESP_OK or RESP_NACK, a write answered RESP_OK echoes
+  its data, frames for other stations leave unchanged, in order and with one
+  fixed latency of at most 3 ring cycles, and no response arrives unasked.
+- In the four-state simulator, ``desc_ready``, ``dec_valid``,
+  ``ring_out_valid`` and ``irq`` are never unknown once reset has acted.
+
+A port state change is allowed for between 2 and 10 cycles after the accept
+of a descriptor, the reach from the pins to edge 8. An ENABLE write is in
+doubt from the cycle in which its request is sent to the cycle in which its
+response returns. A decision passes if it agrees with any port state that may
+have been in force in that window.
+
+After a rebound the earlier port is still accepted for a hit once it is up
+again, because a rebound decided from a tracker entry, or with no free entry,
+writes no binding.
+
+4 Runs
+------
+
+The runs are chosen by ``+test=NAME`` and optionally ``+seed=N``. All eleven
+together took 3.2 s of Verilator time on the build machine.
+
+=============  ==============================================================  ==========
+Run            Stimulus and run-specific checks                                Covers
+=============  ==============================================================  ==========
+workload       200 flows learned, then 4,000 descriptors with 20% new flows    R5
+               at full rate, DECAY at its reset value of 4
+all_miss       3,000 new flows at full rate, each must be learned on first     R5, R6
+               sight; CSTATUS polled for the tracker peak; CNT_DESC,
+               CNT_LEARNED, CNT_NOT_LEARNED, records held (64) and
+               CNT_LOG_DROP compared with the model; every LOAD read back
+mixed          random WEIGHT per port, 300 flows learned, 3,000 descriptors    R5
+               with 30% new flows at full rate; every LOAD read back
+               exactly, then DECAY = 3 and the decayed counters checked
+all_hit        256 flows learned, then 3,000 descriptors that must all hit     R5
+backpressure   source at 80%, sink at 60%, 10% and 85%; latency less stalls
+port_down      400 flows; links down, ports disabled over the ring, a whole     R8, C2, C4
+               group down (no_port), links changing under full-rate traffic,
+               all restored; every LOAD read back
+table_full     all four bank seeds set equal so that a flow has one row        R4, R6, C1
+               index in every bank; two rows filled with 32 flows each, then
+               40 flows beyond them revisited four times; CNT_MOVE_OK must be
+               0 and CNT_MOVE_FAIL above 0
+core_reset     core resets of 1, 3 and 600 cycles in mid-traffic; a core      R7, C5
+               access during the long one must be RESP_NACK, STATUS[2] set;
+               in the first cycle after each reset a descriptor is offered,
+               dec_ready toggles, a link changes and a core register is read
+               (RESP_NACK, or RESP_OK with its reset value); reset values,
+               CORE_RESET_SEEN, irq and an empty log checked afterwards
+ring_reset     ring resets of 1 and 30 ring cycles while full-rate traffic      R7
+               goes on; frames sent during the reset never answered; an
+               access in the first ring cycle after it is either ignored or
+               answered correctly; IRQ_EN and STATUS back to reset, RUN kept
+ring_log       reset value of every register, RW read-back, unmapped           R1, R7, C5
+               addresses, W1C, frames for other stations, RESP_NACK for a
+               request behind an open core access, LEARN records (type,
+               signature, port, row of the named bank), log full with
+               CNT_LOG_DROP, a new record in each of the cycles around the
+               host's last LOG_HI read (irq high again, nothing dropped), a
+               core reset at 0 to 27 ns into an open core access
+table_race     C3 (one five-tuple in two groups), two inserts on one row with   R2, R3, C1,
+               two free slots and with one, lookups 0 to 19 cycles around an   C3
+               insert and a refresh of their own row, lookups and a link
+               going down during move searches on a full row, and a
+               hash-decided flow learned on its rendezvous port once a slot
+               of its row ages out (AGE_LIMIT = 3, AGE_PERIOD = 1)
+=============  ==============================================================  ==========
+
+The four-state check is run by the tools' reset script on ring_reset with
+``+short``, which cuts the traffic of each run. A flop that is never reset
+(tests/cases/xcheck_bad) makes it fail.
+
+5 Least-loaded tolerance
+------------------------
+
+The pick is checked only while DECAY is 0, so that the model's counters are
+exact sums of length x WEIGHT. The model orders every add by the accept cycle
+of its descriptor. For a learned descriptor accepted at cycle A the pick must
+have seen
+
+- every pick of a descriptor accepted at A - 3 or earlier, because a pick sees
+  every pick made three or more cycles earlier, and
+- every other add (hits, rebinds, hash decisions) of a descriptor accepted at
+  A - 10 or earlier, because those updates pass edge 8, a four-entry update
+  queue, and the load unit's input register, or are taken at edge 13 for
+  tracker-forwarded ports.
+
+It may also have seen every add of a descriptor accepted before A. With
+``seen`` the first sum and ``possible`` the second, the chosen port c passes
+when, for every other eligible port p, seen(c) < possible(p) for p below c and
+seen(c) <= possible(p) for p above c. In a run of new flows only, the band is
+at most one pick, since at most one descriptor is accepted in the two cycles
+before A. The run prints the least margin that any pick kept to this bound.
+
+The exact counters are also read over the ring at the end of all_miss, mixed,
+all_hit, backpressure, port_down and table_full and compared with the model.
+
+6 Not checked
+-------------
+
+- Which kind a miss gets when the table has room is only checked where the
+  bench knows the rows and the tracker (all_miss, table_full, table_race).
+  Elsewhere learned, learn_pending and not_learned are accepted with their
+  port rules.
+- The least-loaded pick with DECAY on (workload) and the exact decay phase.
+- A successful move: with equal seeds every destination row is full, so
+  CNT_MOVE_OK stays 0, and with distinct seeds the bench cannot place victims.
+  C4 (no move of a flow with a tracker entry) is therefore only covered where
+  a link goes down during a failing move search.
+- A rebind with no free tracker entry (C2) is not forced.
+- A flow that was decided by the hash and has left the 16-entry filter may be
+  learned on another port, which the specification allows.
+- Parity errors, PARITY and FAILOVER records, CNT_PARITY and CNT_FAILOVER.
+- Stepping B (R8 cover needs the ECO patch), and the floorplan findings R9 and
+  R10, which belong to the layout scripts.

@@ -1,0 +1,662 @@
+// ----------------------------------------------------------------
+// flb_ref_pkg.sv
+// Reference model and scoreboard of the decisions
+// ----------------------------------------------------------------
+
+`timescale 1ns/1ps
+
+package flb_ref_pkg;
+
+  // ----------------------------------------------------------------
+  // Register map
+  // ----------------------------------------------------------------
+
+  localparam bit [10:0] REG_ID          = 11'h000;
+  localparam bit [10:0] REG_STATUS      = 11'h001;
+  localparam bit [10:0] REG_IRQ_EN      = 11'h002;
+  localparam bit [10:0] REG_LOG_LO      = 11'h003;
+  localparam bit [10:0] REG_LOG_HI      = 11'h004;
+  localparam bit [10:0] REG_CTRL        = 11'h100;
+  localparam bit [10:0] REG_CSTATUS     = 11'h101;
+  localparam bit [10:0] REG_ENABLE_LO   = 11'h102;
+  localparam bit [10:0] REG_ENABLE_HI   = 11'h103;
+  localparam bit [10:0] REG_AGE_LIMIT   = 11'h104;
+  localparam bit [10:0] REG_AGE_PERIOD  = 11'h105;
+  localparam bit [10:0] REG_RSEED       = 11'h106;
+  localparam bit [10:0] REG_SEED_LO     = 11'h108;
+  localparam bit [10:0] REG_CNT_LEARNED = 11'h120;
+  localparam bit [10:0] REG_CNT_NOT_LEARNED = 11'h121;
+  localparam bit [10:0] REG_CNT_MOVE_OK   = 11'h122;
+  localparam bit [10:0] REG_CNT_MOVE_FAIL = 11'h123;
+  localparam bit [10:0] REG_CNT_FAILOVER  = 11'h124;
+  localparam bit [10:0] REG_CNT_AGED      = 11'h125;
+  localparam bit [10:0] REG_CNT_PARITY    = 11'h126;
+  localparam bit [10:0] REG_CNT_LOG_DROP  = 11'h127;
+  localparam bit [10:0] REG_CNT_DESC      = 11'h128;
+  localparam bit [10:0] REG_WEIGHT      = 11'h200;
+  localparam bit [10:0] REG_LOAD        = 11'h240;
+  localparam bit [10:0] REG_DECAY       = 11'h280;
+
+  localparam bit [31:0] ID_VALUE    = 32'h5F1B0001;
+  localparam bit [31:0] RSEED_RESET = 32'h9E3779B9;
+
+  localparam bit [1:0] OP_READ  = 2'd0;
+  localparam bit [1:0] OP_WRITE = 2'd1;
+  localparam bit [1:0] OP_OK    = 2'd2;
+  localparam bit [1:0] OP_NACK  = 2'd3;
+
+  localparam int DEC_HIT = 22;
+  localparam int DEC_LEARNED = 23;
+  localparam int DEC_PENDING = 24;
+  localparam int DEC_NOT_LEARNED = 25;
+  localparam int DEC_REBOUND = 26;
+  localparam int DEC_NO_PORT = 27;
+
+  localparam int FILTER_SIZE = 16;
+
+  // Edges at which the port state can reach edge 8, counted from accept
+  localparam int STATE_EARLY = 2;
+  localparam int STATE_LATE  = 10;
+
+  // Adds that a pick must have seen: its own kind 3 cycles back, others 10
+  localparam int SEEN_PICK   = 3;
+  localparam int SEEN_UPDATE = 10;
+
+  // ----------------------------------------------------------------
+  // Flow key
+  // ----------------------------------------------------------------
+
+  typedef struct packed {
+    bit [127:0] src_addr;
+    bit [127:0] dst_addr;
+    bit [15:0]  src_port;
+    bit [15:0]  dst_port;
+    bit [7:0]   protocol;
+    bit         ipv6;
+    bit [1:0]   group;
+  } flow_t;
+
+  function automatic bit [298:0] fold_key(flow_t f);
+    bit [143:0] a;
+    bit [143:0] b;
+    bit [127:0] sa;
+    bit [127:0] da;
+    sa = f.src_addr;
+    da = f.dst_addr;
+    if (!f.ipv6) begin
+      sa[127:32] = '0;
+      da[127:32] = '0;
+    end
+    a = {sa, f.src_port};
+    b = {da, f.dst_port};
+    if (a <= b) return {f.group, f.ipv6, f.protocol, a, b};
+    return {f.group, f.ipv6, f.protocol, b, a};
+  endfunction
+
+  localparam int FLOW_NONE    = 0;
+  localparam int FLOW_HASHED  = 1;
+  localparam int FLOW_LEARNED = 2;
+
+  typedef struct {
+    longint accept;
+    int     port;
+    longint amount;
+    bit     pick;
+  } load_add_t;
+  typedef struct {
+    longint    lo;
+    longint    hi;
+    bit [63:0] mask;
+  } port_change_t;
+
+  // Model functions are static methods so that the simulator compiles them once
+  class ref_model;
+
+    // ----------------------------------------------------------------
+    // Hash constants
+    // ----------------------------------------------------------------
+
+    static bit [63:0] sig_mask  [320];
+    static bit [63:0] base_mask [40];
+    static bit [63:0] default_seed [4];
+
+    // Side effects of a called function were lost here in one simulator, so the generator is written out
+    static function void draw_masks(bit [63:0] start, int count, bit sig_table);
+      bit [63:0] state;
+      bit [63:0] z;
+      bit [63:0] pair [2];
+      state = start;
+      for (int n = 0; n < count; n++) begin
+        for (int k = 0; k < 2; k++) begin
+          state = state + 64'h9E3779B97F4A7C15;
+          z = state;
+          z = (z ^ (z >> 30)) * 64'hBF58476D1CE4E5B9;
+          z = (z ^ (z >> 27)) * 64'h94D049BB133111EB;
+          pair[k] = z ^ (z >> 31);
+        end
+        if (sig_table) sig_mask[n] = pair[0] & pair[1];
+        else base_mask[n] = pair[0] & pair[1];
+      end
+    endfunction
+
+    static function void init_hashes();
+      bit [63:0] state;
+      bit [63:0] z;
+      draw_masks(64'h5EA1A7EF1B000001, 64*5, 1);
+      draw_masks(64'h5EA1A7EF1B000002, 8*5, 0);
+      state = 64'h5EA1A7EF1B0000B0;
+      for (int k = 0; k < 4; k++) begin
+        state = state + 64'h9E3779B97F4A7C15;
+        z = state;
+        z = (z ^ (z >> 30)) * 64'hBF58476D1CE4E5B9;
+        z = (z ^ (z >> 27)) * 64'h94D049BB133111EB;
+        default_seed[k] = z ^ (z >> 31);
+      end
+    endfunction
+
+    // ----------------------------------------------------------------
+    // Signature, base and bank index
+    // ----------------------------------------------------------------
+
+    static function bit [63:0] sig_of_key(bit [298:0] key);
+      bit [319:0] wide;
+      bit [63:0] sig;
+      bit x;
+      wide = {21'd0, key};
+      for (int i = 0; i < 64; i++) begin
+        x = 0;
+        for (int w = 0; w < 5; w++) x ^= ^(wide[64*w +: 64] & sig_mask[5*i + w]);
+        sig[i] = x;
+      end
+      return sig;
+    endfunction
+
+    static function bit [7:0] base_of_key(bit [298:0] key);
+      bit [319:0] wide;
+      bit [7:0] base;
+      bit x;
+      wide = {21'd0, key};
+      for (int i = 0; i < 8; i++) begin
+        x = 0;
+        for (int w = 0; w < 5; w++) x ^= ^(wide[64*w +: 64] & base_mask[5*i + w]);
+        base[i] = x;
+      end
+      return base;
+    endfunction
+
+    static function bit [63:0] rotl64(bit [63:0] v, int n);
+      return (v << n) | (v >> (64 - n));
+    endfunction
+
+    static function bit [7:0] bank_hash(bit [63:0] seed, bit [63:0] sig);
+      bit [63:0] t;
+      bit [63:0] u;
+      bit [7:0] r;
+      t = sig ^ seed;
+      u = t ^ (rotl64(t, 17) & rotl64(t, 31)) ^ rotl64(t, 45);
+      r = '0;
+      for (int k = 0; k < 8; k++) r ^= u[8*k +: 8];
+      return r;
+    endfunction
+
+    // Rendezvous index over the eligible mask, -1 when none is eligible
+    static function int rendezvous(bit [63:0] sig, bit [15:0] eligible, bit [31:0] rseed);
+      bit [15:0] x;
+      bit [15:0] score;
+      int best;
+      bit [15:0] best_score;
+      x = sig[15:0] ^ sig[31:16] ^ sig[47:32] ^ sig[63:48] ^ rseed[15:0] ^ rseed[31:16];
+      best = -1;
+      best_score = '0;
+      for (int i = 0; i < 16; i++) begin
+        if (!eligible[i]) continue;
+        score = x ^ 16'(i * 16'h9E37);
+        if (best < 0 || score > best_score) begin
+          best = i;
+          best_score = score;
+        end
+      end
+      return best;
+    endfunction
+
+    // ----------------------------------------------------------------
+    // Model state
+    // ----------------------------------------------------------------
+
+
+    static int        flow_state [bit [63:0]];
+    static bit [63:0] flow_ports [bit [63:0]];
+    static bit [5:0]  flow_last  [bit [63:0]];
+
+    static bit [63:0] filter_sig [FILTER_SIZE];
+    static bit        filter_valid [FILTER_SIZE];
+    static int        filter_next;
+
+    static bit [31:0] rseed;
+    static bit [7:0]  weight [64];
+    static bit [63:0] load_total [64];
+
+    static load_add_t recent_adds [$];
+
+    // Port state history: mask in force from some time in [lo, hi]
+    static port_change_t port_history [$];
+    static bit [63:0] link_now;
+    static bit [63:0] enable_now;
+
+    // Run statistics
+    static int count_kind [6];
+    static int count_decided;
+    static int count_picks_checked;
+    static longint worst_pick_slack;
+
+    static function void model_reset(longint now);
+      port_change_t start;
+      flow_state.delete();
+      flow_ports.delete();
+      flow_last.delete();
+      for (int i = 0; i < FILTER_SIZE; i++) begin
+        filter_valid[i] = 0;
+        filter_sig[i] = '0;
+      end
+      filter_next = 0;
+      rseed = RSEED_RESET;
+      for (int p = 0; p < 64; p++) begin
+        weight[p] = 8'd1;
+        load_total[p] = '0;
+      end
+      recent_adds.delete();
+      enable_now = '1;
+      port_history.delete();
+      start.lo = now;
+      start.hi = now;
+      start.mask = link_now & enable_now;
+      port_history.push_back(start);
+    endfunction
+
+    static function void model_power_on();
+      link_now = '1;
+      for (int k = 0; k < 6; k++) count_kind[k] = 0;
+      count_decided = 0;
+      count_picks_checked = 0;
+      worst_pick_slack = -1;
+      model_reset(0);
+    endfunction
+
+    // ----------------------------------------------------------------
+    // Port state
+    // ----------------------------------------------------------------
+
+    static function void state_change(longint lo, longint hi, bit [63:0] link, bit [63:0] enable);
+      port_change_t change;
+      link_now = link;
+      enable_now = enable;
+      change.lo = lo;
+      change.hi = hi;
+      change.mask = link & enable;
+      port_history.push_back(change);
+      if (port_history.size() > 200) void'(port_history.pop_front());
+    endfunction
+
+    // An enable write ends when its response arrives
+    static function void state_change_done(longint hi);
+      port_history[port_history.size() - 1].hi = hi;
+    endfunction
+
+    // Masks that may have been in force at edge 8 of a descriptor accepted at accept
+    static function void candidate_masks(longint accept, ref bit [63:0] masks [$]);
+      longint early;
+      longint late;
+      longint next_hi;
+      early = accept + STATE_EARLY;
+      late = accept + STATE_LATE;
+      masks.delete();
+      next_hi = 64'h7FFF_FFFF_FFFF_FFFF;
+      for (int i = port_history.size() - 1; i >= 0; i--) begin
+        if (port_history[i].lo <= late && next_hi >= early) masks.push_back(port_history[i].mask);
+        if (port_history[i].hi < early) break;
+        next_hi = port_history[i].hi;
+      end
+    endfunction
+
+    // ----------------------------------------------------------------
+    // Filter of hash-decided flows
+    // ----------------------------------------------------------------
+
+    static function bit filter_has(bit [63:0] sig);
+      for (int i = 0; i < FILTER_SIZE; i++)
+        if (filter_valid[i] && filter_sig[i] == sig) return 1;
+      return 0;
+    endfunction
+
+    static function void filter_put(bit [63:0] sig);
+      filter_sig[filter_next] = sig;
+      filter_valid[filter_next] = 1;
+      filter_next = (filter_next + 1) % FILTER_SIZE;
+    endfunction
+
+    // ----------------------------------------------------------------
+    // Load counters
+    // ----------------------------------------------------------------
+
+    static function void load_add(longint accept, int port, bit [13:0] length, bit pick);
+      load_add_t add;
+      longint sum;
+      add.accept = accept;
+      add.port = port;
+      add.amount = longint'(length) * longint'(weight[port]);
+      add.pick = pick;
+      sum = longint'(load_total[port]) + add.amount;
+      if (sum > 64'hFFFF_FFFF) sum = 64'hFFFF_FFFF;
+      load_total[port] = sum;
+      recent_adds.push_back(add);
+      while (recent_adds.size() > 0 && recent_adds[0].accept < accept - 64) void'(recent_adds.pop_front());
+    endfunction
+
+    // Least-loaded test: port chosen must be least in some view that lies
+    // between the adds the pick must have seen and every add decided before it.
+    static function bit pick_allowed(longint accept, int group, int index, bit [15:0] eligible,
+                                        output longint slack);
+      longint certain [16];
+      longint possible [16];
+      bit ok;
+      for (int i = 0; i < 16; i++) begin
+        possible[i] = load_total[group*16 + i];
+        certain[i] = possible[i];
+      end
+      for (int k = recent_adds.size() - 1; k >= 0; k--) begin
+        load_add_t add;
+        add = recent_adds[k];
+        if (add.accept <= accept - SEEN_UPDATE) break;
+        if (add.port / 16 != group) continue;
+        if (add.pick && add.accept <= accept - SEEN_PICK) continue;
+        certain[add.port % 16] -= add.amount;
+      end
+      ok = eligible[index];
+      slack = 64'h7FFF_FFFF_FFFF_FFFF;
+      for (int i = 0; i < 16; i++) begin
+        if (!eligible[i] || i == index) continue;
+        if (i < index && !(certain[index] < possible[i])) ok = 0;
+        if (i > index && !(certain[index] <= possible[i])) ok = 0;
+        if (possible[i] - certain[index] < slack) slack = possible[i] - certain[index];
+      end
+      return ok;
+    endfunction
+
+    // ----------------------------------------------------------------
+    // Scoreboard of one decision
+    // ----------------------------------------------------------------
+
+    static function string kind_name(bit [31:0] decision);
+      string name;
+      name = "";
+      if (decision[DEC_HIT]) name = {name, "hit "};
+      if (decision[DEC_LEARNED]) name = {name, "learned "};
+      if (decision[DEC_PENDING]) name = {name, "learn_pending "};
+      if (decision[DEC_NOT_LEARNED]) name = {name, "not_learned "};
+      if (decision[DEC_REBOUND]) name = {name, "rebound "};
+      if (decision[DEC_NO_PORT]) name = {name, "no_port "};
+      return name;
+    endfunction
+
+    static function bit port_known(bit [63:0] sig, int port);
+      if (!flow_ports.exists(sig)) return 0;
+      return flow_ports[sig][port];
+    endfunction
+
+    static function void bind_port(bit [63:0] sig, int port);
+      if (!flow_ports.exists(sig)) flow_ports[sig] = '0;
+      flow_ports[sig][port] = 1;
+      flow_last[sig] = 6'(port);
+    endfunction
+
+    // Returns "" when the decision agrees with the specification
+    static function string check_decision(bit [31:0] decision, bit [15:0] tag, bit [63:0] sig,
+                                             int group, bit [13:0] length, longint accept,
+                                             bit least_on);
+      bit [63:0] masks [$];
+      int kinds;
+      int port;
+      int index;
+      int state;
+      bit in_filter;
+      bit ok;
+      longint slack;
+      string why;
+
+      port = int'(decision[21:16]);
+      index = port % 16;
+      state = flow_state.exists(sig) ? flow_state[sig] : FLOW_NONE;
+      in_filter = filter_has(sig);
+      candidate_masks(accept, masks);
+
+      // Decision format
+      if (decision[15:0] != tag)
+        return $sformatf("tag %h, expected %h", decision[15:0], tag);
+      if (decision[31:28] != 0)
+        return $sformatf("bits 31:28 = %h, expected 0", decision[31:28]);
+      kinds = int'(decision[DEC_HIT]) + int'(decision[DEC_LEARNED]) + int'(decision[DEC_PENDING]) +
+              int'(decision[DEC_NOT_LEARNED]) + int'(decision[DEC_NO_PORT]);
+      if (kinds != 1)
+        return $sformatf("flags %s: exactly one kind expected", kind_name(decision));
+      if (decision[DEC_REBOUND] && !decision[DEC_HIT])
+        return $sformatf("flags %s: rebound without hit", kind_name(decision));
+
+      // No port
+      if (decision[DEC_NO_PORT]) begin
+        if (port != 0) return $sformatf("no_port with port %0d", port);
+        ok = 0;
+        foreach (masks[m]) if (masks[m][group*16 +: 16] == 0) ok = 1;
+        if (!ok) return $sformatf("no_port, but group %0d had up ports (mask %h)", group,
+                                  masks[0][group*16 +: 16]);
+        count_kind[5]++;
+        count_decided++;
+        return "";
+      end
+
+      if (port / 16 != group)
+        return $sformatf("port %0d outside group %0d", port, group);
+      ok = 0;
+      foreach (masks[m]) if (masks[m][port]) ok = 1;
+      if (!ok) return $sformatf("port %0d was down or disabled (mask %h)", port, masks[0]);
+
+      // Hit on a bound port
+      if (decision[DEC_HIT] && !decision[DEC_REBOUND]) begin
+        if (state == FLOW_NONE) return "hit on a flow that was never decided since reset";
+        if (!port_known(sig, port))
+          return $sformatf("hit on port %0d, flow is bound to port %0d", port, flow_last[sig]);
+        flow_last[sig] = 6'(port);
+        count_kind[0]++;
+      end
+
+      // Rebound to the rendezvous port
+      else if (decision[DEC_REBOUND]) begin
+        if (state == FLOW_NONE) return "rebound on a flow that was never decided since reset";
+        ok = 0;
+        foreach (masks[m])
+          if ((flow_ports[sig] & ~masks[m]) != 0 && rendezvous(sig, masks[m][group*16 +: 16], rseed) == index)
+            ok = 1;
+        if (!ok)
+          return $sformatf("rebound from port %0d to %0d, rendezvous port %0d (mask %h)",
+                           flow_last[sig], port, group*16 + rendezvous(sig, masks[0][group*16 +: 16], rseed),
+                           masks[0]);
+        bind_port(sig, port);
+        count_kind[4]++;
+      end
+
+      // Hash decided: exactly the rendezvous port
+      else if (decision[DEC_PENDING] || decision[DEC_NOT_LEARNED] || (decision[DEC_LEARNED] && in_filter)) begin
+        if (state == FLOW_LEARNED && !decision[DEC_LEARNED])
+          return $sformatf("%sfor a flow learned on port %0d", kind_name(decision), flow_last[sig]);
+        if (state == FLOW_LEARNED)
+          return $sformatf("learned again, flow was learned on port %0d", flow_last[sig]);
+        ok = 0;
+        foreach (masks[m]) if (rendezvous(sig, masks[m][group*16 +: 16], rseed) == index) ok = 1;
+        if (!ok)
+          return $sformatf("%sport %0d, rendezvous port %0d (mask %h)", kind_name(decision), port,
+                           group*16 + rendezvous(sig, masks[0][group*16 +: 16], rseed), masks[0]);
+        if (!in_filter && !decision[DEC_LEARNED]) filter_put(sig);
+        bind_port(sig, port);
+        flow_state[sig] = decision[DEC_LEARNED] ? FLOW_LEARNED : FLOW_HASHED;
+        if (decision[DEC_LEARNED]) count_kind[1]++;
+        else if (decision[DEC_PENDING]) count_kind[2]++;
+        else count_kind[3]++;
+      end
+
+      // Learned by a pick: least loaded within the stated tolerance
+      else begin
+        if (state == FLOW_LEARNED)
+          return $sformatf("learned again, flow was learned on port %0d", flow_last[sig]);
+        ok = 0;
+        foreach (masks[m])
+          if (masks[m][port] && (!least_on || pick_allowed(accept, group, index, masks[m][group*16 +: 16], slack)))
+            ok = 1;
+        if (!ok) begin
+          why = $sformatf("learned on port %0d, not least loaded:", port);
+          for (int i = 0; i < 16; i++)
+            if (masks[0][group*16 + i]) why = {why, $sformatf(" %0d:%0d", group*16 + i, load_total[group*16 + i])};
+          return why;
+        end
+        if (least_on) begin
+          void'(pick_allowed(accept, group, index, masks[0][group*16 +: 16], slack));
+          if (worst_pick_slack < 0 || slack < worst_pick_slack) worst_pick_slack = slack;
+          count_picks_checked++;
+        end
+        bind_port(sig, port);
+        flow_state[sig] = FLOW_LEARNED;
+        count_kind[1]++;
+        load_add(accept, port, length, 1);
+        count_decided++;
+        return "";
+      end
+
+      load_add(accept, port, length, 0);
+      count_decided++;
+      return "";
+    endfunction
+
+    // ----------------------------------------------------------------
+    // Load decay
+    // ----------------------------------------------------------------
+
+    static function bit [31:0] decay_steps(bit [31:0] value, int shift, int steps);
+      for (int k = 0; k < steps; k++) value = value - (value >> shift);
+      return value;
+    endfunction
+
+  endclass
+
+  // ----------------------------------------------------------------
+  // Flows and descriptors
+  // ----------------------------------------------------------------
+
+  class flow_maker;
+
+    static bit [63:0] equal_seed;
+    static bit [63:0] rng_state;
+
+    // Own generator, so that a seed gives the same flows in every simulator
+    static function bit [31:0] rand32();
+      rng_state = rng_state * 64'h5851F42D4C957F2D + 64'h14057B7EF767814F;
+      return rng_state[63:32];
+    endfunction
+
+    static function int rand_range(int low, int high = 0);
+      int span;
+      if (low > high) begin
+        span = low;
+        low = high;
+        high = span;
+      end
+      return low + int'(rand32() % 32'(high - low + 1));
+    endfunction
+
+    static function flow_t random_flow(int group);
+      flow_t f;
+      f.ipv6 = (rand_range(99) < 30);
+      f.src_addr = {rand32(), rand32(), rand32(), rand32()};
+      f.dst_addr = {rand32(), rand32(), rand32(), rand32()};
+      if (!f.ipv6) begin
+        f.src_addr[127:32] = '0;
+        f.dst_addr[127:32] = '0;
+      end
+      f.src_port = 16'(rand32());
+      f.dst_port = 16'(rand32());
+      f.protocol = (rand_range(1) == 0) ? 8'd6 : 8'd17;
+      if (rand_range(99) < 3) begin
+        f.dst_addr = f.src_addr;
+        f.dst_port = f.src_port;
+      end
+      f.group = 2'(group);
+      return f;
+    endfunction
+
+    static function bit [63:0] flow_sig(flow_t f);
+      return ref_model::sig_of_key(fold_key(f));
+    endfunction
+
+    static function bit [13:0] random_length();
+      int r;
+      r = rand_range(99);
+      if (r < 40) return 14'(rand_range(64, 128));
+      if (r < 90) return 14'(rand_range(129, 1518));
+      return 14'(rand_range(1519, 16383));
+    endfunction
+
+    // Either direction, junk in the ignored bits
+    static function logic [351:0] make_desc(flow_t f, bit [13:0] length, bit [15:0] tag);
+      logic [351:0] d;
+      bit [127:0] a;
+      bit [127:0] b;
+      bit [15:0] pa;
+      bit [15:0] pb;
+      if (rand_range(1)) begin
+        a = f.src_addr; b = f.dst_addr; pa = f.src_port; pb = f.dst_port;
+      end else begin
+        a = f.dst_addr; b = f.src_addr; pa = f.dst_port; pb = f.src_port;
+      end
+      if (!f.ipv6) begin
+        a[127:32] = {rand32(), rand32(), rand32()};
+        b[127:32] = {rand32(), rand32(), rand32()};
+      end
+      d[127:0] = a;
+      d[255:128] = b;
+      d[271:256] = pa;
+      d[287:272] = pb;
+      d[295:288] = f.protocol;
+      d[296] = f.ipv6;
+      d[298:297] = f.group;
+      d[312:299] = length;
+      d[313] = 1'(rand32());
+      d[329:314] = tag;
+      d[351:330] = 22'(rand32());
+      return d;
+    endfunction
+
+    static function flow_t desc_flow(logic [351:0] d);
+      flow_t f;
+      f.src_addr = d[127:0];
+      f.dst_addr = d[255:128];
+      f.src_port = d[271:256];
+      f.dst_port = d[287:272];
+      f.protocol = d[295:288];
+      f.ipv6 = d[296];
+      f.group = d[298:297];
+      return f;
+    endfunction
+
+    static function int row_of(flow_t f);
+      bit [298:0] key;
+      key = fold_key(f);
+      return int'(ref_model::base_of_key(key) ^ ref_model::bank_hash(equal_seed, ref_model::sig_of_key(key)));
+    endfunction
+
+    // Flows whose row is the same in every bank once all seeds are equal
+    static function flow_t flow_in_row(int row, int group);
+      flow_t f;
+      do f = random_flow(group); while (row_of(f) != row);
+      return f;
+    endfunction
+
+  endclass
+
+endpackage

@@ -1,0 +1,1580 @@
+// ----------------------------------------------------------------
+// flb_tb.sv
+// Self-checking top-level testbench of flb_top
+// ----------------------------------------------------------------
+
+`timescale 1ns/1ps
+
+module flb_tb;
+  import flb_ref_pkg::*;
+
+  localparam bit [2:0] RING_ID     = 3'd5;
+  localparam int       LATENCY_MAX = 15;
+  localparam real      RING_HALF   = 5.0;
+  localparam real      RING_PHASE  = 3.3;
+
+  // ----------------------------------------------------------------
+  // Run options and clocks
+  // ----------------------------------------------------------------
+
+  string test_name;
+  int    seed;
+  real   period_ns;
+  bit    short_run;
+  bit    trace_output;
+
+  logic clk;
+  logic ring_clk;
+
+  initial begin
+    test_name = "workload";
+    seed = 1;
+    period_ns = 1.12;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    short_run = $test$plusargs("short");
+    trace_output = $test$plusargs("trace_output");
+    clk = 0;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // The ring clock starts late so that its edges never line up with clk
+  initial begin
+    ring_clk = 0;
+    #(RING_PHASE);
+    forever #(RING_HALF) ring_clk = ~ring_clk;
+  end
+
+  // ----------------------------------------------------------------
+  // Design
+  // ----------------------------------------------------------------
+
+  logic         rst_n;
+  logic         desc_valid;
+  logic         desc_ready;
+  logic [351:0] desc_data;
+  logic         dec_valid;
+  logic         dec_ready;
+  logic [31:0]  dec_data;
+  logic [63:0]  link_up;
+  logic         ring_rst_n;
+  logic         ring_in_valid;
+  logic [47:0]  ring_in_data;
+  logic         ring_out_valid;
+  logic [47:0]  ring_out_data;
+  logic         irq;
+  logic         scan_en;
+  logic [4:0]   scan_in;
+  logic [4:0]   scan_out;
+
+  flb_top dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .desc_valid     (desc_valid),
+    .desc_ready     (desc_ready),
+    .desc_data      (desc_data),
+    .dec_valid      (dec_valid),
+    .dec_ready      (dec_ready),
+    .dec_data       (dec_data),
+    .link_up        (link_up),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_id        (RING_ID),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data),
+    .irq            (irq),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // ----------------------------------------------------------------
+  // Failure and figures
+  // ----------------------------------------------------------------
+
+  longint cycle;
+  longint ring_cycle;
+
+  bit failed;
+  string phase;
+
+  // Only the first failure is printed, because $finish ends the run at the end of the time step
+  task automatic fail(string message);
+    if (failed) return;
+    failed = 1;
+    $display("ERROR %s (%s): t=%0.3f ns cycle %0d: %s", test_name, phase, $realtime, cycle, message);
+    $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  // ----------------------------------------------------------------
+  // Descriptor source
+  // ----------------------------------------------------------------
+
+  localparam int EXPECT_ANY       = 0;
+  localparam int EXPECT_HIT       = 1;
+  localparam int EXPECT_LEARNED   = 2;
+  localparam int EXPECT_NO_LEARN  = 3;
+
+  typedef struct {
+    logic [351:0] data;
+    int           gap;
+    int           expect_kind;
+  } source_entry_t;
+
+  typedef struct {
+    bit [15:0] tag;
+    bit [63:0] sig;
+    int        group;
+    bit [13:0] length;
+    longint    accept;
+    int        stalls;
+    bit        offered;
+    int        expect_kind;
+  } pending_t;
+
+  source_entry_t source_queue [$];
+  pending_t      pending [$];
+  bit [15:0]     next_tag;
+  int            source_rate;
+  int            sink_rate;
+  int            gap_left;
+  bit            gap_loaded;
+
+  int     accepted_total;
+  int     decided_total;
+  int     latency_max;
+  bit     measuring;
+  int     measure_count;
+  longint measure_first;
+  longint measure_last;
+  bit     measure_broken;
+  real    cpd_worst;
+  bit     cpd_printed;
+
+  bit     core_gate;
+  bit     xcheck_armed;
+  bit     least_check;
+  int     phase_expect;
+  bit     stall_seen;
+  logic [31:0] stall_data;
+
+  task automatic send(flow_t f, int gap = 0, int expect_kind = EXPECT_ANY);
+    source_entry_t e;
+    e.data = flow_maker::make_desc(f, flow_maker::random_length(), next_tag);
+    e.gap = gap;
+    e.expect_kind = expect_kind;
+    next_tag = next_tag + 16'd1;
+    source_queue.push_back(e);
+  endtask
+
+  task automatic wait_drained(int limit = 200000);
+    int n;
+    n = 0;
+    while (source_queue.size() > 0 || pending.size() > 0) begin
+      @(posedge clk);
+      n++;
+      if (n > limit) fail($sformatf("no progress: %0d to send, %0d decisions owed",
+                                    source_queue.size(), pending.size()));
+    end
+  endtask
+
+  task automatic wait_cycles(int n);
+    repeat (n) @(posedge clk);
+  endtask
+
+  // Pins driven on the falling edge
+  always @(negedge clk) begin
+    if (source_queue.size() == 0) begin
+      desc_valid <= 0;
+      gap_loaded <= 0;
+    end else if (!gap_loaded) begin
+      gap_left <= source_queue[0].gap;
+      gap_loaded <= 1;
+      desc_valid <= 0;
+      if (source_queue[0].gap == 0 && $urandom_range(99) < source_rate) begin
+        desc_valid <= 1;
+        desc_data <= source_queue[0].data;
+      end
+    end else if (gap_left > 0) begin
+      gap_left <= gap_left - 1;
+      desc_valid <= 0;
+    end else if (desc_valid || $urandom_range(99) < source_rate) begin
+      desc_valid <= 1;
+      desc_data <= source_queue[0].data;
+    end
+    dec_ready <= ($urandom_range(99) < sink_rate);
+  end
+
+  // ----------------------------------------------------------------
+  // Core monitor and scoreboard
+  // ----------------------------------------------------------------
+
+  task automatic score_decision(pending_t p, logic [31:0] decision);
+    string message;
+    if (p.expect_kind == EXPECT_HIT && !decision[DEC_HIT])
+      fail($sformatf("tag %h: %sexpected hit", p.tag, ref_model::kind_name(decision)));
+    if (p.expect_kind == EXPECT_LEARNED && !decision[DEC_LEARNED])
+      fail($sformatf("tag %h: %sexpected learned", p.tag, ref_model::kind_name(decision)));
+    if (p.expect_kind == EXPECT_NO_LEARN && !(decision[DEC_PENDING] || decision[DEC_NOT_LEARNED]))
+      fail($sformatf("tag %h: %sexpected learn_pending or not_learned", p.tag, ref_model::kind_name(decision)));
+    message = ref_model::check_decision(decision, p.tag, p.sig, p.group, p.length, p.accept, least_check);
+    if (message != "")
+      fail($sformatf("tag %h sig %h group %0d accepted at cycle %0d: %s", p.tag, p.sig, p.group,
+                     p.accept, message));
+  endtask
+
+  int reset_age;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+
+    // Core reset seen: descriptors in flight are lost once it has acted
+    if (!rst_n) reset_age = 1;
+    else if (reset_age > 0) reset_age++;
+    if (reset_age == 5) begin
+      core_gate = 1;
+      pending.delete();
+      ref_model::model_reset(cycle);
+      ref_model::state_change(cycle, cycle, link_up, '1);
+      enable_model = '1;
+    end
+    if (reset_age >= 5 && rst_n) reset_age = 0;
+
+    // Unknown control outputs
+    if (xcheck_armed && ($isunknown(desc_ready) || $isunknown(dec_valid)))
+      fail($sformatf("control output unknown: desc_ready %b dec_valid %b", desc_ready, dec_valid));
+
+    // Reset and run gate
+    if (core_gate && desc_ready) fail("desc_ready high before initialization and RUN");
+    if (core_gate && dec_valid) fail("dec_valid high during or after core reset before RUN");
+
+    if (trace_output && (dec_valid || desc_valid))
+      $display("TRACE cycle %0d desc %b/%b dec %b/%b tag %h owed %0d", cycle, desc_valid, desc_ready, dec_valid,
+               dec_ready, dec_data[15:0], pending.size());
+
+    // Held decision
+    if (stall_seen && reset_age == 0 && !core_gate && !(dec_valid && dec_data == stall_data))
+      fail($sformatf("decision %h withdrawn or changed while dec_ready was low", stall_data));
+    stall_seen <= dec_valid && !dec_ready;
+    stall_data <= dec_data;
+
+    // Decisions
+    if (dec_valid && !core_gate) begin
+      if (pending.size() == 0) fail($sformatf("decision %h with no descriptor owed", dec_data));
+      if (dec_data[15:0] != pending[0].tag)
+        fail($sformatf("decision tag %h, next owed tag %h (order)", dec_data[15:0], pending[0].tag));
+      if (!pending[0].offered) begin
+        int latency;
+        latency = int'(cycle - pending[0].accept) - 1 - pending[0].stalls;
+        if (latency > latency_max) latency_max = latency;
+        if (latency > LATENCY_MAX)
+          fail($sformatf("tag %h latency %0d cycles, limit %0d", pending[0].tag, latency, LATENCY_MAX));
+        pending[0].offered = 1;
+      end
+      if (!dec_ready)
+        for (int i = 1; i < pending.size(); i++) pending[i].stalls++;
+      else begin
+        score_decision(pending[0], dec_data);
+        void'(pending.pop_front());
+        decided_total++;
+      end
+    end
+
+    // Accepts
+    if (desc_valid && desc_ready) begin
+      pending_t p;
+      flow_t f;
+      if (source_queue.size() == 0) fail("accept with nothing offered");
+      if (desc_data !== source_queue[0].data) fail("offered descriptor differs from the queue head");
+      f = flow_maker::desc_flow(desc_data);
+      p.tag = desc_data[329:314];
+      p.sig = flow_maker::flow_sig(f);
+      p.group = int'(f.group);
+      p.length = desc_data[312:299];
+      p.accept = cycle;
+      p.stalls = 0;
+      p.offered = 0;
+      p.expect_kind = (source_queue[0].expect_kind != EXPECT_ANY) ? source_queue[0].expect_kind : phase_expect;
+      pending.push_back(p);
+      void'(source_queue.pop_front());
+      gap_loaded <= 0;
+      accepted_total++;
+      if (measuring) begin
+        if (measure_count == 0) measure_first = cycle;
+        measure_last = cycle;
+        measure_count++;
+      end
+    end else if (measuring && measure_count > 0 && source_queue.size() > 0 && !desc_valid)
+      measure_broken = 1;
+  end
+
+  task automatic measure_start();
+    measure_count = 0;
+    measure_broken = 0;
+    measuring = 1;
+  endtask
+
+  task automatic measure_stop();
+    real cpd;
+    measuring = 0;
+    if (measure_count < 2) fail("throughput window holds fewer than two accepts");
+    if (measure_broken) fail("source paused inside the throughput window");
+    cpd = real'(measure_last - measure_first) / real'(measure_count - 1);
+    $display("NOTE %s: %0d descriptors accepted in %0d cycles", test_name, measure_count,
+             measure_last - measure_first);
+    if (cpd > cpd_worst) cpd_worst = cpd;
+    cpd_printed = 1;
+    if (cpd > 1.5) fail($sformatf("cycles per descriptor %0.4f, limit 1.5", cpd));
+  endtask
+
+  // ----------------------------------------------------------------
+  // Port state
+  // ----------------------------------------------------------------
+
+  bit [63:0] enable_model;
+
+  task automatic set_links(bit [63:0] value);
+    @(negedge clk);
+    link_up <= value;
+    ref_model::state_change(cycle + 1, cycle + 1, value, enable_model);
+  endtask
+
+  // ----------------------------------------------------------------
+  // Ring
+  // ----------------------------------------------------------------
+
+  typedef struct {
+    bit [47:0] frame;
+    longint    at;
+  } ring_frame_t;
+
+  ring_frame_t ring_responses [$];
+  ring_frame_t ring_forward_owed [$];
+  bit          ring_lock;
+  bit          ring_quiet;
+  int          forward_latency;
+  bit          irq_en_model;
+  bit          irq_en_settling;
+  bit          ring_xcheck_armed;
+
+  always @(posedge ring_clk) begin
+    ring_cycle <= ring_cycle + 1;
+    if (ring_xcheck_armed && ($isunknown(ring_out_valid) || $isunknown(irq)))
+      fail($sformatf("control output unknown: ring_out_valid %b irq %b", ring_out_valid, irq));
+    if (ring_quiet && ring_out_valid) fail($sformatf("ring frame %h sent during ring reset", ring_out_data));
+    if (ring_quiet && irq) fail("irq high during ring reset");
+    if (!ring_quiet && !irq_en_settling && !irq_en_model && irq === 1'b1) fail("irq high with IRQ_EN clear");
+    if (ring_out_valid && !ring_quiet) begin
+      ring_frame_t f;
+      f.frame = ring_out_data;
+      f.at = ring_cycle;
+      if (ring_out_data[45:43] == RING_ID && ring_out_data[47:46] >= OP_OK) ring_responses.push_back(f);
+      else begin
+        int latency;
+        if (ring_forward_owed.size() == 0) fail($sformatf("ring frame %h forwarded that was never sent", ring_out_data));
+        if (ring_forward_owed[0].frame != ring_out_data)
+          fail($sformatf("ring frame %h forwarded, expected %h", ring_out_data, ring_forward_owed[0].frame));
+        latency = int'(ring_cycle - ring_forward_owed[0].at);
+        if (forward_latency == 0) forward_latency = latency;
+        if (latency != forward_latency || latency > 3)
+          fail($sformatf("ring frame forwarded after %0d cycles, first one after %0d", latency, forward_latency));
+        void'(ring_forward_owed.pop_front());
+      end
+    end
+  end
+
+  function automatic bit [47:0] frame(bit [1:0] op, bit [2:0] station, bit [10:0] address, bit [31:0] data);
+    return {op, station, address, data};
+  endfunction
+
+  task automatic ring_take();
+    while (ring_lock) @(posedge ring_clk);
+    ring_lock = 1;
+  endtask
+
+  task automatic ring_give();
+    ring_lock = 0;
+  endtask
+
+  // One frame on the ring input for one ring cycle
+  task automatic ring_put(bit [47:0] value, bit forward);
+    ring_frame_t f;
+    @(negedge ring_clk);
+    ring_in_valid <= 1;
+    ring_in_data <= value;
+    if (forward) begin
+      f.frame = value;
+      f.at = ring_cycle + 1;
+      ring_forward_owed.push_back(f);
+    end
+    @(negedge ring_clk);
+    ring_in_valid <= 0;
+    ring_in_data <= {$urandom, 16'($urandom)};
+  endtask
+
+  task automatic ring_wait_response(bit [10:0] address, output bit [1:0] op, output bit [31:0] data,
+                                    input int limit = 200);
+    int n;
+    n = 0;
+    forever begin
+      for (int i = 0; i < ring_responses.size(); i++)
+        if (ring_responses[i].frame[42:32] == address) begin
+          op = ring_responses[i].frame[47:46];
+          data = ring_responses[i].frame[31:0];
+          ring_responses.delete(i);
+          return;
+        end
+      @(posedge ring_clk);
+      n++;
+      if (n > limit) fail($sformatf("no ring response for address %h", address));
+    end
+  endtask
+
+  // Register accesses are made by one agent process, which keeps the simulator's build small
+  localparam int AGENT_ONCE   = 0;
+  localparam int AGENT_READ   = 1;
+  localparam int AGENT_WRITE  = 2;
+  localparam int AGENT_EXPECT = 3;
+  localparam int AGENT_POKE   = 4;
+
+  int        agent_kind;
+  bit [10:0] agent_address;
+  bit [31:0] agent_wdata;
+  bit [31:0] agent_mask;
+  string     agent_name;
+  bit [1:0]  agent_op;
+  bit [31:0] agent_rdata;
+  int        agent_asked;
+  int        agent_done;
+
+  task automatic agent_call(int kind, bit [10:0] address, bit [31:0] wdata, bit [31:0] mask, string name);
+    ring_take();
+    agent_kind = kind;
+    agent_address = address;
+    agent_wdata = wdata;
+    agent_mask = mask;
+    agent_name = name;
+    agent_asked++;
+    wait (agent_done == agent_asked);
+    ring_give();
+  endtask
+
+  task automatic ring_access(bit write, bit [10:0] address, bit [31:0] wdata,
+                             output bit [1:0] op, output bit [31:0] data);
+    agent_call(write ? AGENT_POKE : AGENT_ONCE, address, wdata, '0, "");
+    op = agent_op;
+    data = agent_rdata;
+  endtask
+
+  task automatic reg_read(bit [10:0] address, output bit [31:0] data);
+    agent_call(AGENT_READ, address, 32'd0, '0, "");
+    data = agent_rdata;
+  endtask
+
+  task automatic reg_write(bit [10:0] address, bit [31:0] data);
+    agent_call(AGENT_WRITE, address, data, '0, "");
+  endtask
+
+  task automatic reg_expect(bit [10:0] address, bit [31:0] mask, bit [31:0] value, string name);
+    agent_call(AGENT_EXPECT, address, value, mask, name);
+  endtask
+
+  initial begin
+    bit write;
+    int tries;
+    agent_asked = 0;
+    agent_done = 0;
+    forever begin
+      wait (agent_asked != agent_done);
+      write = (agent_kind == AGENT_WRITE || agent_kind == AGENT_POKE);
+      tries = 0;
+      do begin
+        ring_put(frame(write ? OP_WRITE : OP_READ, RING_ID, agent_address, write ? agent_wdata : 32'($urandom)), 0);
+        ring_wait_response(agent_address, agent_op, agent_rdata);
+        if (agent_op != OP_OK && agent_op != OP_NACK) fail($sformatf("ring response op %0d", agent_op));
+        if (write && agent_op == OP_OK && agent_rdata != agent_wdata)
+          fail($sformatf("write of %h to %h answered with data %h", agent_wdata, agent_address, agent_rdata));
+        tries++;
+        if (tries > 50) fail($sformatf("access to %h answered RESP_NACK %0d times", agent_address, tries));
+      end while (agent_op != OP_OK && agent_kind != AGENT_ONCE && agent_kind != AGENT_POKE);
+      if (agent_kind == AGENT_EXPECT && (agent_rdata & agent_mask) != (agent_wdata & agent_mask))
+        fail($sformatf("%s (%h) reads %h, expected %h under mask %h", agent_name, agent_address, agent_rdata,
+                       agent_wdata, agent_mask));
+      agent_done++;
+    end
+  end
+
+  task automatic set_enable(bit [63:0] value);
+    longint sent;
+    sent = cycle;
+    enable_model = value;
+    ref_model::state_change(sent, 64'h7FFF_FFFF_FFFF_FFFF, link_up, value);
+    reg_write(REG_ENABLE_LO, value[31:0]);
+    reg_write(REG_ENABLE_HI, value[63:32]);
+    ref_model::state_change_done(cycle);
+  endtask
+
+  task automatic set_irq_en(bit value);
+    irq_en_settling = 1;
+    reg_write(REG_IRQ_EN, {31'd0, value});
+    irq_en_model = value;
+    repeat (3) @(posedge ring_clk);
+    irq_en_settling = 0;
+  endtask
+
+  // ----------------------------------------------------------------
+  // Start-up and set-up
+  // ----------------------------------------------------------------
+
+  task automatic wait_init();
+    bit [31:0] data;
+    int n;
+    n = 0;
+    do begin
+      reg_read(REG_CSTATUS, data);
+      n++;
+      if (n > 200) fail("table initialization never finished (CSTATUS[0])");
+    end while (!data[0]);
+  endtask
+
+  // Program the core and set RUN
+  task automatic core_setup(bit decay_off);
+    wait_init();
+    if (decay_off) reg_write(REG_DECAY, 32'd0);
+    least_check = decay_off;
+    core_gate = 0;
+    reg_write(REG_CTRL, 32'd1);
+  endtask
+
+  // The core reset is entered on a falling edge and the model cleared once it has acted
+  task automatic core_reset(int cycles);
+    @(negedge clk);
+    rst_n <= 0;
+    repeat (cycles) @(negedge clk);
+    rst_n <= 1;
+  endtask
+
+  task automatic power_on();
+    rst_n = 0;
+    ring_rst_n = 0;
+    desc_valid = 0;
+    desc_data = '0;
+    dec_ready = 1;
+    link_up = '1;
+    ring_in_valid = 0;
+    ring_in_data = '0;
+    scan_en = 0;
+    scan_in = '0;
+    cycle = 0;
+    ring_cycle = 0;
+    reset_age = 0;
+    next_tag = 16'($urandom);
+    source_rate = 100;
+    sink_rate = 100;
+    enable_model = '1;
+    irq_en_model = 0;
+    core_gate = 1;
+    ref_model::model_power_on();
+    repeat (8) @(posedge ring_clk);
+    xcheck_armed = 1;
+    ring_xcheck_armed = 1;
+    ring_quiet = 1;
+    repeat (2) @(negedge ring_clk);
+    ring_rst_n <= 1;
+    repeat (4) @(posedge ring_clk);
+    ring_quiet = 0;
+    repeat (20) @(posedge ring_clk);
+    @(negedge clk);
+    rst_n <= 1;
+  endtask
+
+  // ----------------------------------------------------------------
+  // Flow pools
+  // ----------------------------------------------------------------
+
+  flow_t known [$];
+
+  task automatic learn_flows(int count, int gap);
+    flow_t f;
+    for (int i = 0; i < count; i++) begin
+      f = flow_maker::random_flow($urandom_range(3));
+      known.push_back(f);
+      send(f, gap, EXPECT_LEARNED);
+    end
+    wait_drained();
+  endtask
+
+  task automatic traffic(int count, int new_percent);
+    flow_t f;
+    for (int i = 0; i < count; i++) begin
+      if (known.size() == 0 || $urandom_range(99) < new_percent) begin
+        f = flow_maker::random_flow($urandom_range(3));
+        known.push_back(f);
+      end else f = known[$urandom_range(known.size() - 1)];
+      send(f);
+      if (source_queue.size() > 64) wait (source_queue.size() < 32);
+    end
+  endtask
+
+  // ----------------------------------------------------------------
+  // Load counters read back
+  // ----------------------------------------------------------------
+
+  task automatic check_loads(int first, int last);
+    bit [31:0] data;
+    for (int p = first; p <= last; p++) begin
+      reg_read(REG_LOAD + 11'(p), data);
+      if (data != ref_model::load_total[p][31:0])
+        fail($sformatf("LOAD(%0d) reads %0d, model %0d", p, data, ref_model::load_total[p]));
+    end
+  endtask
+
+  // DECAY takes one counter per cycle, so each is decayed once every 64 cycles
+  task automatic check_decay(int shift);
+    bit [31:0] data;
+    longint set_from;
+    longint set_to;
+    longint read_from;
+    bit [31:0] start_value [64];
+    int low;
+    int high;
+    bit ok;
+    for (int p = 0; p < 64; p++) start_value[p] = ref_model::load_total[p][31:0];
+    set_from = cycle;
+    reg_write(REG_DECAY, 32'(shift));
+    set_to = cycle;
+    for (int p = 0; p < 64; p += 5) begin
+      read_from = cycle;
+      reg_read(REG_LOAD + 11'(p), data);
+      low = int'((read_from - set_to) / 64) - 1;
+      high = int'((cycle - set_from) / 64) + 1;
+      if (low < 0) low = 0;
+      ok = 0;
+      for (int n = low; n <= high; n++) if (ref_model::decay_steps(start_value[p], shift, n) == data) ok = 1;
+      if (!ok)
+        fail($sformatf("LOAD(%0d) reads %0d after DECAY=%0d, model %0d decayed %0d..%0d times", p, data,
+                       shift, start_value[p], low, high));
+    end
+  endtask
+
+  // ----------------------------------------------------------------
+  // Counters read back
+  // ----------------------------------------------------------------
+
+  task automatic print_counters();
+    bit [31:0] learned;
+    bit [31:0] not_learned;
+    bit [31:0] move_ok;
+    bit [31:0] move_fail;
+    bit [31:0] drop;
+    bit [31:0] descs;
+    reg_read(REG_CNT_LEARNED, learned);
+    reg_read(REG_CNT_NOT_LEARNED, not_learned);
+    reg_read(REG_CNT_MOVE_OK, move_ok);
+    reg_read(REG_CNT_MOVE_FAIL, move_fail);
+    reg_read(REG_CNT_LOG_DROP, drop);
+    reg_read(REG_CNT_DESC, descs);
+    $display("FIGURE learned %0d", learned);
+    $display("FIGURE not_learned %0d", not_learned);
+    $display("FIGURE move_ok %0d", move_ok);
+    $display("FIGURE move_fail %0d", move_fail);
+    $display("FIGURE log_drop %0d", drop);
+    $display("FIGURE descriptors %0d", descs);
+  endtask
+
+  // ----------------------------------------------------------------
+  // Helpers for directed runs
+  // ----------------------------------------------------------------
+
+
+  task automatic set_equal_seeds();
+    flow_maker::equal_seed = {$urandom, $urandom};
+    for (int b = 0; b < 4; b++) begin
+      reg_write(REG_SEED_LO + 11'(2*b), flow_maker::equal_seed[31:0]);
+      reg_write(REG_SEED_LO + 11'(2*b + 1), flow_maker::equal_seed[63:32]);
+    end
+  endtask
+
+  task automatic shuffle(ref flow_t pool [$]);
+    flow_t t;
+    int j;
+    for (int i = pool.size() - 1; i > 0; i--) begin
+      j = $urandom_range(i);
+      t = pool[i];
+      pool[i] = pool[j];
+      pool[j] = t;
+    end
+  endtask
+
+  task automatic revisit(flow_t pool [$], int expect_kind);
+    shuffle(pool);
+    foreach (pool[i]) begin
+      send(pool[i], 0, expect_kind);
+      if (source_queue.size() > 64) wait (source_queue.size() < 32);
+    end
+    wait_drained();
+  endtask
+
+  function automatic bit [63:0] group_bits(int group);
+    return 64'hFFFF << (16*group);
+  endfunction
+
+  // ----------------------------------------------------------------
+  // workload
+  // ----------------------------------------------------------------
+
+  task automatic run_workload();
+    core_setup(0);
+    learn_flows(200, 2);
+    measure_start();
+    traffic(short_run ? 300 : 4000, 20);
+    wait (source_queue.size() == 0);
+    measure_stop();
+    wait_drained();
+  endtask
+
+  // ----------------------------------------------------------------
+  // all_miss
+  // ----------------------------------------------------------------
+
+  task automatic run_all_miss();
+    bit [31:0] data;
+    bit polling;
+    int peak;
+    int count;
+    count = short_run ? 300 : 3000;
+    core_setup(1);
+    phase_expect = EXPECT_LEARNED;
+    polling = 1;
+    peak = 0;
+    fork
+      begin
+        measure_start();
+        traffic(count, 100);
+        wait (source_queue.size() == 0);
+        measure_stop();
+        wait_drained();
+        polling = 0;
+      end
+      while (polling) begin
+        reg_read(REG_CSTATUS, data);
+        if (int'(data[5:2]) > peak) peak = int'(data[5:2]);
+      end
+    join
+    phase_expect = EXPECT_ANY;
+    wait_cycles(400);
+    $display("FIGURE tracker_peak %0d", peak);
+    print_counters();
+    reg_expect(REG_CNT_DESC, '1, 32'(decided_total), "CNT_DESC");
+    reg_expect(REG_CNT_LEARNED, '1, 32'(ref_model::count_kind[1]), "CNT_LEARNED");
+    reg_expect(REG_CNT_NOT_LEARNED, '1, 32'(ref_model::count_kind[3]), "CNT_NOT_LEARNED");
+    reg_expect(REG_STATUS, 32'h7F0, 32'(64) << 4, "STATUS records");
+    reg_expect(REG_CNT_LOG_DROP, '1, 32'(ref_model::count_kind[1] - 64), "CNT_LOG_DROP");
+    check_loads(0, 63);
+  endtask
+
+  // ----------------------------------------------------------------
+  // mixed
+  // ----------------------------------------------------------------
+
+  task automatic run_mixed();
+    core_setup(1);
+    for (int p = 0; p < 64; p++) begin
+      ref_model::weight[p] = 8'($urandom_range(1, 4));
+      reg_write(REG_WEIGHT + 11'(p), 32'(ref_model::weight[p]));
+    end
+    reg_expect(REG_WEIGHT + 11'd9, 32'hFF, 32'(ref_model::weight[9]), "WEIGHT(9)");
+    learn_flows(300, 1);
+    measure_start();
+    traffic(short_run ? 300 : 3000, 30);
+    wait (source_queue.size() == 0);
+    measure_stop();
+    wait_drained();
+    wait_cycles(50);
+    check_loads(0, 63);
+    check_decay(3);
+  endtask
+
+  // ----------------------------------------------------------------
+  // all_hit
+  // ----------------------------------------------------------------
+
+  task automatic run_all_hit();
+    core_setup(1);
+    learn_flows(256, 1);
+    wait_cycles(100);
+    phase_expect = EXPECT_HIT;
+    measure_start();
+    traffic(short_run ? 300 : 3000, 0);
+    wait (source_queue.size() == 0);
+    measure_stop();
+    wait_drained();
+    phase_expect = EXPECT_ANY;
+    check_loads(0, 63);
+  endtask
+
+  // ----------------------------------------------------------------
+  // backpressure
+  // ----------------------------------------------------------------
+
+  task automatic run_backpressure();
+    core_setup(1);
+    learn_flows(100, 1);
+    source_rate = 80;
+    sink_rate = 60;
+    traffic(short_run ? 300 : 1500, 25);
+    wait_drained();
+    sink_rate = 10;
+    traffic(short_run ? 100 : 500, 25);
+    wait_drained();
+    source_rate = 100;
+    sink_rate = 85;
+    traffic(short_run ? 100 : 800, 25);
+    wait_drained();
+    sink_rate = 100;
+    check_loads(0, 63);
+  endtask
+
+  // ----------------------------------------------------------------
+  // port_down
+  // ----------------------------------------------------------------
+
+  task automatic run_port_down();
+    bit [63:0] links;
+    bit done;
+    core_setup(1);
+    learn_flows(short_run ? 150 : 400, 1);
+    revisit(known, EXPECT_HIT);
+
+    // Links down
+    phase = "links down";
+    links = '1;
+    links[3] = 0;
+    links[17] = 0;
+    links[18] = 0;
+    links[40] = 0;
+    set_links(links);
+    revisit(known, EXPECT_HIT);
+    revisit(known, EXPECT_HIT);
+
+    // Ports disabled over the ring
+    phase = "disabled";
+    set_enable(~(64'd1 << 5 | 64'd1 << 33 | 64'd1 << 60));
+    revisit(known, EXPECT_HIT);
+    learn_flows(40, 1);
+
+    // A whole group down
+    phase = "group down";
+    links = links & ~group_bits(2);
+    set_links(links);
+    revisit(known, EXPECT_ANY);
+    for (int i = 0; i < 10; i++) send(flow_maker::random_flow(2));
+    wait_drained();
+
+    // Back up, then changes while traffic runs
+    phase = "flapping";
+    links = '1;
+    links[40] = 0;
+    set_links(links);
+    revisit(known, EXPECT_ANY);
+    done = 0;
+    fork
+      begin
+        traffic(short_run ? 300 : 1200, 10);
+        wait_drained();
+        done = 1;
+      end
+      begin
+        while (!done) begin
+          wait_cycles($urandom_range(40, 120));
+          links[$urandom_range(63)] = 1'($urandom_range(99) < 70);
+          if (links[15:0] == 0) links[0] = 1;
+          set_links(links);
+        end
+      end
+    join
+    set_enable('1);
+    set_links('1);
+    revisit(known, EXPECT_ANY);
+    check_loads(0, 63);
+  endtask
+
+  // ----------------------------------------------------------------
+  // table_full
+  // ----------------------------------------------------------------
+
+  task automatic run_table_full();
+    flow_t fill [$];
+    flow_t extra [$];
+    flow_t every [$];
+    flow_t f;
+    bit [31:0] data;
+    int rows [2];
+    rows[0] = $urandom_range(255);
+    rows[1] = (rows[0] + 1 + $urandom_range(253)) % 256;
+    wait_init();
+    set_equal_seeds();
+    core_setup(1);
+
+    // Fill both rows of all four banks
+    phase = "fill";
+    for (int r = 0; r < 2; r++)
+      for (int i = 0; i < 32; i++) begin
+        f = flow_maker::flow_in_row(rows[r], 1);
+        fill.push_back(f);
+        send(f, 6, EXPECT_LEARNED);
+      end
+    wait_drained();
+    wait_cycles(200);
+
+    // Flows beyond the rows, more than the filter holds
+    phase = "beyond";
+    for (int i = 0; i < 40; i++) begin
+      f = flow_maker::flow_in_row(rows[i % 2], 1);
+      extra.push_back(f);
+      send(f, 0, EXPECT_NO_LEARN);
+    end
+    wait_drained();
+
+    for (int round = 0; round < (short_run ? 1 : 4); round++) begin
+      revisit(fill, EXPECT_HIT);
+      revisit(extra, EXPECT_ANY);
+      every = fill;
+      foreach (extra[i]) every.push_back(extra[i]);
+      revisit(every, EXPECT_ANY);
+    end
+    wait_cycles(300);
+    print_counters();
+    reg_expect(REG_CNT_MOVE_OK, '1, 32'd0, "CNT_MOVE_OK (every destination row is full)");
+    reg_read(REG_CNT_MOVE_FAIL, data);
+    if (data == 0) fail("CNT_MOVE_FAIL is 0, yet no row had room for a move");
+    check_loads(0, 63);
+  endtask
+
+  // ----------------------------------------------------------------
+  // core_reset
+  // ----------------------------------------------------------------
+
+  task automatic first_cycle_access();
+    bit [1:0] op;
+    bit [31:0] data;
+    ring_take();
+    ring_put(frame(OP_READ, RING_ID, REG_ENABLE_LO, 32'd0), 0);
+    ring_wait_response(REG_ENABLE_LO, op, data);
+    ring_give();
+    if (op == OP_OK && data != 32'hFFFF_FFFF)
+      fail($sformatf("ENABLE_LO read just after core reset gave %h, reset value ffffffff", data));
+    $display("NOTE %s: core register access in the first ring cycle after reset: %s", test_name,
+             op == OP_OK ? "RESP_OK" : "RESP_NACK");
+  endtask
+
+  task automatic run_core_reset();
+    int lengths [3];
+    bit done;
+    bit reset_done;
+    bit [1:0] op;
+    bit [31:0] data;
+    lengths[0] = 1;
+    lengths[1] = 3;
+    lengths[2] = 600;
+    reset_done = 0;
+    core_setup(1);
+    set_irq_en(1);
+    reg_write(REG_STATUS, 32'd1);
+    learn_flows(100, 1);
+    for (int k = 0; k < 3; k++) begin
+      phase = $sformatf("core reset of %0d cycles", lengths[k]);
+      done = 0;
+      fork
+        begin
+          traffic(short_run ? 200 : 600, 30);
+          done = 1;
+        end
+        begin
+          wait_cycles(150);
+          if (lengths[k] > 100) begin
+            fork
+              core_reset(lengths[k]);
+              begin
+                wait_cycles(200);
+                ring_access(0, REG_CTRL, 32'd0, op, data);
+                if (op != OP_NACK) fail("core register access during core reset not answered RESP_NACK");
+                reg_expect(REG_STATUS, 32'h4, 32'h4, "STATUS core in reset");
+                reg_expect(REG_ID, '1, ID_VALUE, "ID during core reset");
+              end
+            join
+          end else core_reset(lengths[k]);
+
+          // Every port in the first cycle after the reset
+          link_up[7] <= 0;
+          ref_model::state_change(cycle + 1, cycle + 1, link_up & ~(64'd1 << 7), enable_model);
+          sink_rate = 50;
+          first_cycle_access();
+          wait_cycles(20);
+          set_links('1);
+          sink_rate = 100;
+          reset_done = 1;
+        end
+      join_none
+      wait (reset_done);
+      reset_done = 0;
+      wait_init();
+      reg_expect(REG_CTRL, '1, 32'd0, "CTRL after core reset");
+      reg_expect(REG_ENABLE_HI, '1, 32'hFFFF_FFFF, "ENABLE_HI after core reset");
+      reg_expect(REG_DECAY, 32'hF, 32'd4, "DECAY after core reset");
+      reg_expect(REG_STATUS, 32'h3, 32'h1, "STATUS: CORE_RESET_SEEN set, log empty");
+      if (irq !== 1'b1) fail("irq low with CORE_RESET_SEEN set and IRQ_EN");
+      reg_write(REG_STATUS, 32'd1);
+      repeat (3) @(posedge ring_clk);
+      if (irq !== 1'b0) fail("irq high after CORE_RESET_SEEN was cleared with an empty log");
+      check_loads(0, 7);
+      core_setup(1);
+      wait (done);
+      wait_drained();
+    end
+    set_irq_en(0);
+  endtask
+
+  // ----------------------------------------------------------------
+  // ring_reset
+  // ----------------------------------------------------------------
+
+  task automatic ring_reset(int cycles, bit probe);
+    irq_en_settling = 1;
+    @(negedge ring_clk);
+    ring_rst_n <= 0;
+    irq_en_model = 0;
+    // Synchronizer, registered reset and output flop: five cycles before the outputs must be low
+    repeat (5) @(posedge ring_clk);
+    if (cycles > 5) begin
+      ring_quiet = 1;
+      if (probe) begin
+        ring_put(frame(OP_READ, RING_ID, REG_ID, 32'd0), 0);
+        ring_put(frame(OP_READ, RING_ID, REG_CTRL, 32'd0), 0);
+      end
+      repeat (cycles - 9) @(negedge ring_clk);
+    end
+    @(negedge ring_clk);
+    ring_rst_n <= 1;
+    @(posedge ring_clk);
+    ring_quiet = 0;
+    irq_en_settling = 0;
+    if (!probe) repeat (4) @(posedge ring_clk);
+  endtask
+
+  task automatic run_ring_reset();
+    bit done;
+    bit [1:0] op;
+    bit [31:0] data;
+    int n;
+    core_setup(1);
+    learn_flows(100, 1);
+    done = 0;
+    fork
+      begin
+        traffic(short_run ? 400 : 2500, 30);
+        wait_drained();
+        done = 1;
+      end
+      begin
+        phase = "ring reset of 1 cycle";
+        set_irq_en(1);
+        ring_reset(1, 0);
+        reg_expect(REG_IRQ_EN, '1, 32'd0, "IRQ_EN after a one-cycle ring reset");
+        reg_expect(REG_CTRL, '1, 32'd1, "CTRL after a ring reset");
+        phase = "ring reset of 30 cycles";
+        set_irq_en(1);
+        ring_reset(30, 1);
+
+        // Access in the first ring cycle after the reset
+        ring_take();
+        ring_put(frame(OP_READ, RING_ID, REG_ID, 32'd0), 0);
+        n = 0;
+        while (n < 40 && ring_responses.size() == 0) begin
+          @(posedge ring_clk);
+          n++;
+        end
+        if (ring_responses.size() > 0) begin
+          ring_wait_response(REG_ID, op, data);
+          if (op != OP_OK || data != ID_VALUE)
+            fail($sformatf("ID read just after ring reset answered op %0d data %h", op, data));
+          $display("NOTE %s: access in the first ring cycle after ring reset answered", test_name);
+        end else $display("NOTE %s: access in the first ring cycle after ring reset ignored", test_name);
+        ring_give();
+        reg_expect(REG_IRQ_EN, '1, 32'd0, "IRQ_EN after ring reset");
+        reg_expect(REG_STATUS, 32'h5, 32'h0, "STATUS after ring reset");
+        reg_expect(REG_CTRL, '1, 32'd1, "CTRL after a ring reset");
+        reg_expect(REG_ID, '1, ID_VALUE, "ID");
+      end
+    join
+  endtask
+
+  // ----------------------------------------------------------------
+  // ring_log
+  // ----------------------------------------------------------------
+
+  int log_drop_model;
+
+  task automatic read_record(output bit [63:0] record);
+    bit [31:0] low;
+    bit [31:0] high;
+    reg_read(REG_LOG_LO, low);
+    reg_read(REG_LOG_HI, high);
+    record = {high, low};
+  endtask
+
+  // A LEARN record names a learned flow, its port and its row in the bank
+  task automatic check_learn_record(bit [63:0] record, ref bit [63:0] seen [$]);
+    bit found;
+    bit [63:0] sig;
+    int bank;
+    if (record[63:60] != 4'd1) fail($sformatf("record %h: type %0d, expected LEARN", record, record[63:60]));
+    if (record[34:32] != 0) fail($sformatf("record %h: bits 34:32 not 0", record));
+    found = 0;
+    foreach (ref_model::flow_last[s])
+      if (s[31:0] == record[31:0] && ref_model::flow_state[s] == FLOW_LEARNED) begin
+        found = 1;
+        sig = s;
+      end
+    if (!found) fail($sformatf("LEARN record %h names no learned flow", record));
+    foreach (seen[i]) if (seen[i] == sig) fail($sformatf("LEARN record %h seen twice", record));
+    seen.push_back(sig);
+    if (record[46:41] != ref_model::flow_last[sig])
+      fail($sformatf("LEARN record %h: port %0d, decided port %0d", record, record[46:41], ref_model::flow_last[sig]));
+    bank = int'(record[59:58]);
+    if (record[57:50] != bank_row[sig][8*bank +: 8])
+      fail($sformatf("LEARN record %h: row %h in bank %0d, index hash gives %h", record, record[57:50], bank,
+                     bank_row[sig][8*bank +: 8]));
+  endtask
+
+  bit [31:0] bank_row [bit [63:0]];
+
+  task automatic learn_logged(int count, ref flow_t made [$]);
+    flow_t f;
+    bit [298:0] key;
+    bit [63:0] sig;
+    for (int i = 0; i < count; i++) begin
+      f = flow_maker::random_flow($urandom_range(3));
+      key = fold_key(f);
+      sig = ref_model::sig_of_key(key);
+      for (int b = 0; b < 4; b++)
+        bank_row[sig][8*b +: 8] = ref_model::base_of_key(key) ^ ref_model::bank_hash(ref_model::default_seed[b], sig);
+      made.push_back(f);
+      send(f, 4, EXPECT_LEARNED);
+    end
+    wait_drained();
+  endtask
+
+  task automatic wait_records(int count);
+    bit [31:0] data;
+    int n;
+    n = 0;
+    do begin
+      reg_read(REG_STATUS, data);
+      n++;
+      if (n > 100) fail($sformatf("log holds %0d records, expected %0d", data[10:4], count));
+    end while (int'(data[10:4]) < count);
+    if (int'(data[10:4]) != count) fail($sformatf("log holds %0d records, expected %0d", data[10:4], count));
+  endtask
+
+  task automatic run_ring_log();
+    bit [31:0] data;
+    bit [1:0] op;
+    bit [1:0] op2;
+    bit [31:0] data2;
+    bit [63:0] record;
+    bit [63:0] seen [$];
+    flow_t made [$];
+    flow_t f;
+
+    // Ring-side registers
+    phase = "ring registers";
+    reg_expect(REG_ID, '1, ID_VALUE, "ID");
+    reg_expect(REG_STATUS, 32'h1, 32'h1, "STATUS CORE_RESET_SEEN after power-on");
+    reg_expect(REG_IRQ_EN, '1, 32'd0, "IRQ_EN");
+    if (irq !== 1'b0) fail("irq high with IRQ_EN clear");
+    set_irq_en(1);
+    if (irq !== 1'b1) fail("irq low with IRQ_EN and CORE_RESET_SEEN");
+    reg_write(REG_STATUS, 32'hFFFF_FFFE);
+    reg_expect(REG_STATUS, 32'h1, 32'h1, "STATUS after writing 0 to bit 0");
+    reg_write(REG_STATUS, 32'h1);
+    reg_expect(REG_STATUS, 32'h7F7, 32'h0, "STATUS after W1C");
+    repeat (3) @(posedge ring_clk);
+    if (irq !== 1'b0) fail("irq high after W1C with an empty log");
+
+    // Core-side reset values
+    phase = "core registers";
+    wait_init();
+    reg_expect(REG_CTRL, '1, 32'd0, "CTRL");
+    reg_expect(REG_ENABLE_LO, '1, 32'hFFFF_FFFF, "ENABLE_LO");
+    reg_expect(REG_ENABLE_HI, '1, 32'hFFFF_FFFF, "ENABLE_HI");
+    reg_expect(REG_AGE_LIMIT, 32'h7F, 32'd100, "AGE_LIMIT");
+    reg_expect(REG_AGE_PERIOD, 32'hFFFF, 32'd64, "AGE_PERIOD");
+    reg_expect(REG_RSEED, '1, RSEED_RESET, "RSEED");
+    for (int b = 0; b < 4; b++) begin
+      reg_expect(REG_SEED_LO + 11'(2*b), '1, ref_model::default_seed[b][31:0], $sformatf("SEED_LO(%0d)", b));
+      reg_expect(REG_SEED_LO + 11'(2*b + 1), '1, ref_model::default_seed[b][63:32], $sformatf("SEED_HI(%0d)", b));
+    end
+    reg_expect(REG_WEIGHT + 11'd63, 32'hFF, 32'd1, "WEIGHT(63)");
+    reg_expect(REG_DECAY, 32'hF, 32'd4, "DECAY");
+    reg_expect(REG_LOAD + 11'd0, '1, 32'd0, "LOAD(0)");
+    for (int a = 0; a < 9; a++) reg_expect(REG_CNT_LEARNED + 11'(a), '1, 32'd0, $sformatf("counter %h", REG_CNT_LEARNED + a));
+
+    // Read-write and unmapped
+    reg_write(REG_AGE_LIMIT, 32'd77);
+    reg_expect(REG_AGE_LIMIT, 32'h7F, 32'd77, "AGE_LIMIT written");
+    reg_write(REG_AGE_LIMIT, 32'd100);
+    reg_expect(11'h0F0, '1, 32'd0, "unmapped ring-side address");
+    reg_write(11'h0F0, 32'h1234_5678);
+    reg_expect(11'h0F0, '1, 32'd0, "unmapped address after a write");
+    reg_expect(11'h7FF, '1, 32'd0, "unmapped core-side address");
+    reg_write(11'h7FF, 32'hCAFE_F00D);
+    reg_expect(11'h7FF, '1, 32'd0, "unmapped core-side address after a write");
+
+    // Frames for other stations pass, a request between them is answered
+    phase = "forwarding";
+    ring_take();
+    ring_put(frame(OP_READ, RING_ID + 3'd1, 11'h000, 32'h1111_1111), 1);
+    ring_put(frame(OP_WRITE, RING_ID - 3'd1, 11'h100, 32'h2222_2222), 1);
+    ring_put(frame(OP_READ, RING_ID, REG_ID, 32'd0), 0);
+    ring_put(frame(OP_OK, RING_ID + 3'd2, 11'h101, 32'h3333_3333), 1);
+    ring_put(frame(OP_NACK, RING_ID + 3'd3, 11'h7FF, 32'h4444_4444), 1);
+    ring_wait_response(REG_ID, op, data);
+    if (op != OP_OK || data != ID_VALUE) fail($sformatf("ID read among forwarded frames: op %0d data %h", op, data));
+
+    // Second request while a core access is open
+    ring_put(frame(OP_READ, RING_ID, REG_CTRL, 32'd0), 0);
+    ring_put(frame(OP_READ, RING_ID, REG_AGE_LIMIT, 32'd0), 0);
+    ring_wait_response(REG_CTRL, op, data);
+    ring_wait_response(REG_AGE_LIMIT, op2, data2);
+    ring_give();
+    if (op != OP_OK || data != 0) fail($sformatf("CTRL read answered op %0d data %h", op, data));
+    if (op2 != OP_NACK) fail($sformatf("request behind an open core access answered op %0d, expected RESP_NACK", op2));
+
+    // LEARN records
+    phase = "learn records";
+    core_setup(1);
+    learn_logged(10, made);
+    wait_cycles(300);
+    wait_records(10);
+    reg_expect(REG_STATUS, 32'h2, 32'h2, "STATUS log not empty");
+    if (irq !== 1'b1) fail("irq low with records in the log");
+    for (int i = 0; i < 10; i++) begin
+      read_record(record);
+      check_learn_record(record, seen);
+    end
+    reg_expect(REG_STATUS, 32'h7F2, 32'h0, "STATUS after the log was read");
+    repeat (3) @(posedge ring_clk);
+    if (irq !== 1'b0) fail("irq high after the log was read empty");
+    reg_expect(REG_LOG_LO, '1, 32'd0, "LOG_LO of an empty log");
+
+    // Log full
+    phase = "log full";
+    learn_logged(80, made);
+    wait_cycles(400);
+    wait_records(64);
+    reg_expect(REG_CNT_LOG_DROP, '1, 32'd16, "CNT_LOG_DROP with 80 records into 64");
+    log_drop_model = 16;
+    seen.delete();
+    for (int i = 0; i < 64; i++) begin
+      read_record(record);
+      check_learn_record(record, seen);
+    end
+    wait_records(0);
+
+    // Records arriving around the last read
+    phase = "R1 last read";
+    for (int delay = 0; delay < 60; delay += 4) begin
+      made.delete();
+      seen.delete();
+      learn_logged(2, made);
+      wait_cycles(200);
+      wait_records(2);
+      read_record(record);
+      check_learn_record(record, seen);
+      reg_read(REG_LOG_LO, data);
+      f = flow_maker::random_flow($urandom_range(3));
+      fork
+        reg_read(REG_LOG_HI, data2);
+        begin
+          bit [298:0] key;
+          bit [63:0] sig;
+          wait_cycles(delay);
+          key = fold_key(f);
+          sig = ref_model::sig_of_key(key);
+          for (int b = 0; b < 4; b++)
+            bank_row[sig][8*b +: 8] = ref_model::base_of_key(key) ^ ref_model::bank_hash(ref_model::default_seed[b], sig);
+          send(f, 0, EXPECT_LEARNED);
+          wait_drained();
+        end
+      join
+      check_learn_record({data2, data}, seen);
+      wait_cycles(300);
+      repeat (3) @(posedge ring_clk);
+      if (irq !== 1'b1) fail($sformatf("irq low with a record written %0d cycles after the last read began", delay));
+      wait_records(1);
+      read_record(record);
+      check_learn_record(record, seen);
+      repeat (3) @(posedge ring_clk);
+      if (irq !== 1'b0) fail("irq high after the log was read empty");
+    end
+    reg_expect(REG_CNT_LOG_DROP, '1, 32'(log_drop_model), "CNT_LOG_DROP after the race");
+
+    // Core reset against an open core access
+    phase = "C5 open access";
+    for (int delay = 0; delay < 30; delay += 3) begin
+      fork
+        begin
+          ring_access(0, REG_CSTATUS, 32'd0, op, data);
+          if (op == OP_NACK) $display("NOTE %s: core reset %0d ns after the request: RESP_NACK", test_name, delay);
+        end
+        begin
+          #(delay * 1.0);
+          core_reset(300);
+        end
+      join
+      wait_init();
+      reg_write(REG_STATUS, 32'd1);
+    end
+    wait_records(0);
+    core_setup(1);
+    traffic(50, 100);
+    wait_drained();
+  endtask
+
+  // ----------------------------------------------------------------
+  // table_race
+  // ----------------------------------------------------------------
+
+  task automatic run_table_race();
+    flow_t row_flows [$];
+    flow_t probes [$];
+    flow_t f;
+    flow_t g;
+    flow_t u;
+    flow_t c3_first;
+    flow_t c3_second;
+    bit [63:0] links;
+    bit [31:0] data;
+    int rows [5];
+    for (int i = 0; i < 5; i++) rows[i] = (37 * i + $urandom_range(30)) % 256;
+    wait_init();
+    set_equal_seeds();
+    core_setup(1);
+
+    // C3: the group is part of the key
+    phase = "C3";
+    // Both kept clear of the rows that the later cases fill
+    do begin
+      f = flow_maker::random_flow(0);
+      g = f;
+      g.group = 2'd3;
+    end while (flow_maker::row_of(f) < 200 || flow_maker::row_of(g) < 200);
+    send(f, 0, EXPECT_LEARNED);
+    c3_first = f;
+    c3_second = g;
+    send(g, 0, EXPECT_LEARNED);
+    send(f, 0, EXPECT_HIT);
+    send(g, 0, EXPECT_HIT);
+    wait_drained();
+
+    // R3: two inserts meeting on a row with two free slots, then one
+    phase = "R3 inserts";
+    for (int c = 0; c < 2; c++) begin
+      row_flows.delete();
+      for (int i = 0; i < 30 + c; i++) begin
+        f = flow_maker::flow_in_row(rows[c], 1);
+        row_flows.push_back(f);
+        send(f, 6, EXPECT_LEARNED);
+      end
+      wait_drained();
+      f = flow_maker::flow_in_row(rows[c], 1);
+      g = flow_maker::flow_in_row(rows[c], 1);
+      send(f, 20, EXPECT_LEARNED);
+      send(g, 0, c == 0 ? EXPECT_LEARNED : EXPECT_NO_LEARN);
+      row_flows.push_back(f);
+      if (c == 0) row_flows.push_back(g);
+      send(flow_maker::flow_in_row(rows[c], 1), 0, EXPECT_NO_LEARN);
+      wait_drained();
+      revisit(row_flows, EXPECT_HIT);
+      revisit(row_flows, EXPECT_HIT);
+    end
+
+    // R2: lookups of the row around an insert of a new flow
+    phase = "R2 insert";
+    row_flows.delete();
+    for (int i = 0; i < 8; i++) begin
+      f = flow_maker::flow_in_row(rows[2], 2);
+      row_flows.push_back(f);
+      send(f, 6, EXPECT_LEARNED);
+    end
+    wait_drained();
+    for (int d = 0; d < 20; d++) begin
+      f = flow_maker::flow_in_row(rows[2], 2);
+      send(f, 30, EXPECT_LEARNED);
+      send(row_flows[d % 8], d, EXPECT_HIT);
+      send(f, d / 2, EXPECT_HIT);
+      send(row_flows[(d + 3) % 8], 0, EXPECT_HIT);
+      row_flows.push_back(f);
+    end
+    wait_drained();
+    revisit(row_flows, EXPECT_HIT);
+
+    // R2: lookups around a refresh of the row
+    phase = "R2 refresh";
+    reg_write(REG_AGE_PERIOD, 32'd1);
+    wait_cycles(700);
+    for (int d = 0; d < 20; d++) begin
+      send(row_flows[d], 300, EXPECT_HIT);
+      send(row_flows[d + 1], d, EXPECT_HIT);
+      send(row_flows[d], 0, EXPECT_HIT);
+    end
+    wait_drained();
+    reg_write(REG_AGE_PERIOD, 32'd64);
+
+    // R2, R3: lookups and a rebind around a move search on a full row
+    phase = "R2 R3 move";
+    row_flows.delete();
+    for (int i = 0; i < 32; i++) begin
+      f = flow_maker::flow_in_row(rows[3], 3);
+      row_flows.push_back(f);
+      send(f, 6, EXPECT_LEARNED);
+    end
+    wait_drained();
+    links = '1;
+    for (int d = 0; d < 16; d++) begin
+      send(flow_maker::flow_in_row(rows[3], 3), 200, EXPECT_NO_LEARN);
+      send(row_flows[(2*d) % 32], d, EXPECT_HIT);
+      send(row_flows[(2*d + 1) % 32], 0, EXPECT_HIT);
+      send(row_flows[(2*d + 5) % 32], 2, EXPECT_HIT);
+      if (d % 4 == 3) begin
+        wait_drained();
+        links[48 + $urandom_range(15)] = 0;
+        fork
+          begin
+            wait_cycles(d);
+            set_links(links);
+          end
+          begin
+            send(flow_maker::flow_in_row(rows[3], 3), 0, EXPECT_NO_LEARN);
+            for (int k = 0; k < 32; k += 3) send(row_flows[k], 0, EXPECT_HIT);
+            wait_drained();
+          end
+        join
+      end
+    end
+    wait_drained();
+    revisit(row_flows, EXPECT_HIT);
+    links = '1;
+    set_links(links);
+    revisit(row_flows, EXPECT_HIT);
+
+    // C1: a hash-decided flow learned on its rendezvous port once a slot ages out
+    phase = "C1 aging";
+    row_flows.delete();
+    for (int i = 0; i < 32; i++) begin
+      f = flow_maker::flow_in_row(rows[4], 0);
+      row_flows.push_back(f);
+      send(f, 6, EXPECT_LEARNED);
+    end
+    $display("NOTE %s: C1 row %0d, tags from %h, C3 rows %0d %0d", test_name, rows[4], next_tag - 16'd32,
+             flow_maker::row_of(c3_first), flow_maker::row_of(c3_second));
+    wait_drained();
+    u = flow_maker::flow_in_row(rows[4], 0);
+    send(u, 0, EXPECT_NO_LEARN);
+    wait_drained();
+    probes = row_flows;
+    void'(probes.pop_front());
+    reg_write(REG_AGE_LIMIT, 32'd3);
+    reg_write(REG_AGE_PERIOD, 32'd1);
+    for (int round = 0; round < 40 && ref_model::flow_state[flow_maker::flow_sig(u)] != FLOW_LEARNED; round++) begin
+      foreach (probes[i]) send(probes[i], 0, EXPECT_HIT);
+      send(u, 0, EXPECT_ANY);
+      wait_drained();
+      wait_cycles(60);
+    end
+    if (ref_model::flow_state[flow_maker::flow_sig(u)] != FLOW_LEARNED)
+      fail("hash-decided flow not learned after a slot of its row aged out");
+    reg_read(REG_CNT_AGED, data);
+    $display("FIGURE aged %0d", data);
+    if (data == 0) fail("CNT_AGED is 0 after a slot aged out");
+    reg_write(REG_AGE_PERIOD, 32'd0);
+    print_counters();
+  endtask
+
+  // ----------------------------------------------------------------
+  // Watchdog
+  // ----------------------------------------------------------------
+
+  initial begin
+    #(4_000_000);
+    fail("watchdog: run did not finish in 4 ms");
+  end
+
+  // ----------------------------------------------------------------
+  // Main
+  // ----------------------------------------------------------------
+
+  initial begin
+    #0;
+    ref_model::init_hashes();
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    void'($urandom(seed));
+    flow_maker::rng_state = 64'(seed);
+    failed = 0;
+    phase = "start";
+    latency_max = 0;
+    cpd_worst = 0.0;
+    cpd_printed = 0;
+    measuring = 0;
+    least_check = 1;
+    phase_expect = EXPECT_ANY;
+    ring_lock = 0;
+    ring_quiet = 0;
+    irq_en_settling = 0;
+    forward_latency = 0;
+    xcheck_armed = 0;
+    ring_xcheck_armed = 0;
+    stall_seen = 0;
+    accepted_total = 0;
+    decided_total = 0;
+    gap_loaded = 0;
+    gap_left = 0;
+    power_on();
+    case (test_name)
+      "workload":     run_workload();
+      "all_miss":     run_all_miss();
+      "mixed":        run_mixed();
+      "all_hit":      run_all_hit();
+      "backpressure": run_backpressure();
+      "port_down":    run_port_down();
+      "table_full":   run_table_full();
+      "core_reset":   run_core_reset();
+      "ring_reset":   run_ring_reset();
+      "ring_log":     run_ring_log();
+      "table_race":   run_table_race();
+      default:        fail($sformatf("unknown test %s", test_name));
+    endcase
+    wait_drained();
+    repeat (20) @(posedge clk);
+    if (ring_responses.size() != 0)
+      fail($sformatf("%0d ring responses nobody asked for", ring_responses.size()));
+    if (ring_forward_owed.size() != 0) fail("forwarded ring frames missing");
+    $display("NOTE %s: %0d accepted, %0d decided: hit %0d learned %0d learn_pending %0d not_learned %0d rebound %0d no_port %0d",
+             test_name, accepted_total, decided_total, ref_model::count_kind[0], ref_model::count_kind[1], ref_model::count_kind[2],
+             ref_model::count_kind[3], ref_model::count_kind[4], ref_model::count_kind[5]);
+    if (ref_model::count_picks_checked > 0)
+      $display("NOTE %s: %0d picks checked, least margin to the tolerance %0d", test_name,
+               ref_model::count_picks_checked, ref_model::worst_pick_slack);
+    $display("FIGURE cycles %0d", cycle);
+    $display("FIGURE latency_cycles %0d", latency_max);
+    if (cpd_printed) $display("FIGURE cycles_per_descriptor %0.4f", cpd_worst);
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
