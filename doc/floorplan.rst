@@ -1,0 +1,231 @@
+=====================
+Sealane-FLB floorplan
+=====================
+
+1 Outline
+---------
+
+Sealane-FLB is laid out in three levels. The top (``flb_top``) holds four
+flow-table banks (``flb_bank``, ``u_bank0`` to ``u_bank3``) and the load unit
+(``flb_load``, ``u_load``) as hardened partitions, in one row from west to east
+in the order ``u_bank0``, ``u_bank1``, ``u_load``, ``u_bank2``, ``u_bank3``.
+A strip of top-level logic runs along the whole north edge and another along
+the whole south edge. The partitions route on M1 to M6, and the top adds M7,
+which is vertical, so every east-west top-level bus runs in a strip.
+
+Every size below is a whole number of placement sites (0.054 um) and rows
+(0.27 um). Each partition has a margin of 10 sites and 2 rows between its die
+and its core.
+
+The outline of each level is given in the following table.
+
+===========  ==================  ==================  ===========
+Level        Die (um)            Core (um)           Target use
+===========  ==================  ==================  ===========
+flb_bank     144.18 x 96.12      143.10 x 95.04      52%
+flb_load     69.39 x 96.12       68.31 x 95.04       57%
+flb_top      651.51 x 133.92     650.43 x 132.84     none
+===========  ==================  ==================  ===========
+
+Utilization is the standard-cell area, taps and spare cells included and fill
+excluded, over the core area less the macro area. It is measured on the placed
+design and must lie within 2 points of the target.
+
+2 Flow-table bank
+-----------------
+
+2.1 SRAM row
+~~~~~~~~~~~~
+
+The bank contains four signature SRAMs (``fakeram_256x128``, 16.72 x 84.0 um)
+and two binding SRAMs (``fakeram_256x64``, 16.72 x 42.0 um). They stand in one
+row of five columns. Each signature SRAM is a column of its own, and the two
+binding SRAMs are stacked in the middle column, so that the binding compares
+and parity sit at the centre of the row bus. Every SRAM is placed R0, which
+puts its pins on its west edge.
+
+Each column is preceded by a channel on its pin side. The channel holds that
+SRAM's share of the 640-bit row bus, its row-buffer slice, its slot compares
+and its spare groups. The channel limit of 12 um sets the column pitch.
+
+=======================  ==========================================  ==========
+Quantity                 Derivation                                  Value
+=======================  ==========================================  ==========
+Column pitch             16.72 + 11.88, rounded up to a site         28.62 um
+First channel            220 sites, core edge to SRAM                11.88 um
+Other channels           28.62 - 16.72                               11.90 um
+Core width               5 x 28.62                                   143.10 um
+Core height              see 2.2                                     95.04 um
+SRAM row position        (95.04 - 84.0) / 2, rounded down to a row   5.40 um
+=======================  ==========================================  ==========
+
+The eastmost SRAM ends 0.02 um short of the core edge, so the bank has no
+channel on its east side.
+
+2.2 Height
+~~~~~~~~~~
+
+The height follows from the utilization target. The plan estimates 19,000
+cells at 0.182 um2 each, about 3,460 um2. At 52% this needs 6,650 um2 of free
+core. With the SRAMs' 7,022 um2 and the width of 143.10 um, the core is
+95.5 um high, and 352 rows (95.04 um) are used. The bands above and below the
+SRAM row are then 5.64 um and 5.40 um high. The lookup registers sit in the
+north band and the command and result registers in the south band.
+
+The same height is used by the load unit, so that every partition fills the
+row between the two strips of the top.
+
+2.3 Keep-outs
+~~~~~~~~~~~~~
+
+Rows are cut 1.08 um beside and 0.54 um above and below each SRAM. Every cut
+row gets a tap cell at each end, so the short channel rows meet the tap
+distance without extra taps. The global placer packs the two ends of each
+channel, where the row bus turns into the bands. A soft placement blockage
+eight rows high covers each end of each channel, which keeps it free during
+global placement and leaves it open to legalization and repair.
+
+2.4 Pins
+~~~~~~~~
+
+The pin sides follow the data flow of the top. The following table gives them.
+
+=============================================  =======  =====
+Ports                                          Edge     Layer
+=============================================  =======  =====
+``lk_*``, ``clk``                              north    M5
+``mt_*``, ``rs_*``, ``cfg_*``                  south    M5
+``rst_n``, ``scan_en``, ``scan_in``,           south    M5
+``scan_out``
+=============================================  =======  =====
+
+3 Load unit
+-----------
+
+The load unit contains no macro. Its height is the bank's, and its width
+follows from the utilization target of 57%. The plan's estimate of 50 um was
+too small for the first synthesized netlist, which placed at 3,696 um2 of
+cells (scan flops and spare groups included). That area at 57% needs 6,484 um2
+of core, which at 95.04 um is 68.2 um wide. The core is 1,265 sites
+(68.31 um) wide.
+
+Every port of the load unit (``pick_*``, ``upd_*``, ``cfg_*``, clock, reset
+and scan) is placed on its south edge, facing the top's south strip.
+
+4 Top
+-----
+
+The partitions stand 20 sites (1.08 um) apart, flush with the west edge of
+the core and with the bottom of the north strip. Each strip is 68 rows
+(18.36 um) high, so the core is 18.36 + 95.04 + 2 x 0.54 + 18.36 = 132.84 um
+high. The core width is 4 x 144.18 + 69.39 + 4 x 1.08 = 650.43 um. The outline
+is 651.51 x 133.92 um, a ratio of 4.86 to 1.
+
+The gaps between partitions are narrower than a spare group and carry
+top-level wires only. A hard placement blockage over each gap keeps them free
+of cells.
+
+The event SRAM (``fakeregfile_64x64``, 8.36 x 28.0 um) is taller than a strip
+in R0. It is placed R270 at the south edge of the south strip, 21.6 um from
+the west core edge, with its pins facing north into the strip. Its top edge is
+10.0 um below the partition row.
+
+The top's pins are placed as given in the following table.
+
+=======================================================  =======  ==================
+Ports                                                    Edge     Span
+=======================================================  =======  ==================
+``desc_*``, ``clk``, ``rst_n``                           north    middle 150 um
+``dec_*``, ``link_up``                                   south    middle 300 um
+``ring_in_*``, ``ring_id``, ``ring_clk``, ``ring_rst_n``  west     whole edge
+``irq``, ``scan_in``, ``scan_en``                        west     whole edge
+``ring_out_*``, ``scan_out``                             east     whole edge
+=======================================================  =======  ==================
+
+5 Power grid
+------------
+
+Each partition has M1 and M2 rails on every row, M5 straps (0.12 um,
+4.32 um pitch) and M6 straps (0.288 um, 4.32 um pitch). The M6 straps are the
+partition's supply pins. The SRAMs obstruct M1 to M4 only, so the M5 straps
+run over them and connect to their M4 supply pins.
+
+The top has the same grid in its strips and adds M7 straps (0.544 um,
+8.64 um pitch) over the whole outline, which connect to the M6 pins of every
+partition. The M6 to M7 vias use a cut pitch of 0.34 x 0.08 um, because the
+default via arrays break the V6 spacing rule. The event SRAM on its side has
+its M4 supply pins running north-south, so they are connected from the M6
+straps.
+
+6 Scan
+------
+
+After the floorplan, every ``DFFHQN`` flop is replaced in place by the
+``SDFH`` flop of the same drive, which keeps its name and its data polarity
+(both have only ``QN``). Its ``SE`` pin is connected to ``scan_en``.
+
+After global placement the flops are stitched by location. Each partition has
+four chains on ``clk``. The flops are cut into four slices of equal count from
+west to east. Each chain climbs the west half of its slice and comes back down
+the east half, so that it starts and ends near the south edge, where the scan
+ports are. At the top, chains 0 to 3 run on ``clk`` from west to east through
+the top's flops and the partitions' chains of the same number, and chain 4
+holds the ``ring_clk`` flops. A chain never holds flops of two clocks, and
+never ends on the first stage of a synchronizer.
+
+The chains are written to ``scan_chains.txt`` in the results of the run, one
+line for each chain followed by its elements in shift order.
+
+7 Spare groups
+--------------
+
+A spare group contains two NAND2, two NOR2, three inverters, two AO22, one
+tie-high, one tie-low and two scan flops. Each master is the smallest of its
+function in the RVT library, and the group is 1.443 um2. One AO22, with an
+inverter on its select, serves as the 2:1 mux that the library lacks. Every
+input of the group is tied to its own tie-low cell, and the cells are kept
+from optimization.
+
+The groups are placed after global placement on a grid whose cells have a
+diagonal of at most 1.2 x 30 um, and whose count gives at least 1.8% of the
+cell area. The margin over the required 1.5% covers the growth of the cell
+area by the clock tree and repair. A grid point that falls on an SRAM is moved
+sideways into the nearest channel. At the top, grid points on a partition are
+dropped, because each partition is covered by its own groups, and the
+coverage is measured over the core less the partitions and the blocked gaps.
+
+The groups of the first placement of the load unit are given in the following
+table.
+
+===========  ======  ===========  =============  ==================
+Level        Grid    Groups       Share          Farthest point
+===========  ======  ===========  =============  ==================
+flb_load     6 x 8   48           1.87%          9.0 um
+===========  ======  ===========  =============  ==================
+
+8 Checks
+--------
+
+The placed DEF of each level is held to these targets by the project's own
+scripts, which run in OpenROAD's Python. Each prints a table of figures,
+limits and results, and exits non-zero on any miss or on an input that it
+cannot read.
+
+=========================  ==========================================================
+Script                     Figures
+=========================  ==========================================================
+``check_floorplan.py``     utilization, SLVT share (at most 35% of the cells), outline
+                           ratio (4.5 to 5.5 at the top), macro orientation, SRAM pin
+                           side, channel widths (at most 12 um), cells in SRAM
+                           keep-outs, pin sides, routing and supply layers
+``check_spares.py``        group count and content, tied inputs, area share (at least
+                           1.5%), farthest point of the core (at most 30 um)
+``check_scan.py``          flops without scan, complete chains, clocks of each chain,
+                           chain ends on synchronizers, scan flops off every chain
+=========================  ==========================================================
+
+A check is run as
+``openroad -python -exit scripts/check_floorplan.py --level flb_bank --def
+PLACED.def``. The settings of the level are read from its ``config.mk``.
+``make -f tests/cases/Makefile`` runs each check on a small bad input in
+``tests/cases`` and passes only when the expected figure fails.

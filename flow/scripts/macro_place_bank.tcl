@@ -1,0 +1,137 @@
+# ----------------------------------------------------------------
+# macro_place_bank.tcl
+# SRAM columns of the flow-table bank
+# ----------------------------------------------------------------
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+set site  [[lindex [$block getRows] 0] getSite]
+set site_width [$site getWidth]
+set row_height [$site getHeight]
+
+proc snap_up {value grid} {
+  return [expr {int(ceil(double($value) / $grid)) * $grid}]
+}
+
+# ----------------------------------------------------------------
+# Macros by master height
+# ----------------------------------------------------------------
+
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+if {[llength $macros] == 0} {
+  utl::error FLW 901 "no SRAM found in [$block getName]"
+}
+
+set tallest 0
+foreach inst $macros {
+  set tallest [expr {max($tallest, [[$inst getMaster] getHeight])}]
+}
+
+set tall_macros  {}
+set short_macros {}
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $macros] {
+  if {[[$inst getMaster] getHeight] == $tallest} {
+    lappend tall_macros $inst
+  } else {
+    lappend short_macros $inst
+  }
+}
+
+# ----------------------------------------------------------------
+# Column order, west to east
+# ----------------------------------------------------------------
+
+# A tall SRAM is a column of its own. Shorter ones are stacked in
+# pairs, and their columns go in the middle of the row.
+set columns {}
+foreach inst $tall_macros {
+  lappend columns [list $inst]
+}
+set stacked {}
+for {set i 0} {$i < [llength $short_macros]} {incr i 2} {
+  lappend stacked [lrange $short_macros $i [expr {$i + 1}]]
+}
+set middle [expr {[llength $columns] / 2}]
+set columns [linsert $columns $middle {*}$stacked]
+
+# ----------------------------------------------------------------
+# Column pitch and row position
+# ----------------------------------------------------------------
+
+set channel [expr {round($::env(FLB_MACRO_CHANNEL) * $dbu)}]
+set column_width 0
+foreach inst $macros {
+  set column_width [expr {max($column_width, [[$inst getMaster] getWidth])}]
+}
+set pitch  [snap_up [expr {$column_width + $channel}] $site_width]
+set core_x [$core xMin]
+set core_y [$core yMin]
+set free_y [expr {[$core dy] - $tallest}]
+set y_base [expr {$core_y + int($free_y / 2 / $row_height) * $row_height}]
+
+set last_edge [expr {$core_x + $channel + ([llength $columns] - 1) * $pitch + $column_width}]
+if {$last_edge > [$core xMax]} {
+  utl::error FLW 902 "SRAM row needs [expr {($last_edge - $core_x) / double($dbu)}] um of core width"
+}
+
+# ----------------------------------------------------------------
+# Placement, every SRAM R0 with its pins on the west edge
+# ----------------------------------------------------------------
+
+set column 0
+foreach stack $columns {
+  set x [expr {$core_x + $channel + $column * $pitch}]
+  set y $y_base
+  foreach inst $stack {
+    $inst setOrient R0
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    puts [format "  %-40s %-18s x %8.3f y %8.3f R0" [$inst getName] \
+      [[$inst getMaster] getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    set y [expr {$y + [[$inst getMaster] getHeight]}]
+  }
+  incr column
+}
+
+# ----------------------------------------------------------------
+# Pin side check
+# ----------------------------------------------------------------
+
+foreach inst $macros {
+  set box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set pin_box [$iterm getBBox]
+    if {[$pin_box xMin] - [$box xMin] > $site_width} {
+      utl::error FLW 903 "[$inst getName]/[[$iterm getMTerm] getName] is not on the west edge"
+    }
+  }
+}
+
+# ----------------------------------------------------------------
+# Soft blockages at the channel mouths
+# ----------------------------------------------------------------
+
+# The global placer packs the ends of each channel, where its row
+# bus turns into the bands above and below the SRAMs. Soft blockages
+# keep those ends for wires and leave them open to legalization.
+set mouth [expr {8 * $row_height}]
+for {set column 0} {$column < [llength $columns]} {incr column} {
+  set x_east [expr {$core_x + $channel + $column * $pitch}]
+  set x_west [expr {$x_east - $channel}]
+  if {$column > 0} {
+    set x_west [expr {$x_east - $pitch + $column_width}]
+  }
+  foreach y [list $y_base [expr {$y_base + $tallest - $mouth}]] {
+    set blockage [odb::dbBlockage_create $block $x_west $y $x_east [expr {$y + $mouth}]]
+    $blockage setSoft
+  }
+}

@@ -1,0 +1,77 @@
+# ----------------------------------------------------------------
+# macro_place_top.tcl
+# Partition row and event SRAM of the top
+# ----------------------------------------------------------------
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+
+proc ::flb_instances_of {block master_name} {
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found $inst
+    }
+  }
+  return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
+}
+
+# ----------------------------------------------------------------
+# Partition row, west to east
+# ----------------------------------------------------------------
+
+# Banks 0 and 1 stand west of the load unit, banks 2 and 3 east of it
+set banks [flb_instances_of $block flb_bank]
+set loads [flb_instances_of $block flb_load]
+if {[llength $banks] != 4 || [llength $loads] != 1} {
+  utl::error FLW 950 "expected four flb_bank and one flb_load, found [llength $banks] and [llength $loads]"
+}
+set row [concat [lrange $banks 0 1] $loads [lrange $banks 2 3]]
+
+set strip [expr {round($::env(FLB_STRIP_HEIGHT) * $dbu)}]
+set gap   [expr {round($::env(FLB_PARTITION_GAP) * $dbu)}]
+set x [$core xMin]
+set y [expr {[$core yMin] + $strip}]
+foreach inst $row {
+  $inst setOrient R0
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+  set x [expr {$x + [[$inst getMaster] getWidth] + $gap}]
+}
+
+# The gaps between partitions are narrower than a spare group and
+# carry top-level wires only, so they are kept free of cells.
+set height [[[lindex $row 0] getMaster] getHeight]
+foreach inst [lrange $row 0 end-1] {
+  set box [$inst getBBox]
+  odb::dbBlockage_create $block [$box xMax] $y [expr {[$box xMax] + $gap}] [expr {$y + $height}]
+}
+if {$x - $gap > [$core xMax]} {
+  utl::error FLW 951 "partition row needs [expr {($x - $gap - [$core xMin]) / double($dbu)}] um"
+}
+set row_top [expr {$y + [[[lindex $row 0] getMaster] getHeight]}]
+if {$row_top + $strip > [$core yMax]} {
+  utl::error FLW 952 "north strip is lower than $::env(FLB_STRIP_HEIGHT) um"
+}
+
+# ----------------------------------------------------------------
+# Event SRAM in the south strip
+# ----------------------------------------------------------------
+
+# The SRAM is 28 um tall in R0 and the strip is lower, so it lies on
+# its side (R270) with its pins facing north into the strip's logic.
+# It stands near the west end, beside the ring station.
+set event_srams [flb_instances_of $block fakeregfile_64x64]
+if {[llength $event_srams] != 1} {
+  utl::error FLW 953 "expected one event SRAM, found [llength $event_srams]"
+}
+set event_sram [lindex $event_srams 0]
+$event_sram setOrient R270
+$event_sram setLocation [expr {[$core xMin] + round(21.6 * $dbu)}] [$core yMin]
+$event_sram setPlacementStatus FIRM
+
+set box [$event_sram getBBox]
+if {[$box yMax] > [$core yMin] + $strip} {
+  utl::error FLW 954 "event SRAM reaches above the south strip"
+}

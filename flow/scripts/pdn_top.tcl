@@ -1,0 +1,65 @@
+# ----------------------------------------------------------------
+# pdn_top.tcl
+# Top power grid with M7 straps
+# ----------------------------------------------------------------
+
+# ----------------------------------------------------------------
+# Supply nets
+# ----------------------------------------------------------------
+
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ----------------------------------------------------------------
+# Strip grid, M1 to M7
+# ----------------------------------------------------------------
+
+define_pdn_grid -name core -voltage_domains CORE -pins M7
+
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 4.32 -offset 0.30
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.192 -pitch 8.64 -offset 1.0
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# pdngen's default V6 arrays break the cut spacing rule, which shows
+# only at sign-off. The cut pitch here keeps them legal.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+# ----------------------------------------------------------------
+# Partitions and the event SRAM
+# ----------------------------------------------------------------
+
+# The M7 straps continue over every partition at the strip grid's
+# pitch and drop onto the partition's M6 supply pins.
+set partition_masters {}
+set sram_masters {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    continue
+  }
+  if {[string match fake* [$master getName]]} {
+    lappend sram_masters [$master getName]
+  } else {
+    lappend partition_masters [$master getName]
+  }
+}
+
+define_pdn_grid -name partitions -voltage_domains CORE -macro \
+  -cells [lsort -unique $partition_masters] -halo {0 0 0 0}
+add_pdn_stripe -grid partitions -layer M7 -width 0.544 -spacing 0.192 -pitch 8.64 -offset 1.0
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+# On its side the event SRAM's M4 supply pins run north-south, along
+# the M5 straps, so they are reached from the M6 straps instead.
+define_pdn_grid -name event_sram -voltage_domains CORE -macro \
+  -cells [lsort -unique $sram_masters] -halo {0.54 0.54 0.54 0.54}
+add_pdn_connect -grid event_sram -layers {M4 M6}

@@ -1,0 +1,282 @@
+# ----------------------------------------------------------------
+# scan_stitch.tcl
+# Scan chains stitched by placed location
+# ----------------------------------------------------------------
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+
+# Chains of each clock, as "clock:chain,chain"
+set domains $::env(FLB_SCAN_DOMAINS)
+
+# Ports that reach flops without a register of the same clock first
+set async_ports {}
+if {[info exists ::env(FLB_ASYNC_PORTS)]} {
+  set async_ports $::env(FLB_ASYNC_PORTS)
+}
+
+# ----------------------------------------------------------------
+# Tracing helpers
+# ----------------------------------------------------------------
+
+proc ::flb_driver {net} {
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      return [list port [$bterm getName]]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [list pin $iterm]
+    }
+  }
+  return {}
+}
+
+# Follow a net back through buffers, inverters and clock gates
+proc ::flb_source {net} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set driver [flb_driver $net]
+    if {[llength $driver] == 0} {
+      return {}
+    }
+    lassign $driver kind object
+    if {$kind eq "port"} {
+      return $driver
+    }
+    set inst [$object getInst]
+    set master [[$inst getMaster] getName]
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend inputs $iterm
+      }
+    }
+    if {[string match ICG* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[llength $inputs] == 1} {
+      set net [[lindex $inputs 0] getNet]
+    } else {
+      return [list inst $inst]
+    }
+  }
+  return {}
+}
+
+proc ::flb_clock_of {inst} {
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL"} {
+    set clock_pin [$inst findITerm clk]
+  }
+  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+    return ""
+  }
+  set source [flb_source [$clock_pin getNet]]
+  if {[lindex $source 0] eq "port"} {
+    return [lindex $source 1]
+  }
+  return ""
+}
+
+# ----------------------------------------------------------------
+# Chain members
+# ----------------------------------------------------------------
+
+# Spare flops keep their tied inputs and join no chain. A hardened
+# partition joins each chain of its clock with its own chain of the
+# same number.
+set members [dict create]
+set partitions {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    if {[$inst findITerm scan_in\[0\]] ne "NULL"} {
+      lappend partitions $inst
+    }
+    continue
+  }
+  if {![string match SDFH* [$master getName]] || [string match spare_* [$inst getName]]} {
+    continue
+  }
+  dict lappend members [flb_clock_of $inst] $inst
+}
+
+proc ::flb_center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Synchronizer first stages, which must never end a chain
+proc ::flb_first_stage {inst clock async_ports} {
+  set net [[$inst findITerm D] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  set source [flb_source $net]
+  lassign $source kind object
+  if {$kind eq "port"} {
+    return [expr {[lsearch -exact $async_ports $object] >= 0}]
+  }
+  if {$kind eq "inst" && [[$object getMaster] isSequential]} {
+    return [expr {[flb_clock_of $object] ne $clock}]
+  }
+  return 0
+}
+
+# ----------------------------------------------------------------
+# Location order
+# ----------------------------------------------------------------
+
+# Each chain gets an equal slice of its flops from west to east. It
+# climbs the west half of the slice and comes back down the east
+# half, so that it starts and ends at the south edge, where the scan
+# ports are placed.
+set band [expr {round(2.16 * $dbu)}]
+proc ::flb_serpentine {insts band upward} {
+  set keyed {}
+  foreach inst $insts {
+    lassign [flb_center $inst] x y
+    set row [expr {($y - [[[ord::get_db_block] getCoreArea] yMin]) / $band}]
+    if {!$upward} {
+      set row [expr {-$row}]
+    }
+    set x_key [expr {($row % 2 == 0) ? $x : -$x}]
+    lappend keyed [list $row $x_key $inst]
+  }
+  set ordered {}
+  foreach item [lsort -integer -index 1 $keyed] {
+    lappend ordered $item
+  }
+  set result {}
+  foreach item [lsort -integer -index 0 $ordered] {
+    lappend result [lindex $item 2]
+  }
+  return $result
+}
+
+proc ::flb_by_x {insts} {
+  set keyed {}
+  foreach inst $insts {
+    lappend keyed [list [lindex [flb_center $inst] 0] $inst]
+  }
+  set result {}
+  foreach item [lsort -integer -index 0 $keyed] {
+    lappend result [lindex $item 1]
+  }
+  return $result
+}
+
+# ----------------------------------------------------------------
+# Stitching
+# ----------------------------------------------------------------
+
+proc ::flb_connect {iterm net} {
+  if {[$iterm getNet] ne "NULL"} {
+    $iterm disconnect
+  }
+  $iterm connect $net
+}
+
+set chain_file [file join $::env(RESULTS_DIR) scan_chains.txt]
+set out [open $chain_file w]
+puts $out "# chain scan_in scan_out clock length"
+
+set stitched_clocks {}
+foreach domain $domains {
+  lassign [split $domain :] clock chain_list
+  set chains [split $chain_list ,]
+  set count [llength $chains]
+  lappend stitched_clocks $clock
+  set flops {}
+  if {[dict exists $members $clock]} {
+    set flops [flb_by_x [dict get $members $clock]]
+  }
+
+  set clock_partitions {}
+  foreach inst $partitions {
+    if {[flb_clock_of $inst] eq $clock} {
+      lappend clock_partitions $inst
+    }
+  }
+
+  for {set k 0} {$k < $count} {incr k} {
+    set chain [lindex $chains $k]
+    if {[llength $clock_partitions] > 0} {
+      # At the top, every chain of the clock runs west to east through
+      # the partitions and takes every count-th flop on its way.
+      set slice {}
+      for {set i $k} {$i < [llength $flops]} {incr i $count} {
+        lappend slice [lindex $flops $i]
+      }
+      set elements [flb_by_x [concat $slice $clock_partitions]]
+    } else {
+      set first [expr {$k * [llength $flops] / $count}]
+      set last  [expr {($k + 1) * [llength $flops] / $count - 1}]
+      set slice [lrange $flops $first $last]
+      set half [expr {[llength $slice] / 2}]
+      set elements [concat \
+        [flb_serpentine [lrange $slice 0 [expr {$half - 1}]] $band 1] \
+        [flb_serpentine [lrange $slice $half end] $band 0]]
+    }
+
+    if {[llength $elements] > 1 && [lsearch -exact $partitions [lindex $elements end]] < 0 \
+        && [flb_first_stage [lindex $elements end] $clock $async_ports]} {
+      set elements [lreplace $elements end-1 end [lindex $elements end] [lindex $elements end-1]]
+    }
+
+    set scan_in  [$block findBTerm scan_in\[$chain\]]
+    set scan_out [$block findBTerm scan_out\[$chain\]]
+    if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
+      utl::error FLW 930 "chain $chain has no scan_in/scan_out port"
+    }
+
+    set net [$scan_in getNet]
+    puts $out "chain $chain scan_in\[$chain\] scan_out\[$chain\] $clock [llength $elements]"
+    foreach element $elements {
+      if {[lsearch -exact $partitions $element] >= 0} {
+        flb_connect [$element findITerm scan_in\[$chain\]] $net
+        set output [$element findITerm scan_out\[$chain\]]
+        puts $out "  [$element getName]/scan_in\[$chain\] [$element getName]/scan_out\[$chain\]"
+      } else {
+        flb_connect [$element findITerm SI] $net
+        set output [$element findITerm QN]
+        puts $out "  [$element getName] inverting"
+      }
+      set net [$output getNet]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "scan${chain}_net_[$element getId]"]
+        $output connect $net
+      }
+    }
+
+    # The scan output is tied low in the RTL. Its tie cell goes too
+    # when nothing else hangs on it.
+    set out_net [$scan_out getNet]
+    $scan_out disconnect
+    $scan_out connect $net
+    set loads 0
+    set ties {}
+    foreach iterm [$out_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      } elseif {[string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+        lappend ties [$iterm getInst]
+      }
+    }
+    if {$loads == 0 && [llength [$out_net getBTerms]] == 0} {
+      foreach tie $ties {
+        odb::dbInst_destroy $tie
+      }
+      odb::dbNet_destroy $out_net
+    }
+    utl::info FLW 931 "chain $chain on $clock: [llength $elements] elements"
+  }
+}
+close $out
+
+foreach clock [dict keys $members] {
+  if {[lsearch -exact $stitched_clocks $clock] < 0} {
+    utl::error FLW 932 "[llength [dict get $members $clock]] scan flops on clock '$clock' belong to no chain"
+  }
+}

@@ -1,0 +1,56 @@
+# ----------------------------------------------------------------
+# layout_picture.tcl
+# Small PNG of a placed level
+# ----------------------------------------------------------------
+
+# Run as: FLB_DEF=placed.def FLB_PNG=level.png [FLB_LEFS="a.lef b.lef"]
+#   QT_QPA_PLATFORM=offscreen openroad -exit scripts/layout_picture.tcl
+# FLB_LEFS adds macro and partition views to the platform's own.
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+if {[info exists ::env(FLB_LEFS)]} {
+  foreach lef $::env(FLB_LEFS) {
+    read_lef $lef
+  }
+}
+read_def $::env(FLB_DEF)
+
+# ----------------------------------------------------------------
+# View
+# ----------------------------------------------------------------
+
+# The GUI draws only once it runs, so the view is a proc that
+# gui::show starts and that closes it again.
+proc flb_draw {} {
+  gui::set_display_controls "*" visible false
+  gui::set_display_controls "Layers/*" visible true
+  gui::set_display_controls "Instances/*" visible true
+  gui::set_display_controls "Nets/*" visible false
+  gui::set_display_controls "Nets/Power" visible false
+  gui::set_display_controls "Nets/Ground" visible false
+  gui::set_display_controls "Shape Types/*" visible true
+  gui::set_display_controls "Shape Types/Routing/*" visible false
+  gui::set_display_controls "Misc/Instances/*" visible false
+  gui::set_display_controls "Misc/Instances/Pins" visible true
+  gui::set_display_controls "Misc/Instances/Blockages" visible true
+  gui::set_display_controls "Misc/Scale bar" visible true
+  gui::set_display_controls "Blockages/*" visible true
+
+  # Spare groups stand out in a colour of their own
+  gui::clear_highlights -1
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+      gui::highlight_inst [$inst getName] 3
+    }
+  }
+
+  gui::fit
+  set width [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDX]]
+  save_image -resolution [expr {$width / 800.0}] $::env(FLB_PNG)
+}
+
+gui::show flb_draw false
