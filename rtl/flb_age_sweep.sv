@@ -1,0 +1,100 @@
+// ----------------------------------------------------------------
+// flb_age_sweep.sv
+// Aging sweep timer and per-slot age update
+// ----------------------------------------------------------------
+
+module flb_age_sweep
+  import flb_pkg::*;
+(
+  input  logic                    clk,
+  input  logic                    rst_n,
+
+  input  logic                    enable,
+  input  logic [15:0]             age_period,
+  input  logic [6:0]              age_limit,
+  input  logic                    done,
+  output logic                    pending,
+  output logic [7:0]              row,
+
+  input  logic [SLOTS-1:0][79:0]  row_data,
+  output logic [SLOTS-1:0][15:0]  new_bind,
+  output logic [SLOTS-1:0]        report,
+  output logic [SLOTS-1:0]        parity_bad
+);
+
+  // ----------------------------------------------------------------
+  // Period and row pointer
+  // ----------------------------------------------------------------
+
+  logic [15:0] wait_count;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wait_count <= '0;
+      pending    <= 1'b0;
+      row        <= '0;
+    end else begin
+      if (done) begin
+        pending <= 1'b0;
+        row     <= row + 8'd1;
+      end else if (enable && !pending && age_period != 16'd0) begin
+        if (wait_count >= age_period - 16'd1) begin
+          wait_count <= '0;
+          pending    <= 1'b1;
+        end else begin
+          wait_count <= wait_count + 16'd1;
+        end
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------
+  // Slot update
+  // ----------------------------------------------------------------
+
+  logic aging_on;
+
+  assign aging_on = age_limit != 7'd0;
+
+  for (genvar s = 0; s < SLOTS; s++) begin : g_slot
+    logic [15:0] binding;
+    logic        valid;
+    logic        pinned;
+    logic        parity_ok;
+    logic [6:0]  age;
+    logic [6:0]  age_next;
+    (* keep *)
+    logic        evict_n;
+    logic        evict;
+    logic [15:0] bind_next;
+
+    assign binding      = row_data[s][15:0];
+    assign valid     = binding[15];
+    assign pinned    = binding[14];
+    assign age       = binding[7:1];
+    assign parity_ok = ~^row_data[s];
+
+    assign age_next = (!aging_on || age == 7'd127) ? age : age + 7'd1;
+
+    // Kept active low beside pinned: stepping B gates it with one spare NOR2
+    // per slot, evict = NOR2(evict_n, pinned), so that pinned slots stay.
+    assign evict_n = ~(aging_on & valid & parity_ok & (age_next >= age_limit));
+    assign evict   = ~evict_n;
+
+    assign parity_bad[s] = valid & ~parity_ok;
+    assign report[s]     = evict | parity_bad[s];
+
+    // Parity is updated by the bits that change, so a bad slot stays bad
+    always_comb begin
+      bind_next      = binding;
+      bind_next[7:1] = (valid && parity_ok) ? age_next : age;
+      if (report[s]) begin
+        bind_next[15] = 1'b0;
+      end
+      bind_next[0] = binding[0] ^ (^(binding[15:1] ^ bind_next[15:1]));
+    end
+
+    assign new_bind[s] = bind_next;
+  end
+
+endmodule
