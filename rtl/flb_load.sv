@@ -47,6 +47,18 @@ module flb_load
   assign scan_out    = '0;
 
   // ----------------------------------------------------------------
+  // Reset input register
+  // ----------------------------------------------------------------
+
+  // The partition reset arrives from a register in the top; it is taken into a
+  // register here as well, so that its fan-out tree starts inside the partition.
+  logic reset_n;
+
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
+  // ----------------------------------------------------------------
   // Input registers
   // ----------------------------------------------------------------
 
@@ -64,7 +76,7 @@ module flb_load
   logic [7:0]  cfg_wdata_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       req_valid   <= 1'b0;
       upd_valid_q <= 1'b0;
       cfg_we_q    <= 1'b0;
@@ -97,7 +109,7 @@ module flb_load
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < 64; p++) begin
-      if (!rst_n) begin
+      if (!reset_n) begin
         weights[p] <= WEIGHT_RESET;
       end else if (cfg_we_q && cfg_addr_q == 8'(p)) begin
         weights[p] <= cfg_wdata_q;
@@ -106,7 +118,7 @@ module flb_load
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       decay_shift <= DECAY_RESET;
     end else if (cfg_we_q && cfg_addr_q == ADDR_DECAY) begin
       decay_shift <= cfg_wdata_q[3:0];
@@ -131,7 +143,7 @@ module flb_load
 
   flb_load_pick u_pick (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (reset_n),
     .req_valid (req_valid),
     .req_group (req_group),
     .req_mask  (req_mask),
@@ -150,7 +162,7 @@ module flb_load
 
   flb_load_counters u_counters (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (reset_n),
     .pick_hot    (win_hot),
     .pick_add    (win_add),
     .upd_valid   (upd_valid_q),
@@ -166,7 +178,7 @@ module flb_load
   // ----------------------------------------------------------------
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       pick_done <= 1'b0;
     end else begin
       pick_done <= win_valid;
@@ -196,7 +208,7 @@ module flb_load
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       cfg_rvalid <= 1'b0;
     end else begin
       cfg_rvalid <= cfg_re_q;
