@@ -1,0 +1,49 @@
+# --------------------------------------------------------------------
+# tools.mk
+# Tool names and their command lines
+# --------------------------------------------------------------------
+
+TOOLS_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+
+# --------------------------------------------------------------------
+# Programs
+# --------------------------------------------------------------------
+
+SYNTH_EXE    := gatesyn
+OPENROAD_EXE := /usr/local/bin/laypnr
+SIM_EXE      := poppy
+EQUIV_EXE    := eqcheck
+
+export OPENROAD_EXE
+
+# --------------------------------------------------------------------
+# Synthesis
+# --------------------------------------------------------------------
+
+# $(SYNTH) LEVEL OUT_DIR SDC BOXES THREADS FILE...
+SYNTH = $(SYNTH_EXE) $(TOOLS_DIR)/synth.tcl
+
+# --------------------------------------------------------------------
+# Layout databases
+# --------------------------------------------------------------------
+
+# The router's databases are not readable by OpenROAD, so every database
+# that leaves the flow is written again as DEF and Verilog.
+# DB=IN.odb DEF=OUT.def NETLIST=OUT.v $(DUMP_DB)
+DUMP_DB = $(OPENROAD_EXE) -no_init -no_splash -threads $(THREADS) -exit $(TOOLS_DIR)/dump_db.tcl
+
+# Gate after global placement: LEVEL=... DB=... SDC=... $(CHECK_PLACED)
+CHECK_PLACED = $(OPENROAD_EXE) -no_init -no_splash -threads $(THREADS) -exit $(TOOLS_DIR)/check_placed.tcl
+
+# --------------------------------------------------------------------
+# Equivalence
+# --------------------------------------------------------------------
+
+# $(EQUIV) LEVEL NETLIST WORK_DIR THREADS FILE...
+EQUIV = $(TOOLS_DIR)/equiv.sh
+
+# --------------------------------------------------------------------
+# Versions
+# --------------------------------------------------------------------
+
+TOOL_VERSIONS = $(SYNTH_EXE) --version; $(OPENROAD_EXE) --version; $(SIM_EXE) --version; $(EQUIV_EXE) --version
