@@ -1,0 +1,225 @@
+# --------------------------------------------------------------------
+# Makefile
+# Sealane-FLB build, checks and sign-off
+# --------------------------------------------------------------------
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DEFAULT_GOAL := help
+
+include tools/tools.mk
+
+LEVELS  := flb_load flb_bank flb_top
+BUILD   := build
+THREADS ?= 4
+
+# Planned cell counts, for the report after synthesis
+ESTIMATE_flb_bank := 19000
+ESTIMATE_flb_load := 18000
+ESTIMATE_flb_top  := 17000
+
+# Hardened partitions, black boxes in the top's synthesis
+BOXES_flb_top  := flb_bank,flb_load
+BOXES_flb_bank := -
+BOXES_flb_load := -
+
+design_json = $(if $(filter flb_top,$1),design.json,designs/$1.json)
+rtl_files   = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(call design_json,$1))
+
+# --------------------------------------------------------------------
+# Content hashes
+# --------------------------------------------------------------------
+
+# A stage is redone when the sha256 of one of its inputs changes, never for
+# a date alone. Each .hash file holds the sums and is rewritten only when
+# they differ, so a touched file rebuilds nothing that is still current.
+define content_hash
+@mkdir -p $(@D)
+@sha256sum $1 > $@.new
+@echo 'settings: $2' >> $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: FORCE
+.SECONDARY:
+FORCE:
+
+$(BUILD):
+	@if [ ! -e $@ ]; then mkdir -p $@; fi
+
+# --------------------------------------------------------------------
+# Synthesis
+# --------------------------------------------------------------------
+
+SYNTH_TOOLING := tools/synth.tcl tools/tools.mk
+
+.PHONY: synth $(addprefix synth-,$(LEVELS))
+synth: $(addprefix synth-,$(LEVELS))
+$(addprefix synth-,$(LEVELS)): synth-%: $(BUILD)/%/synth.v
+
+.SECONDEXPANSION:
+
+$(BUILD)/%/synth.hash: FORCE | $(BUILD)
+	$(call content_hash,$(call rtl_files,$*) constraints/$*.func.sdc $(SYNTH_TOOLING),$(BOXES_$*))
+
+$(BUILD)/%/synth.v: $(BUILD)/%/synth.hash
+	rm -rf $(@D)/synth.stages
+	$(SYNTH) $* $(@D) constraints/$*.func.sdc $(BOXES_$*) $(THREADS) $(call rtl_files,$*) > $(@D)/synth.log 2>&1 \
+	    || { tail -30 $(@D)/synth.log; exit 1; }
+	@awk -v estimate=$(ESTIMATE_$*) -v level=$* ' \
+	    $$1 ~ /_ASAP7_75t_(R|L|SL)$$/ { cells++; if ($$1 ~ /_SL$$/) slvt++ } \
+	    END { printf "%s: %d cells against %d planned (%+.0f%%), SLVT %.1f%%\n", \
+	          level, cells, estimate, 100 * (cells / estimate - 1), 100 * slvt / cells }' \
+	    $@ | tee $(@D)/synth.counts
+
+# --------------------------------------------------------------------
+# Floorplan and placement
+# --------------------------------------------------------------------
+
+# The layout runs the stock flow with the settings in flow/LEVEL/config.mk.
+# FLOW_CONFIG, FLOW_SDC and FLOW_WORK are what a level's settings may read.
+FLOW_CONFIG = $(abspath flow/$*/config.mk)
+FLOW_SDC    = $(abspath constraints/$*.func.sdc)
+FLOW_WORK   = $(abspath $(BUILD)/$*/flow)
+FLOW_RESULT = $(FLOW_WORK)/results/asap7/$*/base
+FLOW_INPUTS = $(wildcard flow/common.mk flow/$*/* flow/scripts/*) constraints/$*.func.sdc constraints/$*.shift.sdc tools/tools.mk
+
+FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) FLB_ROOT=$(CURDIR) FLB_BUILD=$(abspath $(BUILD)) \
+    SYNTH_NETLIST_FILES=$(abspath $(BUILD)/$*/synth.v) SDC_FILE=$(FLOW_SDC) \
+    OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(THREADS)
+
+.PHONY: floorplan place gpl $(foreach level,$(LEVELS),floorplan-$(level) place-$(level) gpl-$(level))
+floorplan: $(addprefix floorplan-,$(LEVELS))
+place:     $(addprefix place-,$(LEVELS))
+$(addprefix floorplan-,$(LEVELS)): floorplan-%: $(BUILD)/%/floorplan.odb
+$(addprefix gpl-,$(LEVELS)):       gpl-%:       $(BUILD)/%/gpl.def
+$(addprefix place-,$(LEVELS)):     place-%:     $(BUILD)/%/place.def
+
+$(BUILD)/%/floorplan.hash: $(BUILD)/%/synth.v FORCE
+	$(call content_hash,$< $(FLOW_INPUTS),floorplan)
+
+$(BUILD)/%/floorplan.odb: $(BUILD)/%/floorplan.hash
+	$(FLOW_MAKE) floorplan > $(@D)/floorplan.log 2>&1 || { tail -30 $(@D)/floorplan.log; exit 1; }
+	cp $(FLOW_RESULT)/2_floorplan.odb $@
+
+# Global placement alone, the last stage in CI
+$(BUILD)/%/gpl.hash: $(BUILD)/%/floorplan.odb FORCE
+	$(call content_hash,$< $(FLOW_INPUTS),gpl)
+
+$(BUILD)/%/gpl.odb: $(BUILD)/%/gpl.hash
+	$(FLOW_MAKE) $(FLOW_RESULT)/3_3_place_gp.odb > $(@D)/gpl.log 2>&1 || { tail -30 $(@D)/gpl.log; exit 1; }
+	cp $(FLOW_RESULT)/3_3_place_gp.odb $@
+
+$(BUILD)/%/place.hash: $(BUILD)/%/gpl.odb FORCE
+	$(call content_hash,$< $(FLOW_INPUTS),place)
+
+$(BUILD)/%/place.odb: $(BUILD)/%/place.hash
+	$(FLOW_MAKE) place > $(@D)/place.log 2>&1 || { tail -30 $(@D)/place.log; exit 1; }
+	cp $(FLOW_RESULT)/3_place.odb $@
+
+# DEF and Verilog of a saved database, for the checks
+$(BUILD)/%.def: $(BUILD)/%.odb
+	DB=$< DEF=$@ NETLIST=$(basename $@).v $(DUMP_DB) > $(basename $@).dump.log 2>&1 \
+	    || { tail -20 $(basename $@).dump.log; exit 1; }
+
+# --------------------------------------------------------------------
+# Checks after placement
+# --------------------------------------------------------------------
+
+# Unconstrained endpoints, names that match nothing, illegal macros and
+# unconnected supplies stop the flow here.
+.PHONY: $(addprefix check-gpl-,$(LEVELS))
+$(addprefix check-gpl-,$(LEVELS)): check-gpl-%: $(BUILD)/%/gpl.def
+	LEVEL=$* DB=$(BUILD)/$*/gpl.odb SDC=constraints/$*.func.sdc $(CHECK_PLACED)
+	LEVEL=$* DB=$(BUILD)/$*/gpl.odb SDC=constraints/$*.shift.sdc $(CHECK_PLACED)
+
+# Equivalence of the netlist after global placement with the RTL
+.PHONY: $(addprefix equiv-,$(LEVELS))
+$(addprefix equiv-,$(LEVELS)): equiv-%: $(BUILD)/%/gpl.def
+	$(EQUIV) $* $(BUILD)/$*/gpl.v $(BUILD)/$*/synth.stages $(BUILD)/$*/equiv $(THREADS) $(call rtl_files,$*)
+
+# Floorplan and scan targets, by the layout's own scripts. OpenROAD's Python
+# ends with 1 even after sys.exit(0), so each check's closing line is read
+# instead of its exit status.
+TARGET_LEVEL   ?= flb_bank
+TARGET_DEF     ?= $(BUILD)/$(TARGET_LEVEL)/gpl.def
+TARGET_SCRIPTS := check_floorplan check_scan check_spares
+
+.PHONY: targets
+targets: $(TARGET_DEF)
+	@failed=0; \
+	for check in $(TARGET_SCRIPTS); do \
+	    log=$(BUILD)/$(TARGET_LEVEL)/$$check.log; \
+	    openroad -python scripts/$$check.py --level $(TARGET_LEVEL) --def $(TARGET_DEF) > $$log 2>&1; \
+	    sed -n '/^---/,/ passed, /p' $$log; \
+	    if grep -qE '^[0-9]+ passed, 0 failed$$' $$log; then \
+	        echo "$$check: pass"; \
+	    else \
+	        echo "$$check: FAIL (see $$log)"; failed=1; \
+	    fi; \
+	done; \
+	exit $$failed
+
+# --------------------------------------------------------------------
+# Sign-off
+# --------------------------------------------------------------------
+
+.PHONY: bench early signoff $(addprefix early-,$(LEVELS)) $(addprefix signoff-,$(LEVELS))
+bench:
+	signoff run signoff/flb_top.toml --only lock,design,bench
+
+# A level that CI places is judged on its placed DEF, the others on their
+# synthesized netlists.
+EARLY_INPUT_flb_bank := $(BUILD)/flb_bank/gpl.def
+EARLY_INPUT_flb_load := $(BUILD)/flb_load/synth.v
+EARLY_INPUT_flb_top  := $(BUILD)/flb_top/synth.v
+
+early: $(addprefix early-,$(LEVELS))
+$(addprefix early-,$(LEVELS)): early-%: $$(EARLY_INPUT_$$*)
+	signoff run signoff/$*.toml --early $<
+
+# Partitions first, because the top reads their reports
+signoff: $(addprefix signoff-,$(LEVELS))
+signoff-flb_top: signoff-flb_bank signoff-flb_load
+$(addprefix signoff-,$(LEVELS)): signoff-%:
+	signoff run signoff/$*.toml
+
+# --------------------------------------------------------------------
+# Models and CI
+# --------------------------------------------------------------------
+
+-include formal/model.mk
+
+# Every step runs, and a failed one does not stop the rest. A step that
+# hangs is stopped, so the whole stays within three hours. The bench gets
+# the longest time, because its simulator build alone takes minutes.
+CI_STEPS := bench \
+            synth-flb_load synth-flb_bank synth-flb_top \
+            gpl-flb_bank check-gpl-flb_bank equiv-flb_bank \
+            early-flb_bank early-flb_load early-flb_top \
+            targets
+
+.PHONY: ci versions help
+ci:
+	@rm -f $(BUILD)/ci.summary; passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    echo "== $$step"; \
+	    case $$step in bench) limit=2700 ;; *) limit=720 ;; esac; \
+	    if timeout $$limit $(MAKE) --no-print-directory $$step; then \
+	        passed=$$((passed + 1)); echo "== $$step: pass"; \
+	    else \
+	        failed=$$((failed + 1)); echo "== $$step: FAIL"; \
+	    fi; \
+	done; \
+	echo "$$passed passed, $$failed failed" | tee $(BUILD)/ci.summary; \
+	[ $$failed -eq 0 ]
+
+versions:
+	@$(TOOL_VERSIONS)
+
+help:
+	@echo "make synth | floorplan | place          every level (or synth-LEVEL and so on)"
+	@echo "make check-gpl-LEVEL | equiv-LEVEL      gates after global placement"
+	@echo "make bench | early | signoff | model | ci"
+	@echo "levels: $(LEVELS)"

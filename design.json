@@ -1,0 +1,81 @@
+{
+  "top": "flb_top",
+  "files": [
+    "rtl/flb_hash_tables.sv",
+    "rtl/flb_pkg.sv",
+    "rtl/flb_sync.sv",
+    "rtl/flb_reset_sync.sv",
+    "rtl/flb_icg.sv",
+    "rtl/flb_or2.sv",
+    "rtl/flb_sram_sig.sv",
+    "rtl/flb_sram_bind.sv",
+    "rtl/flb_sram_event.sv",
+    "rtl/flb_bank_index.sv",
+    "rtl/flb_bank_cmp.sv",
+    "rtl/flb_bank_cmd.sv",
+    "rtl/flb_bank_mq.sv",
+    "rtl/flb_rowbuf.sv",
+    "rtl/flb_age_sweep.sv",
+    "rtl/flb_bank.sv",
+    "rtl/flb_load_counters.sv",
+    "rtl/flb_load_pick.sv",
+    "rtl/flb_load.sv",
+    "rtl/flb_admit.sv",
+    "rtl/flb_key.sv",
+    "rtl/flb_merge.sv",
+    "rtl/flb_tracker.sv",
+    "rtl/flb_insert.sv",
+    "rtl/flb_filter.sv",
+    "rtl/flb_updq.sv",
+    "rtl/flb_dpipe.sv",
+    "rtl/flb_outbuf.sv",
+    "rtl/flb_tctl.sv",
+    "rtl/flb_record_queue.sv",
+    "rtl/flb_evlog.sv",
+    "rtl/flb_reg_bridge.sv",
+    "rtl/flb_core_regs.sv",
+    "rtl/flb_ring_regs.sv",
+    "rtl/flb_ring_station.sv",
+    "rtl/flb_ctrl.sv",
+    "rtl/flb_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk",      "period_ns": 1.12, "target_ns": 1.12},
+    {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "ring_rst_n", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "flb_tb",
+    "files": [
+      "tb/flb_ref_pkg.sv",
+      "tb/flb_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 30,
+    "plusargs": [
+      "+test=workload",
+      "+test=all_miss",
+      "+test=mixed",
+      "+test=all_hit",
+      "+test=backpressure",
+      "+test=port_down",
+      "+test=table_full",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=ring_log",
+      "+test=table_race"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "tb/flb_ref_pkg.sv",
+  "macros": ["flb_bank", "flb_load", "fakeram_256x128", "fakeram_256x64", "fakeregfile_64x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/flb_top/config.mk", "sdc": ["constraints/flb_top.func.sdc"]},
+  "goal": {"figure": "area", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,93 @@
+# --------------------------------------------------------------------
+# flb_top.toml
+# Sealane-FLB top-level sign-off configuration
+# --------------------------------------------------------------------
+
+include = "signoff/flb_top.limits.toml"
+design  = "design.json"
+
+# Views of the placed or finished partitions (-D bank_views=... for another)
+[vars]
+bank_views = "build/flb_bank/views"
+load_views = "build/flb_load/views"
+
+[files]
+synth = "build/flb_top/synth/flb_top.v"
+def   = "build/flb_top/final/flb_top.def"
+gds   = "build/flb_top/final/flb_top.gds"
+
+# --------------------------------------------------------------------
+# Modes
+# --------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/flb_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/flb_top.shift.sdc"]
+
+# --------------------------------------------------------------------
+# Partitions
+# --------------------------------------------------------------------
+
+[[macro]]
+name = "flb_bank"
+lef  = "$bank_views/flb_bank.lef"
+gds  = "build/flb_bank/final/flb_bank.gds"
+lib  = { slow = "$bank_views/flb_bank_slow.lib", typical = "$bank_views/flb_bank_typical.lib", fast = "$bank_views/flb_bank_fast.lib" }
+
+[[macro]]
+name = "flb_load"
+lef  = "$load_views/flb_load.lef"
+gds  = "build/flb_load/final/flb_load.gds"
+lib  = { slow = "$load_views/flb_load_slow.lib", typical = "$load_views/flb_load_typical.lib", fast = "$load_views/flb_load_fast.lib" }
+
+# --------------------------------------------------------------------
+# Memories
+# --------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+# The kit's own model of this register file has other ports than its LEF.
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.sv"]
+
+# --------------------------------------------------------------------
+# Scan
+# --------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flops are swapped for scan flops after the floorplan and stitched after global placement"
+
+# --------------------------------------------------------------------
+# Crossings: resets
+# --------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["rst_n"]
+reason = "core reset pin, synchronized on clk by two flops"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["ring_rst_n"]
+reason = "ring reset pin, synchronized on ring_clk by two flops"
+
+# --------------------------------------------------------------------
+# Crossings: ring and core (flb_ctrl)
+# --------------------------------------------------------------------
+
+# Each crossing between clk and ring_clk inside u_ctrl goes here, one entry
+# per scheme, with the synchronizer or qualifier that it passes.

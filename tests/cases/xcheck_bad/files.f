@@ -1,0 +1,1 @@
+flb_top.sv
