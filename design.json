@@ -41,12 +41,28 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk",      "period_ns": 1.12, "target_ns": 1.12},
-    {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 1.12,
+      "target_ns": 1.12
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "ring_rst_n", "active": "low", "sync": false}
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "flb_tb",
@@ -55,6 +71,7 @@
       "tb/flb_tb.sv"
     ],
     "inc": [],
+    "timescale": "1ns/1ps",
     "data": [],
     "seconds": 30,
     "plusargs": [
@@ -73,9 +90,26 @@
   },
   "spec": "doc/interface.rst",
   "model": "tb/flb_ref_pkg.sv",
-  "macros": ["flb_bank", "flb_load", "fakeram_256x128", "fakeram_256x64", "fakeregfile_64x64"],
+  "macros": [
+    "flb_bank",
+    "flb_load",
+    "fakeram_256x128",
+    "fakeram_256x64",
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/flb_top/config.mk", "sdc": ["constraints/flb_top.func.sdc"]},
-  "goal": {"figure": "area", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/flb_top/config.mk",
+    "sdc": [
+      "constraints/flb_top.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

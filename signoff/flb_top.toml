@@ -91,3 +91,28 @@ reason = "ring reset pin, synchronized on ring_clk by two flops"
 
 # Each crossing between clk and ring_clk inside u_ctrl goes here, one entry
 # per scheme, with the synchronizer or qualifier that it passes.
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ctrl.u_evlog.wptr_gray", "u_ctrl.u_evlog.rptr_gray"]
+reason = "Gray-coded event-log pointers, two flops in the reading domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ctrl.u_evlog.core_clear_req", "u_ctrl.u_evlog.core_clear_ack", "u_ctrl.u_evlog.ring_clear_req", "u_ctrl.u_evlog.ring_clear_ack"]
+reason = "log-clear request and acknowledge levels, each held until the other side answers"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ctrl.u_bridge.req_toggle", "u_ctrl.u_bridge.ack_toggle"]
+reason = "core-register access request and acknowledge toggles"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ctrl.u_bridge.held_write", "u_ctrl.u_bridge.held_addr", "u_ctrl.u_bridge.held_wdata"]
+reason = "access command held from the request toggle until the acknowledge returns, taken on clk after the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ctrl.u_bridge.held_rdata"]
+reason = "read data held from the acknowledge toggle until the next request, taken on ring_clk after the synchronized acknowledge"
