@@ -85,7 +85,8 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=ring_log",
-      "+test=table_race"
+      "+test=table_race",
+      "+test=table_move"
     ]
   },
   "spec": "doc/interface.rst",

@@ -264,7 +264,7 @@ Address          Name                 Domain  Access  Reset         Bits
 0x108 + 2b       ``SEED_LO(b)``       core    RW      section 10.4  [31:0] bank b seed bits 31:0
 0x109 + 2b       ``SEED_HI(b)``       core    RW      section 10.4  [31:0] bank b seed bits 63:32
 0x120            ``CNT_LEARNED``      core    RO      0             inserts and moves applied
-0x121            ``CNT_NOT_LEARNED``  core    RO      0             decisions flagged ``not_learned``
+0x121            ``CNT_NOT_LEARNED``  core    RO      0             misses put in the filter (rule 9)
 0x122            ``CNT_MOVE_OK``      core    RO      0             move searches that succeeded
 0x123            ``CNT_MOVE_FAIL``    core    RO      0             move searches that failed
 0x124            ``CNT_FAILOVER``     core    RO      0             rebind writes sent

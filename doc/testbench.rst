@@ -27,6 +27,10 @@ never line up with the core clock. Inputs are driven on the falling edge of
 their clock and outputs are sampled on the rising edge. A watchdog ends a run
 that has not finished after 4 ms of simulated time.
 
+Both testbench files carry a ``timescale 1ns/1ps`` directive, and the RTL has
+no delays, so a build without a timescale option of the simulator gives the
+same runs.
+
 2 Stimulus and figures
 ----------------------
 
@@ -45,8 +49,7 @@ Every run prints the figures listed below.
 Figure                                Meaning
 ====================================  ================================================================
 ``FIGURE latency_cycles N``           largest count of cycles from accept to the first cycle in which
-                                      the decision is offered, less the cycles in which an earlier
-                                      decision was offered and not taken
+                                      the decision is offered, over the quiet descriptors (below)
 ``FIGURE cycles_per_descriptor X``    (last accept - first accept) / (accepted - 1) over a window in
                                       which the source always offers (workload, all_miss, mixed,
                                       all_hit)
@@ -55,6 +58,15 @@ Figure                                Meaning
 ``FIGURE learned`` and others         CNT_* registers read at the end of all_miss, table_full and
                                       table_race
 ====================================  ================================================================
+
+A stall is a cycle in which ``dec_valid`` is high and ``dec_ready`` is low. A
+descriptor is quiet when no stall occurred in the 40 cycles up to and
+including its accept, and none occurs from its accept to the cycle before its
+decision is first offered. Only a quiet decision can be held to the 15-cycle
+limit, because an earlier stall can leave decisions queued ahead of it. Every
+run must measure at least one quiet decision. With an always-ready sink every
+decision is quiet, and the backpressure run has ready phases of 200
+descriptors after each stalling phase.
 
 3 Checks on every decision
 --------------------------
@@ -77,17 +89,47 @@ The checks below hold in every run and do not depend on internal timing.
   (aging is kept out of reach, except in the last phase of table_race).
 - A learned flow that is not in the filter gets a least-loaded port within the
   tolerance of section 5.
-- The latency is at most 15 cycles.
+- A decision whose port the bench can predict carries exactly that port: the
+  least-loaded port when nothing else is in flight, the rendezvous port for
+  learn_pending, not_learned and rebound, and the earlier port of the flow for
+  a hit.
+- The latency of a quiet decision is at most 15 cycles.
 - ``desc_ready`` and ``dec_valid`` stay low from 5 cycles after ``rst_n`` is
   sampled low until the bench sends the write that sets RUN.
+- ``desc_ready`` is low after the response of a write that clears RUN, after
+  accepts at both of the two previous edges, and while 24 or more decisions are
+  owed.
 - ``ring_out_valid`` and ``irq`` stay low from 5 ring cycles after
   ``ring_rst_n`` is asserted until it is released, and no frame sent in that
   time is ever answered. ``irq`` is low while IRQ_EN is clear.
 - Every response has op RESP_OK or RESP_NACK, a write answered RESP_OK echoes
-  its data, frames for other stations leave unchanged, in order and with one
-  fixed latency of at most 3 ring cycles, and no response arrives unasked.
+  its data, frames for other stations leave unchanged and in order from the
+  ring edge after they were sampled, ring-side registers answer after one
+  fixed number of ring cycles, and no response arrives unasked.
 - In the four-state simulator, ``desc_ready``, ``dec_valid``,
   ``ring_out_valid`` and ``irq`` are never unknown once reset has acted.
+
+At the end of every run the bench waits until ``CSTATUS`` reads exactly 1
+(table initialized, no move search, no tracker entry) and compares the
+counters with the model since the last core reset, as listed below.
+
+======================================  ======================================================
+Counter                                 Expected
+======================================  ======================================================
+``CNT_DESC``                            decisions taken
+``CNT_NOT_LEARNED``                     not_learned decisions whose flow was not in the filter
+``CNT_LEARNED``                         learned decisions plus ``CNT_MOVE_OK``
+``CNT_MOVE_OK`` plus ``CNT_MOVE_FAIL``  learn_pending decisions
+``CNT_FAILOVER``                        at most the rebound decisions
+``CNT_PARITY``                          0
+``CNT_AGED``                            0, except in table_race
+======================================  ======================================================
+
+While the log has been cleared by no reset, ``STATUS[10:4]`` plus
+``CNT_LOG_DROP`` plus the records read must equal the records made (LEARN,
+NOT_LEARNED, MOVE_FAIL, FAILOVER and AGE), and ``STATUS`` must have its
+unused bits 0 and bit 1 set exactly when the log holds a record. Every LOAD is
+read back exactly while DECAY is 0.
 
 A port state change is allowed for between 2 and 10 cycles after the accept
 of a descriptor, the reach from the pins to edge 8. An ENABLE write is in
@@ -102,8 +144,9 @@ writes no binding.
 4 Runs
 ------
 
-The runs are chosen by ``+test=NAME`` and optionally ``+seed=N``. All eleven
-together took 3.2 s of Verilator time on the build machine.
+The runs are chosen by ``+test=NAME`` and optionally ``+seed=N``. All twelve
+together took 9.7 s of Verilator time on the build machine (the sum of the
+runs' own wall times, build excluded).
 
 =============  ==============================================================  ==========
 Run            Stimulus and run-specific checks                                Covers
@@ -118,21 +161,25 @@ mixed          random WEIGHT per port, 300 flows learned, 3,000 descriptors    R
                with 30% new flows at full rate; every LOAD read back
                exactly, then DECAY = 3 and the decayed counters checked
 all_hit        256 flows learned, then 3,000 descriptors that must all hit     R5
-backpressure   source at 80%, sink at 60%, 10% and 85%; latency less stalls
-port_down      400 flows; links down, ports disabled over the ring, a whole     R8, C2, C4
-               group down (no_port), links changing under full-rate traffic,
-               all restored; every LOAD read back
+backpressure   source at 80%, sink at 60%, 10% and 85%, each phase followed
+               by 200 descriptors into a ready sink; the sink stopped until
+               ``desc_ready`` falls; RUN cleared under traffic
+port_down      C2 (below); 400 flows; links down, ports disabled over the      R8, C2, C4
+               ring, a whole group down (no_port), links changing under
+               full-rate traffic, all restored
 table_full     all four bank seeds set equal so that a flow has one row        R4, R6, C1
-               index in every bank; two rows filled with 32 flows each, then
-               40 flows beyond them revisited four times; CNT_MOVE_OK must be
-               0 and CNT_MOVE_FAIL above 0
-core_reset     core resets of 1, 3 and 600 cycles in mid-traffic; a core      R7, C5
+               index in every bank; two rows filled with 32 flows each; 40
+               flows beyond them, each sent once CSTATUS[1] is clear and
+               flagged learn_pending on its rendezvous port, then two at once
+               (learn_pending, not_learned); all revisited four times;
+               CNT_MOVE_OK 0 and CNT_MOVE_FAIL one per learn_pending
+core_reset     core resets of 1, 3 and 600 cycles in mid-traffic; a core       R7, C5
                access during the long one must be RESP_NACK, STATUS[2] set;
                in the first cycle after each reset a descriptor is offered,
                dec_ready toggles, a link changes and a core register is read
                (RESP_NACK, or RESP_OK with its reset value); reset values,
                CORE_RESET_SEEN, irq and an empty log checked afterwards
-ring_reset     ring resets of 1 and 30 ring cycles while full-rate traffic      R7
+ring_reset     ring resets of 1 and 30 ring cycles while full-rate traffic     R7
                goes on; frames sent during the reset never answered; an
                access in the first ring cycle after it is either ignored or
                answered correctly; IRQ_EN and STATUS back to reset, RUN kept
@@ -143,13 +190,68 @@ ring_log       reset value of every register, RW read-back, unmapped           R
                CNT_LOG_DROP, a new record in each of the cycles around the
                host's last LOG_HI read (irq high again, nothing dropped), a
                core reset at 0 to 27 ns into an open core access
-table_race     C3 (one five-tuple in two groups), two inserts on one row with   R2, R3, C1,
+table_race     C3 (one five-tuple in two groups), two inserts on one row with  R2, R3, C1,
                two free slots and with one, lookups 0 to 19 cycles around an   C3
                insert and a refresh of their own row, lookups and a link
                going down during move searches on a full row, and a
                hash-decided flow learned on its rendezvous port once a slot
                of its row ages out (AGE_LIMIT = 3, AGE_PERIOD = 1)
+table_move     three successful move searches with default seeds, each raced   R3, R6
+               by counterexample 1, then counterexamples 3 and 4 (below)
 =============  ==============================================================  ==========
+
+The bench learns where a flow was placed from its LEARN record. Flows are
+learned 24 to 27 cycles apart and in shuffled order, so that each pick is
+exact, each insert sees the one before it, and a rotating bank pointer cannot
+fall into step with the banks aimed at. The record must name the flow's
+decided port, the row that the index hash gives for the named bank, and the
+lowest slot that the bench knows to be free. A COPY is not logged, so the
+bench places a moved flow in the first later bank whose row has room. The
+bench takes SLOTS as 8.
+
+The directed cases are built as follows.
+
+============================  ===================================================
+Case                          Construction and checks
+============================  ===================================================
+Move search                   Flows whose row in one bank is a row of a new flow
+                              N are learned until all four rows of N are full.
+                              The victim of attempt 0 (bank 0, slot
+                              ``sig[2:0]``) has room in two later banks. N must
+                              be learn_pending on its rendezvous port R, a second
+                              descriptor of N a hit on R, the LEARN record must
+                              name bank 0, N's row and the victim's slot, and
+                              afterwards every flow, the victim and N hit on
+                              their ports. ``CNT_MOVE_OK`` is 1.
+Counterexample 1              The victim's destination row is left with one free
+                              slot, and a contender is made whose rows in the
+                              other three banks are full. It is sent behind N
+                              with six new flows of the same row, 0 to 3, 4 to 7
+                              and 8 to 11 cycles (by seed) in the three searches.
+                              If the contender is learned it must be in that
+                              row, if it is not learned it must have a
+                              NOT_LEARNED record, and every flow keeps its port.
+                              The run prints which way each race went.
+C2                            Up to 32 flows of group 3 learned in one bank on
+                              ports 48 to 59, which then go down, are hit twice
+                              at full rate with AGE_PERIOD = 1, so that the
+                              bank's rebinds queue and the tracker fills. New
+                              flows between them show whether an entry was free.
+                              Every decision of these flows must be on the
+                              rendezvous port, each flow must get exactly one
+                              FAILOVER record (its slot, new and old port) once
+                              it is hit with an entry free, and
+                              ``CNT_FAILOVER`` must equal the flow count.
+Counterexample 3              Two descriptors of one new flow 0 to 39 cycles
+                              apart. The first is learned on the least-loaded
+                              port and the second must be a hit on that port.
+Counterexample 4              The link of a decided port drops at edge 7 to 15
+                              of the descriptor, for a new flow (learned) and
+                              for a bound flow (hit). From edge 9 on the
+                              decision must keep its port and kind. Edges 7 and
+                              8 may still reach the hit merge and are held only
+                              to the model.
+============================  ===================================================
 
 The four-state check is run by the tools' reset script on ring_reset with
 ``+short``, which cuts the traffic of each run. A flop that is never reset
@@ -184,17 +286,26 @@ all_hit, backpressure, port_down and table_full and compared with the model.
 -------------
 
 - Which kind a miss gets when the table has room is only checked where the
-  bench knows the rows and the tracker (all_miss, table_full, table_race).
-  Elsewhere learned, learn_pending and not_learned are accepted with their
-  port rules.
+  bench knows the rows and the tracker (all_miss, table_full, table_race,
+  table_move). Elsewhere learned, learn_pending and not_learned are accepted
+  with their port rules.
 - The least-loaded pick with DECAY on (workload) and the exact decay phase.
-- A successful move: with equal seeds every destination row is full, so
-  CNT_MOVE_OK stays 0, and with distinct seeds the bench cannot place victims.
-  C4 (no move of a flow with a tracker entry) is therefore only covered where
-  a link goes down during a failing move search.
-- A rebind with no free tracker entry (C2) is not forced.
+- ``dec_data`` while ``dec_valid`` is low and ``ring_out_data`` while
+  ``ring_out_valid`` is low, whose values the specification leaves open.
+- C4 (no move of a flow with a tracker entry) is covered only where a link
+  goes down during a move search in table_race. Holding a victim's tracker
+  entry at the moment of the READ needs a cycle-exact hit that the ports
+  cannot time.
+- Whether the tracker was full at a given C2 hit is inferred from the new
+  flows refused an entry around it, and the run prints their count. The
+  outcome of the counterexample 1 race depends on internal timing, so a seed
+  covers one side of it.
 - A flow that was decided by the hash and has left the 16-entry filter may be
   learned on another port, which the specification allows.
-- Parity errors, PARITY and FAILOVER records, CNT_PARITY and CNT_FAILOVER.
+- Parity errors, PARITY records and a non-zero ``CNT_PARITY``, because no
+  port can corrupt a stored slot.
+- The interface specification's register table counts every not_learned
+  decision in ``CNT_NOT_LEARNED``, while rule 9 of the architecture plan counts
+  and logs only misses that are put in the filter. The bench checks rule 9.
 - Stepping B (R8 cover needs the ECO patch), and the floorplan findings R9 and
   R10, which belong to the layout scripts.

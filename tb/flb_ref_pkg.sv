@@ -245,6 +245,7 @@ package flb_ref_pkg;
 
     // Run statistics
     static int count_kind [6];
+    static int count_not_learned_logged;
     static int count_decided;
     static int count_picks_checked;
     static longint worst_pick_slack;
@@ -276,6 +277,7 @@ package flb_ref_pkg;
     static function void model_power_on();
       link_now = '1;
       for (int k = 0; k < 6; k++) count_kind[k] = 0;
+      count_not_learned_logged = 0;
       count_decided = 0;
       count_picks_checked = 0;
       worst_pick_slack = -1;
@@ -495,6 +497,7 @@ package flb_ref_pkg;
           return $sformatf("%sport %0d, rendezvous port %0d (mask %h)", kind_name(decision), port,
                            group*16 + rendezvous(sig, masks[0][group*16 +: 16], rseed), masks[0]);
         if (!in_filter && !decision[DEC_LEARNED]) filter_put(sig);
+        if (!in_filter && decision[DEC_NOT_LEARNED]) count_not_learned_logged++;
         bind_port(sig, port);
         flow_state[sig] = decision[DEC_LEARNED] ? FLOW_LEARNED : FLOW_HASHED;
         if (decision[DEC_LEARNED]) count_kind[1]++;
@@ -532,6 +535,28 @@ package flb_ref_pkg;
       load_add(accept, port, length, 0);
       count_decided++;
       return "";
+    endfunction
+
+    // ----------------------------------------------------------------
+    // Exact predictions while nothing else is in flight
+    // ----------------------------------------------------------------
+
+    static function int least_port(int group);
+      bit [63:0] up;
+      int best;
+      up = link_now & enable_now;
+      best = -1;
+      for (int i = 0; i < 16; i++)
+        if (up[group*16 + i] && (best < 0 || load_total[group*16 + i] < load_total[best])) best = group*16 + i;
+      return best;
+    endfunction
+
+    static function int rendezvous_port(bit [63:0] sig, int group);
+      bit [63:0] up;
+      int index;
+      up = link_now & enable_now;
+      index = rendezvous(sig, up[group*16 +: 16], rseed);
+      return (index < 0) ? -1 : group*16 + index;
     endfunction
 
     // ----------------------------------------------------------------
@@ -641,6 +666,19 @@ package flb_ref_pkg;
       f.protocol = d[295:288];
       f.ipv6 = d[296];
       f.group = d[298:297];
+      return f;
+    endfunction
+
+    // Row of a flow in one bank under a given seed
+    static function int row_in(flow_t f, bit [63:0] seed);
+      bit [298:0] key;
+      key = fold_key(f);
+      return int'(ref_model::base_of_key(key) ^ ref_model::bank_hash(seed, ref_model::sig_of_key(key)));
+    endfunction
+
+    static function flow_t flow_at(int bank, int row, int group);
+      flow_t f;
+      do f = random_flow(group); while (row_in(f, ref_model::default_seed[bank]) != row);
       return f;
     endfunction
 

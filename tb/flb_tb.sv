@@ -114,15 +114,27 @@ module flb_tb;
   // Descriptor source
   // ----------------------------------------------------------------
 
-  localparam int EXPECT_ANY       = 0;
-  localparam int EXPECT_HIT       = 1;
-  localparam int EXPECT_LEARNED   = 2;
-  localparam int EXPECT_NO_LEARN  = 3;
+  localparam int EXPECT_ANY         = 0;
+  localparam int EXPECT_HIT         = 1;
+  localparam int EXPECT_LEARNED     = 2;
+  localparam int EXPECT_NO_LEARN    = 3;
+  localparam int EXPECT_PENDING     = 4;
+  localparam int EXPECT_NOT_LEARNED = 5;
+  localparam int EXPECT_BOUND       = 6;
+
+  // Port expectations: a port number, any port, or the least-loaded port when the decision is scored
+  localparam int PORT_ANY   = -1;
+  localparam int PORT_LEAST = -2;
+  localparam int PORT_SAME  = -3;
+
+  // A stall this close before the accept can still delay the decision
+  localparam int STALL_REACH = 40;
 
   typedef struct {
     logic [351:0] data;
     int           gap;
     int           expect_kind;
+    int           expect_port;
   } source_entry_t;
 
   typedef struct {
@@ -131,9 +143,10 @@ module flb_tb;
     int        group;
     bit [13:0] length;
     longint    accept;
-    int        stalls;
+    bit        quiet;
     bit        offered;
     int        expect_kind;
+    int        expect_port;
   } pending_t;
 
   source_entry_t source_queue [$];
@@ -147,6 +160,13 @@ module flb_tb;
   int     accepted_total;
   int     decided_total;
   int     latency_max;
+  int     latency_samples;
+  longint last_stall;
+  bit     accepted_one_back;
+  bit     accepted_two_back;
+  bit     run_off;
+  longint accept_at [bit [15:0]];
+  bit [31:0] decision_of [bit [15:0]];
   bit     measuring;
   int     measure_count;
   longint measure_first;
@@ -162,13 +182,24 @@ module flb_tb;
   bit     stall_seen;
   logic [31:0] stall_data;
 
-  task automatic send(flow_t f, int gap = 0, int expect_kind = EXPECT_ANY);
+  bit [15:0] last_tag;
+
+  task automatic send(flow_t f, int gap = 0, int expect_kind = EXPECT_ANY, int expect_port = PORT_ANY);
     source_entry_t e;
     e.data = flow_maker::make_desc(f, flow_maker::random_length(), next_tag);
     e.gap = gap;
     e.expect_kind = expect_kind;
+    e.expect_port = expect_port;
+    if (accept_at.exists(next_tag)) accept_at.delete(next_tag);
+    if (decision_of.exists(next_tag)) decision_of.delete(next_tag);
+    last_tag = next_tag;
     next_tag = next_tag + 16'd1;
     source_queue.push_back(e);
+  endtask
+
+  task automatic wait_accepted(bit [15:0] tag, output longint at);
+    wait (accept_at.exists(tag));
+    at = accept_at[tag];
   endtask
 
   task automatic wait_drained(int limit = 200000);
@@ -215,12 +246,28 @@ module flb_tb;
 
   task automatic score_decision(pending_t p, logic [31:0] decision);
     string message;
+    int port;
     if (p.expect_kind == EXPECT_HIT && !decision[DEC_HIT])
       fail($sformatf("tag %h: %sexpected hit", p.tag, ref_model::kind_name(decision)));
+    if (p.expect_kind == EXPECT_BOUND && !(decision[DEC_HIT] && !decision[DEC_REBOUND]))
+      fail($sformatf("tag %h: %sexpected hit without rebound", p.tag, ref_model::kind_name(decision)));
     if (p.expect_kind == EXPECT_LEARNED && !decision[DEC_LEARNED])
       fail($sformatf("tag %h: %sexpected learned", p.tag, ref_model::kind_name(decision)));
     if (p.expect_kind == EXPECT_NO_LEARN && !(decision[DEC_PENDING] || decision[DEC_NOT_LEARNED]))
       fail($sformatf("tag %h: %sexpected learn_pending or not_learned", p.tag, ref_model::kind_name(decision)));
+    if (p.expect_kind == EXPECT_PENDING && !decision[DEC_PENDING])
+      fail($sformatf("tag %h: %sexpected learn_pending", p.tag, ref_model::kind_name(decision)));
+    if (p.expect_kind == EXPECT_NOT_LEARNED && !decision[DEC_NOT_LEARNED])
+      fail($sformatf("tag %h: %sexpected not_learned", p.tag, ref_model::kind_name(decision)));
+    port = p.expect_port;
+    if (port == PORT_LEAST) port = ref_model::least_port(p.group);
+    if (port == PORT_SAME) begin
+      if (!ref_model::flow_last.exists(p.sig)) fail($sformatf("tag %h: flow never decided before", p.tag));
+      port = int'(ref_model::flow_last[p.sig]);
+    end
+    if (port >= 0 && int'(decision[21:16]) != port)
+      fail($sformatf("tag %h sig %h: %sport %0d, expected port %0d", p.tag, p.sig, ref_model::kind_name(decision),
+                     decision[21:16], port));
     message = ref_model::check_decision(decision, p.tag, p.sig, p.group, p.length, p.accept, least_check);
     if (message != "")
       fail($sformatf("tag %h sig %h group %0d accepted at cycle %0d: %s", p.tag, p.sig, p.group,
@@ -241,6 +288,8 @@ module flb_tb;
       ref_model::model_reset(cycle);
       ref_model::state_change(cycle, cycle, link_up, '1);
       enable_model = '1;
+      counts_from_reset();
+      run_off = 0;
     end
     if (reset_age >= 5 && rst_n) reset_age = 0;
 
@@ -256,6 +305,14 @@ module flb_tb;
       $display("TRACE cycle %0d desc %b/%b dec %b/%b tag %h owed %0d", cycle, desc_valid, desc_ready, dec_valid,
                dec_ready, dec_data[15:0], pending.size());
 
+    // Admission rules
+    if (!core_gate && desc_ready) begin
+      if (run_off) fail("desc_ready high after CTRL.RUN was cleared");
+      if (accepted_one_back && accepted_two_back) fail("desc_ready high after accepts at both previous edges");
+      if (pending.size() >= 24)
+        fail($sformatf("desc_ready high with %0d decisions owed and a 24-entry output buffer", pending.size()));
+    end
+
     // Held decision
     if (stall_seen && reset_age == 0 && !core_gate && !(dec_valid && dec_data == stall_data))
       fail($sformatf("decision %h withdrawn or changed while dec_ready was low", stall_data));
@@ -269,20 +326,23 @@ module flb_tb;
         fail($sformatf("decision tag %h, next owed tag %h (order)", dec_data[15:0], pending[0].tag));
       if (!pending[0].offered) begin
         int latency;
-        latency = int'(cycle - pending[0].accept) - 1 - pending[0].stalls;
-        if (latency > latency_max) latency_max = latency;
-        if (latency > LATENCY_MAX)
-          fail($sformatf("tag %h latency %0d cycles, limit %0d", pending[0].tag, latency, LATENCY_MAX));
+        latency = int'(cycle - pending[0].accept) - 1;
+        if (pending[0].quiet && last_stall < pending[0].accept) begin
+          latency_samples++;
+          if (latency > latency_max) latency_max = latency;
+          if (latency > LATENCY_MAX)
+            fail($sformatf("tag %h latency %0d cycles, limit %0d", pending[0].tag, latency, LATENCY_MAX));
+        end
         pending[0].offered = 1;
       end
-      if (!dec_ready)
-        for (int i = 1; i < pending.size(); i++) pending[i].stalls++;
-      else begin
+      if (dec_ready) begin
         score_decision(pending[0], dec_data);
+        decision_of[pending[0].tag] = dec_data;
         void'(pending.pop_front());
         decided_total++;
       end
     end
+    if (dec_valid && !dec_ready && !core_gate) last_stall = cycle;
 
     // Accepts
     if (desc_valid && desc_ready) begin
@@ -296,9 +356,11 @@ module flb_tb;
       p.group = int'(f.group);
       p.length = desc_data[312:299];
       p.accept = cycle;
-      p.stalls = 0;
+      p.quiet = (cycle - last_stall > STALL_REACH);
       p.offered = 0;
       p.expect_kind = (source_queue[0].expect_kind != EXPECT_ANY) ? source_queue[0].expect_kind : phase_expect;
+      p.expect_port = source_queue[0].expect_port;
+      accept_at[p.tag] = cycle;
       pending.push_back(p);
       void'(source_queue.pop_front());
       gap_loaded <= 0;
@@ -310,6 +372,8 @@ module flb_tb;
       end
     end else if (measuring && measure_count > 0 && source_queue.size() > 0 && !desc_valid)
       measure_broken = 1;
+    accepted_two_back = accepted_one_back;
+    accepted_one_back = desc_valid && desc_ready;
   end
 
   task automatic measure_start();
@@ -343,6 +407,15 @@ module flb_tb;
     ref_model::state_change(cycle + 1, cycle + 1, value, enable_model);
   endtask
 
+  // New links sampled at the edge counted as cycle when
+  task automatic links_at(longint when, bit [63:0] value);
+    @(negedge clk);
+    if (cycle > when) fail($sformatf("link change for edge %0d is late", when));
+    while (cycle < when) @(negedge clk);
+    link_up <= value;
+    ref_model::state_change(when, when, value, enable_model);
+  endtask
+
   // ----------------------------------------------------------------
   // Ring
   // ----------------------------------------------------------------
@@ -356,7 +429,7 @@ module flb_tb;
   ring_frame_t ring_forward_owed [$];
   bit          ring_lock;
   bit          ring_quiet;
-  int          forward_latency;
+  int          ring_side_latency;
   bit          irq_en_model;
   bit          irq_en_settling;
   bit          ring_xcheck_armed;
@@ -379,9 +452,7 @@ module flb_tb;
         if (ring_forward_owed[0].frame != ring_out_data)
           fail($sformatf("ring frame %h forwarded, expected %h", ring_out_data, ring_forward_owed[0].frame));
         latency = int'(ring_cycle - ring_forward_owed[0].at);
-        if (forward_latency == 0) forward_latency = latency;
-        if (latency != forward_latency || latency > 3)
-          fail($sformatf("ring frame forwarded after %0d cycles, first one after %0d", latency, forward_latency));
+        if (latency != 1) fail($sformatf("ring frame forwarded after %0d ring cycles, expected the next edge", latency));
         void'(ring_forward_owed.pop_front());
       end
     end
@@ -401,9 +472,12 @@ module flb_tb;
   endtask
 
   // One frame on the ring input for one ring cycle
+  longint ring_put_at;
+
   task automatic ring_put(bit [47:0] value, bit forward);
     ring_frame_t f;
     @(negedge ring_clk);
+    ring_put_at = ring_cycle;
     ring_in_valid <= 1;
     ring_in_data <= value;
     if (forward) begin
@@ -416,6 +490,8 @@ module flb_tb;
     ring_in_data <= {$urandom, 16'($urandom)};
   endtask
 
+  longint ring_response_at;
+
   task automatic ring_wait_response(bit [10:0] address, output bit [1:0] op, output bit [31:0] data,
                                     input int limit = 200);
     int n;
@@ -425,6 +501,7 @@ module flb_tb;
         if (ring_responses[i].frame[42:32] == address) begin
           op = ring_responses[i].frame[47:46];
           data = ring_responses[i].frame[31:0];
+          ring_response_at = ring_responses[i].at;
           ring_responses.delete(i);
           return;
         end
@@ -500,6 +577,13 @@ module flb_tb;
           fail($sformatf("write of %h to %h answered with data %h", agent_wdata, agent_address, agent_rdata));
         tries++;
         if (tries > 50) fail($sformatf("access to %h answered RESP_NACK %0d times", agent_address, tries));
+        // Ring-side registers answer in a fixed number of cycles when nothing is forwarded
+        if (agent_address < 11'h100 && ring_forward_owed.size() == 0) begin
+          if (ring_side_latency == 0) ring_side_latency = int'(ring_response_at - ring_put_at);
+          if (ring_response_at - ring_put_at != ring_side_latency)
+            fail($sformatf("response to %h after %0d ring cycles, earlier ones after %0d", agent_address,
+                           ring_response_at - ring_put_at, ring_side_latency));
+        end
       end while (agent_op != OP_OK && agent_kind != AGENT_ONCE && agent_kind != AGENT_POKE);
       if (agent_kind == AGENT_EXPECT && (agent_rdata & agent_mask) != (agent_wdata & agent_mask))
         fail($sformatf("%s (%h) reads %h, expected %h under mask %h", agent_name, agent_address, agent_rdata,
@@ -516,6 +600,8 @@ module flb_tb;
     reg_write(REG_ENABLE_LO, value[31:0]);
     reg_write(REG_ENABLE_HI, value[63:32]);
     ref_model::state_change_done(cycle);
+    reg_expect(REG_ENABLE_LO, '1, value[31:0], "ENABLE_LO");
+    reg_expect(REG_ENABLE_HI, '1, value[63:32], "ENABLE_HI");
   endtask
 
   task automatic set_irq_en(bit value);
@@ -647,6 +733,7 @@ module flb_tb;
     set_from = cycle;
     reg_write(REG_DECAY, 32'(shift));
     set_to = cycle;
+    least_check = 0;
     for (int p = 0; p < 64; p += 5) begin
       read_from = cycle;
       reg_read(REG_LOAD + 11'(p), data);
@@ -684,6 +771,228 @@ module flb_tb;
     $display("FIGURE move_fail %0d", move_fail);
     $display("FIGURE log_drop %0d", drop);
     $display("FIGURE descriptors %0d", descs);
+  endtask
+
+  // ----------------------------------------------------------------
+  // Counters against the model
+  // ----------------------------------------------------------------
+
+  int kind_base [6];
+  int not_learned_logged_base;
+  int decided_base;
+  int core_resets_seen;
+  bit log_exact;
+  int log_taken;
+  bit aging_used;
+
+  function automatic void counts_from_reset();
+    for (int k = 0; k < 6; k++) kind_base[k] = ref_model::count_kind[k];
+    not_learned_logged_base = ref_model::count_not_learned_logged;
+    decided_base = decided_total;
+    core_resets_seen++;
+    log_exact = (core_resets_seen == 1);
+    log_taken = 0;
+  endfunction
+
+  function automatic int kind_count(int k);
+    return ref_model::count_kind[k] - kind_base[k];
+  endfunction
+
+  // Tracker empty and no move search, so every counter has settled
+  task automatic wait_idle();
+    bit [31:0] data;
+    int n;
+    wait_drained();
+    n = 0;
+    do begin
+      reg_read(REG_CSTATUS, data);
+      n++;
+      if (n > 100) fail($sformatf("CSTATUS %h: tracker entries or a move search never finished", data));
+    end while (data[5:1] != 0);
+    if (data != 32'h1) fail($sformatf("CSTATUS %h when idle, expected 00000001", data));
+  endtask
+
+  // A not_learned decision that matched the filter is neither counted nor logged
+  task automatic check_counters();
+    bit [31:0] learned;
+    bit [31:0] not_learned;
+    bit [31:0] move_ok;
+    bit [31:0] move_fail;
+    bit [31:0] failover;
+    bit [31:0] aged;
+    bit [31:0] parity;
+    bit [31:0] drop;
+    bit [31:0] descs;
+    bit [31:0] status;
+    int logged;
+    int records;
+    wait_idle();
+    reg_read(REG_CNT_LEARNED, learned);
+    reg_read(REG_CNT_NOT_LEARNED, not_learned);
+    reg_read(REG_CNT_MOVE_OK, move_ok);
+    reg_read(REG_CNT_MOVE_FAIL, move_fail);
+    reg_read(REG_CNT_FAILOVER, failover);
+    reg_read(REG_CNT_AGED, aged);
+    reg_read(REG_CNT_PARITY, parity);
+    reg_read(REG_CNT_LOG_DROP, drop);
+    reg_read(REG_CNT_DESC, descs);
+    logged = ref_model::count_not_learned_logged - not_learned_logged_base;
+    if (descs != 32'(decided_total - decided_base))
+      fail($sformatf("CNT_DESC %0d, %0d decisions since the core reset", descs, decided_total - decided_base));
+    if (not_learned != 32'(logged))
+      fail($sformatf("CNT_NOT_LEARNED %0d, %0d not_learned decisions outside the filter", not_learned, logged));
+    if (move_ok + move_fail != 32'(kind_count(2)))
+      fail($sformatf("CNT_MOVE_OK %0d + CNT_MOVE_FAIL %0d, %0d learn_pending decisions", move_ok, move_fail,
+                     kind_count(2)));
+    if (learned != 32'(kind_count(1)) + move_ok)
+      fail($sformatf("CNT_LEARNED %0d, %0d learned decisions and %0d moves", learned, kind_count(1), move_ok));
+    if (failover > 32'(kind_count(4)))
+      fail($sformatf("CNT_FAILOVER %0d, only %0d rebound decisions", failover, kind_count(4)));
+    if (parity != 0) fail($sformatf("CNT_PARITY %0d without a parity error", parity));
+    if (!aging_used && aged != 0) fail($sformatf("CNT_AGED %0d with aging out of reach", aged));
+    if (log_exact) begin
+      reg_read(REG_STATUS, status);
+      records = int'(learned + 32'(logged) + move_fail + failover + aged);
+      if (int'(status[10:4]) + int'(drop) + log_taken != records)
+        fail($sformatf("log holds %0d, dropped %0d, read %0d, but %0d records were made", status[10:4], drop,
+                       log_taken, records));
+      if (status[31:11] != 0 || status[3:2] != 0 || status[1] != (status[10:4] != 0))
+        fail($sformatf("STATUS %h: fields disagree with %0d records", status, status[10:4]));
+    end
+    $display("NOTE %s: counters agree: learned %0d not_learned %0d move_ok %0d move_fail %0d failover %0d log_drop %0d",
+             test_name, learned, not_learned, move_ok, move_fail, failover, drop);
+  endtask
+
+  // ----------------------------------------------------------------
+  // Table placement from LEARN records
+  // ----------------------------------------------------------------
+
+  // The table of the interface specification, 8,192 flows at SLOTS = 8
+  localparam int SLOTS = 8;
+
+  bit [63:0] table_sig [4][256][SLOTS];
+  bit [7:0]  table_used [4][256];
+  flow_t     flow_by_sig [bit [63:0]];
+  bit [63:0] awaiting [bit [31:0]];
+  int        place_bank [bit [63:0]];
+  int        place_row [bit [63:0]];
+  int        place_slot [bit [63:0]];
+
+  function automatic int lowest_free(int bank, int row);
+    for (int i = 0; i < SLOTS; i++) if (!table_used[bank][row][i]) return i;
+    return -1;
+  endfunction
+
+  function automatic bit row_full(int bank, int row);
+    return $countones(table_used[bank][row]) >= SLOTS;
+  endfunction
+
+  task automatic wait_records_min(int count);
+    bit [31:0] data;
+    int n;
+    n = 0;
+    do begin
+      reg_read(REG_STATUS, data);
+      n++;
+      if (n > 100) fail($sformatf("log holds %0d records, expected at least %0d", data[10:4], count));
+    end while (int'(data[10:4]) < count);
+  endtask
+
+  // One LEARN record of a flow that awaits it, checked against its decision and the index hash
+  // A NOT_LEARNED record of the flow named by hashed is accepted in its place
+  task automatic take_learn(bit exact_slot, output bit [63:0] sig, input bit [63:0] mover = '0,
+                            input bit [63:0] hashed = '0);
+    bit [63:0] record;
+    int bank;
+    int row;
+    int slot;
+    wait_records_min(1);
+    read_record(record);
+    if (hashed != 0 && record[63:60] == 4'd5 && record[31:0] == hashed[31:0]) begin
+      if (record[59:47] != 0 || record[40:32] != 0 || record[46:41] != ref_model::flow_last[hashed])
+        fail($sformatf("NOT_LEARNED record %h: slot fields not 0 or port not %0d", record, ref_model::flow_last[hashed]));
+      sig = hashed;
+      return;
+    end
+    if (record[63:60] != 4'd1) fail($sformatf("record %h: type %0d, expected LEARN", record, record[63:60]));
+    if (record[40:32] != 0) fail($sformatf("record %h: old_port and bits 34:32 of a LEARN record not 0", record));
+    if (!awaiting.exists(record[31:0])) fail($sformatf("LEARN record %h names no flow awaiting one", record));
+    sig = awaiting[record[31:0]];
+    awaiting.delete(record[31:0]);
+    bank = int'(record[59:58]);
+    row = int'(record[57:50]);
+    slot = int'(record[49:47]);
+    if (row != flow_maker::row_in(flow_by_sig[sig], ref_model::default_seed[bank]))
+      fail($sformatf("LEARN record %h: row %0d in bank %0d, index hash gives %0d", record, row, bank,
+                     flow_maker::row_in(flow_by_sig[sig], ref_model::default_seed[bank])));
+    if (slot >= SLOTS || (table_used[bank][row][slot] && sig != mover))
+      fail($sformatf("LEARN record %h: slot %0d of bank %0d row %0d already holds flow %h", record, slot, bank, row,
+                     table_sig[bank][row][slot]));
+    if (exact_slot && slot != lowest_free(bank, row))
+      fail($sformatf("LEARN record %h: slot %0d, lowest free slot %0d", record, slot, lowest_free(bank, row)));
+    if (record[46:41] != ref_model::flow_last[sig])
+      fail($sformatf("LEARN record %h: port %0d, decided port %0d", record, record[46:41], ref_model::flow_last[sig]));
+    // A move puts the flow it replaced into the first later bank with room
+    if (table_used[bank][row][slot]) begin
+      bit [63:0] moved;
+      int copy_bank;
+      int copy_row;
+      moved = table_sig[bank][row][slot];
+      for (int j = 1; j < 4; j++) begin
+        copy_bank = (bank + j) % 4;
+        copy_row = flow_maker::row_in(flow_by_sig[moved], ref_model::default_seed[copy_bank]);
+        if (!row_full(copy_bank, copy_row)) begin
+          place_bank[moved] = copy_bank;
+          place_row[moved] = copy_row;
+          place_slot[moved] = lowest_free(copy_bank, copy_row);
+          table_used[copy_bank][copy_row][place_slot[moved]] = 1;
+          table_sig[copy_bank][copy_row][place_slot[moved]] = moved;
+          break;
+        end
+      end
+    end
+    if (trace_output)
+      $display("TRACE placed %h in bank %0d row %0d slot %0d, rows %0d %0d %0d %0d", sig, bank, row, slot,
+               flow_maker::row_in(flow_by_sig[sig], ref_model::default_seed[0]),
+               flow_maker::row_in(flow_by_sig[sig], ref_model::default_seed[1]),
+               flow_maker::row_in(flow_by_sig[sig], ref_model::default_seed[2]),
+               flow_maker::row_in(flow_by_sig[sig], ref_model::default_seed[3]));
+    table_used[bank][row][slot] = 1;
+    table_sig[bank][row][slot] = sig;
+    place_bank[sig] = bank;
+    place_row[sig] = row;
+    place_slot[sig] = slot;
+  endtask
+
+  task automatic send_learn(flow_t f, int gap, int expect_port);
+    bit [63:0] sig;
+    sig = flow_maker::flow_sig(f);
+    flow_by_sig[sig] = f;
+    awaiting[sig[31:0]] = sig;
+    send(f, gap, EXPECT_LEARNED, expect_port);
+  endtask
+
+  // Filler for one row that keeps clear of rows held back for a later step
+  function automatic flow_t filler(int bank, int row, int avoid_row [4]);
+    flow_t f;
+    bit clear;
+    do begin
+      f = flow_maker::flow_at(bank, row, $urandom_range(3));
+      clear = 1;
+      for (int b = 0; b < 4; b++)
+        if (b != bank && flow_maker::row_in(f, ref_model::default_seed[b]) == avoid_row[b]) clear = 0;
+    end while (!clear);
+    return f;
+  endfunction
+
+  // Spaced so that each pick is exact and each insert sees the one before it. Order and
+  // spacing are shuffled so that a rotating bank pointer cannot fall into step with the aims.
+  task automatic learn_placed(flow_t flows [$]);
+    bit [63:0] sig;
+    shuffle(flows);
+    foreach (flows[i]) send_learn(flows[i], 24 + $urandom_range(0, 3), PORT_LEAST);
+    wait_drained();
+    foreach (flows[i]) take_learn(1, sig);
   endtask
 
   // ----------------------------------------------------------------
@@ -774,7 +1083,6 @@ module flb_tb;
     reg_expect(REG_CNT_NOT_LEARNED, '1, 32'(ref_model::count_kind[3]), "CNT_NOT_LEARNED");
     reg_expect(REG_STATUS, 32'h7F0, 32'(64) << 4, "STATUS records");
     reg_expect(REG_CNT_LOG_DROP, '1, 32'(ref_model::count_kind[1] - 64), "CNT_LOG_DROP");
-    check_loads(0, 63);
   endtask
 
   // ----------------------------------------------------------------
@@ -787,7 +1095,8 @@ module flb_tb;
       ref_model::weight[p] = 8'($urandom_range(1, 4));
       reg_write(REG_WEIGHT + 11'(p), 32'(ref_model::weight[p]));
     end
-    reg_expect(REG_WEIGHT + 11'd9, 32'hFF, 32'(ref_model::weight[9]), "WEIGHT(9)");
+    for (int p = 0; p < 64; p++)
+      reg_expect(REG_WEIGHT + 11'(p), '1, 32'(ref_model::weight[p]), $sformatf("WEIGHT(%0d)", p));
     learn_flows(300, 1);
     measure_start();
     traffic(short_run ? 300 : 3000, 30);
@@ -814,39 +1123,193 @@ module flb_tb;
     measure_stop();
     wait_drained();
     phase_expect = EXPECT_ANY;
-    check_loads(0, 63);
   endtask
 
   // ----------------------------------------------------------------
   // backpressure
   // ----------------------------------------------------------------
 
-  task automatic run_backpressure();
-    core_setup(1);
-    learn_flows(100, 1);
-    source_rate = 80;
-    sink_rate = 60;
-    traffic(short_run ? 300 : 1500, 25);
-    wait_drained();
-    sink_rate = 10;
-    traffic(short_run ? 100 : 500, 25);
+  // Each stalling phase is followed by a ready one, long enough to measure the latency again
+  task automatic stall_phase(int source, int sink, int count);
+    source_rate = source;
+    sink_rate = sink;
+    traffic(count, 25);
     wait_drained();
     source_rate = 100;
-    sink_rate = 85;
-    traffic(short_run ? 100 : 800, 25);
-    wait_drained();
     sink_rate = 100;
-    check_loads(0, 63);
+    traffic(short_run ? 60 : 200, 25);
+    wait_drained();
+  endtask
+
+  task automatic run_backpressure();
+    bit [31:0] data;
+    int owed;
+    core_setup(1);
+    learn_flows(100, 1);
+
+    phase = "ready";
+    traffic(short_run ? 60 : 200, 25);
+    wait_drained();
+    phase = "sink 60%";
+    stall_phase(80, 60, short_run ? 300 : 1500);
+    phase = "sink 10%";
+    stall_phase(80, 10, short_run ? 100 : 500);
+    phase = "sink 85%";
+    stall_phase(100, 85, short_run ? 100 : 800);
+
+    // Sink stopped: the buffer fills and desc_ready must fall before it overflows
+    phase = "sink stopped";
+    sink_rate = 0;
+    traffic(60, 25);
+    wait_cycles(200);
+    owed = pending.size();
+    $display("NOTE %s: %0d decisions owed with the sink stopped", test_name, owed);
+    sink_rate = 100;
+    wait_drained();
+
+    // RUN cleared: the descriptors in flight are decided and no more are taken
+    phase = "run off";
+    for (int i = 0; i < 200; i++) send(flow_maker::random_flow($urandom_range(3)));
+    wait_cycles(5);
+    reg_write(REG_CTRL, 32'd0);
+    run_off = 1;
+    wait_cycles(30);
+    if (pending.size() != 0) fail($sformatf("%0d decisions still owed 30 cycles after RUN was cleared", pending.size()));
+    if (source_queue.size() == 0) fail("run off phase sent every descriptor before RUN was cleared");
+    wait_cycles(100);
+    reg_expect(REG_CTRL, '1, 32'd0, "CTRL after RUN was cleared");
+    run_off = 0;
+    reg_write(REG_CTRL, 32'd1);
+    wait_drained();
   endtask
 
   // ----------------------------------------------------------------
   // port_down
   // ----------------------------------------------------------------
 
+  // A hit on a down port while the tracker is full. Rebinds of flows held in one bank
+  // outrun that bank's maintenance cycles, so their entries pile up.
+  task automatic failover_tracker_full();
+    flow_t batch [$];
+    flow_t chosen [$];
+    flow_t by_bank [4][$];
+    flow_t x;
+    bit [63:0] sig;
+    bit [63:0] record;
+    bit [63:0] seen [bit [63:0]];
+    bit [31:0] data;
+    bit [63:0] links;
+    int old_port [bit [63:0]];
+    bit [15:0] probes [$];
+    bit [63:0] probe_sig [$];
+    flow_t probe;
+    int refused;
+    int best;
+    int peak;
+    bit polling;
+
+    phase = "C2 learn";
+    for (int round = 0; round < 3; round++) begin
+      batch.delete();
+      for (int i = 0; i < 48; i++) batch.push_back(flow_maker::random_flow(3));
+      learn_placed(batch);
+      foreach (batch[i]) begin
+        sig = flow_maker::flow_sig(batch[i]);
+        if (ref_model::flow_last[sig] < 60) by_bank[place_bank[sig]].push_back(batch[i]);
+      end
+    end
+    best = 0;
+    for (int b = 1; b < 4; b++) if (by_bank[b].size() > by_bank[best].size()) best = b;
+    for (int i = 0; i < by_bank[best].size() && i < 32; i++) chosen.push_back(by_bank[best][i]);
+    foreach (chosen[i]) old_port[flow_maker::flow_sig(chosen[i])] = ref_model::flow_last[flow_maker::flow_sig(chosen[i])];
+    x = chosen[0];
+
+    // A sweep of one row per cycle takes maintenance cycles from the rebinds
+    phase = "C2 burst";
+    links = '1;
+    links[59:48] = '0;
+    set_links(links);
+    reg_write(REG_AGE_PERIOD, 32'd1);
+    wait_cycles(20);
+    peak = 0;
+    polling = 1;
+    fork
+      begin
+        for (int round = 0; round < 2; round++)
+          foreach (chosen[i]) begin
+            if (round == 0 && i >= 12 && i % 2 == 0) begin
+              probe = flow_maker::random_flow(0);
+              send(probe);
+              probes.push_back(last_tag);
+              probe_sig.push_back(flow_maker::flow_sig(probe));
+            end
+            send(chosen[i], 0, EXPECT_HIT, ref_model::rendezvous_port(flow_maker::flow_sig(chosen[i]), 3));
+            if (i % 4 == 3) send(x, 0, EXPECT_HIT, ref_model::rendezvous_port(flow_maker::flow_sig(x), 3));
+          end
+        wait_drained();
+        polling = 0;
+      end
+      while (polling) begin
+        reg_read(REG_CSTATUS, data);
+        if (int'(data[5:2]) > peak) peak = int'(data[5:2]);
+      end
+    join
+    reg_write(REG_AGE_PERIOD, 32'd64);
+    if (peak > 12) fail($sformatf("CSTATUS shows %0d tracker entries in use, 12 exist", peak));
+    refused = 0;
+    foreach (probes[i]) if (decision_of[probes[i]][DEC_NOT_LEARNED]) refused++;
+    $display("NOTE %s: C2 burst on bank %0d with %0d flows: tracker peak %0d of 12, %0d of %0d new flows refused an entry",
+             test_name, best, chosen.size(), peak, refused, probes.size());
+
+    // Every flow written once, on the rendezvous port
+    phase = "C2 failover";
+    foreach (chosen[i]) send(chosen[i], 10, EXPECT_HIT, ref_model::rendezvous_port(flow_maker::flow_sig(chosen[i]), 3));
+    wait_idle();
+    foreach (chosen[i]) send(chosen[i], 10, EXPECT_BOUND, ref_model::rendezvous_port(flow_maker::flow_sig(chosen[i]), 3));
+    wait_idle();
+    // New flows of the burst left LEARN or NOT_LEARNED records among the failovers
+    wait_records(chosen.size() + probes.size());
+    for (int i = 0; i < chosen.size() + probes.size(); i++) begin
+      read_record(record);
+      if (record[63:60] != 4'd3) begin
+        bit named;
+        named = 0;
+        foreach (probes[k])
+          if (decision_of[probes[k]][DEC_LEARNED] && record[63:60] == 4'd1 ||
+              decision_of[probes[k]][DEC_NOT_LEARNED] && record[63:60] == 4'd5)
+            if (probe_sig[k][31:0] == record[31:0]) named = 1;
+        if (!named) fail($sformatf("record %h in the C2 burst is neither a FAILOVER nor one of a new flow", record));
+        continue;
+      end
+      sig = '0;
+      foreach (chosen[k]) begin
+        bit [63:0] candidate;
+        candidate = flow_maker::flow_sig(chosen[k]);
+        if (candidate[31:0] == record[31:0]) sig = candidate;
+      end
+      if (sig == 0) fail($sformatf("FAILOVER record %h names no flow that was rebound", record));
+      if (seen.exists(sig)) fail($sformatf("FAILOVER record %h for the second time", record));
+      seen[sig] = sig;
+      if (int'(record[59:58]) != place_bank[sig] || int'(record[57:50]) != place_row[sig] ||
+          int'(record[49:47]) != place_slot[sig])
+        fail($sformatf("FAILOVER record %h: slot %0d/%0d/%0d, flow learned in %0d/%0d/%0d", record, record[59:58],
+                       record[57:50], record[49:47], place_bank[sig], place_row[sig], place_slot[sig]));
+      if (int'(record[46:41]) != ref_model::rendezvous_port(sig, 3) || int'(record[40:35]) != old_port[sig] ||
+          record[34:32] != 0)
+        fail($sformatf("FAILOVER record %h: port %0d from %0d, expected %0d from %0d", record, record[46:41],
+                       record[40:35], ref_model::rendezvous_port(sig, 3), old_port[sig]));
+    end
+    if (seen.size() != chosen.size()) fail($sformatf("%0d FAILOVER records for %0d flows", seen.size(), chosen.size()));
+    reg_expect(REG_CNT_FAILOVER, '1, 32'(chosen.size()), "CNT_FAILOVER, one rebind write per flow");
+    set_links('1);
+    wait_cycles(20);
+  endtask
+
   task automatic run_port_down();
     bit [63:0] links;
     bit done;
     core_setup(1);
+    failover_tracker_full();
     learn_flows(short_run ? 150 : 400, 1);
     revisit(known, EXPECT_HIT);
 
@@ -900,19 +1363,29 @@ module flb_tb;
     set_enable('1);
     set_links('1);
     revisit(known, EXPECT_ANY);
-    check_loads(0, 63);
   endtask
 
   // ----------------------------------------------------------------
   // table_full
   // ----------------------------------------------------------------
 
+  task automatic wait_move_idle();
+    bit [31:0] data;
+    int n;
+    n = 0;
+    do begin
+      reg_read(REG_CSTATUS, data);
+      n++;
+      if (n > 100) fail("move search never finished (CSTATUS[1])");
+    end while (data[1]);
+  endtask
+
   task automatic run_table_full();
     flow_t fill [$];
     flow_t extra [$];
     flow_t every [$];
     flow_t f;
-    bit [31:0] data;
+    flow_t g;
     int rows [2];
     rows[0] = $urandom_range(255);
     rows[1] = (rows[0] + 1 + $urandom_range(253)) % 256;
@@ -931,13 +1404,24 @@ module flb_tb;
     wait_drained();
     wait_cycles(200);
 
-    // Flows beyond the rows, more than the filter holds
+    // Flows beyond the rows, more than the filter holds, each sent once no search runs
     phase = "beyond";
     for (int i = 0; i < 40; i++) begin
       f = flow_maker::flow_in_row(rows[i % 2], 1);
       extra.push_back(f);
-      send(f, 0, EXPECT_NO_LEARN);
+      wait_move_idle();
+      send(f, 0, EXPECT_PENDING, ref_model::rendezvous_port(flow_maker::flow_sig(f), 1));
+      wait_drained();
     end
+
+    // Two at once: the second finds the search running
+    f = flow_maker::flow_in_row(rows[0], 1);
+    g = flow_maker::flow_in_row(rows[1], 1);
+    extra.push_back(f);
+    extra.push_back(g);
+    wait_move_idle();
+    send(f, 0, EXPECT_PENDING, ref_model::rendezvous_port(flow_maker::flow_sig(f), 1));
+    send(g, 0, EXPECT_NOT_LEARNED, ref_model::rendezvous_port(flow_maker::flow_sig(g), 1));
     wait_drained();
 
     for (int round = 0; round < (short_run ? 1 : 4); round++) begin
@@ -947,12 +1431,10 @@ module flb_tb;
       foreach (extra[i]) every.push_back(extra[i]);
       revisit(every, EXPECT_ANY);
     end
-    wait_cycles(300);
+    wait_idle();
     print_counters();
     reg_expect(REG_CNT_MOVE_OK, '1, 32'd0, "CNT_MOVE_OK (every destination row is full)");
-    reg_read(REG_CNT_MOVE_FAIL, data);
-    if (data == 0) fail("CNT_MOVE_FAIL is 0, yet no row had room for a move");
-    check_loads(0, 63);
+    reg_expect(REG_CNT_MOVE_FAIL, '1, 32'(kind_count(2)), "CNT_MOVE_FAIL (one per learn_pending decision)");
   endtask
 
   // ----------------------------------------------------------------
@@ -1044,6 +1526,7 @@ module flb_tb;
   // ----------------------------------------------------------------
 
   task automatic ring_reset(int cycles, bit probe);
+    log_exact = 0;
     irq_en_settling = 1;
     @(negedge ring_clk);
     ring_rst_n <= 0;
@@ -1125,6 +1608,7 @@ module flb_tb;
     reg_read(REG_LOG_LO, low);
     reg_read(REG_LOG_HI, high);
     record = {high, low};
+    log_taken++;
   endtask
 
   // A LEARN record names a learned flow, its port and its row in the bank
@@ -1133,7 +1617,7 @@ module flb_tb;
     bit [63:0] sig;
     int bank;
     if (record[63:60] != 4'd1) fail($sformatf("record %h: type %0d, expected LEARN", record, record[63:60]));
-    if (record[34:32] != 0) fail($sformatf("record %h: bits 34:32 not 0", record));
+    if (record[40:32] != 0) fail($sformatf("record %h: old_port and bits 34:32 of a LEARN record not 0", record));
     found = 0;
     foreach (ref_model::flow_last[s])
       if (s[31:0] == record[31:0] && ref_model::flow_state[s] == FLOW_LEARNED) begin
@@ -1179,6 +1663,20 @@ module flb_tb;
       if (n > 100) fail($sformatf("log holds %0d records, expected %0d", data[10:4], count));
     end while (int'(data[10:4]) < count);
     if (int'(data[10:4]) != count) fail($sformatf("log holds %0d records, expected %0d", data[10:4], count));
+    if (data[31:11] != 0 || data[3:1] != {1'b0, 1'b0, count != 0})
+      fail($sformatf("STATUS %h with %0d records in the log", data, count));
+  endtask
+
+  // All ones, a pattern, then the value to leave behind, each read back under the field's mask
+  task automatic read_write(bit [10:0] address, bit [31:0] mask, bit [31:0] leave);
+    bit [31:0] pattern;
+    pattern = $urandom;
+    reg_write(address, 32'hFFFF_FFFF);
+    reg_expect(address, '1, mask, $sformatf("register %h after writing all ones", address));
+    reg_write(address, pattern);
+    reg_expect(address, '1, pattern & mask, $sformatf("register %h after writing %h", address, pattern));
+    reg_write(address, leave);
+    reg_expect(address, '1, leave, $sformatf("register %h restored", address));
   endtask
 
   task automatic run_ring_log();
@@ -1224,10 +1722,25 @@ module flb_tb;
     reg_expect(REG_LOAD + 11'd0, '1, 32'd0, "LOAD(0)");
     for (int a = 0; a < 9; a++) reg_expect(REG_CNT_LEARNED + 11'(a), '1, 32'd0, $sformatf("counter %h", REG_CNT_LEARNED + a));
 
-    // Read-write and unmapped
+    // Read-write fields, unlisted bits read 0
     reg_write(REG_AGE_LIMIT, 32'd77);
     reg_expect(REG_AGE_LIMIT, 32'h7F, 32'd77, "AGE_LIMIT written");
-    reg_write(REG_AGE_LIMIT, 32'd100);
+    read_write(REG_IRQ_EN, 32'h1, 32'd1);
+    reg_write(REG_CTRL, 32'hFFFF_FFFE);
+    reg_expect(REG_CTRL, '1, 32'd0, "CTRL after writing 0 to RUN");
+    read_write(REG_ENABLE_LO, 32'hFFFF_FFFF, 32'hFFFF_FFFF);
+    read_write(REG_ENABLE_HI, 32'hFFFF_FFFF, 32'hFFFF_FFFF);
+    read_write(REG_AGE_LIMIT, 32'h7F, 32'd100);
+    read_write(REG_AGE_PERIOD, 32'hFFFF, 32'd64);
+    read_write(REG_RSEED, 32'hFFFF_FFFF, RSEED_RESET);
+    for (int b = 0; b < 4; b++) begin
+      read_write(REG_SEED_LO + 11'(2*b), 32'hFFFF_FFFF, ref_model::default_seed[b][31:0]);
+      read_write(REG_SEED_LO + 11'(2*b + 1), 32'hFFFF_FFFF, ref_model::default_seed[b][63:32]);
+    end
+    read_write(REG_WEIGHT, 32'hFF, 32'd1);
+    read_write(REG_WEIGHT + 11'd42, 32'hFF, 32'd1);
+    read_write(REG_WEIGHT + 11'd63, 32'hFF, 32'd1);
+    read_write(REG_DECAY, 32'hF, 32'd4);
     reg_expect(11'h0F0, '1, 32'd0, "unmapped ring-side address");
     reg_write(11'h0F0, 32'h1234_5678);
     reg_expect(11'h0F0, '1, 32'd0, "unmapped address after a write");
@@ -1489,6 +2002,7 @@ module flb_tb;
     wait_drained();
     probes = row_flows;
     void'(probes.pop_front());
+    aging_used = 1;
     reg_write(REG_AGE_LIMIT, 32'd3);
     reg_write(REG_AGE_PERIOD, 32'd1);
     for (int round = 0; round < 40 && ref_model::flow_state[flow_maker::flow_sig(u)] != FLOW_LEARNED; round++) begin
@@ -1504,6 +2018,237 @@ module flb_tb;
     if (data == 0) fail("CNT_AGED is 0 after a slot aged out");
     reg_write(REG_AGE_PERIOD, 32'd0);
     print_counters();
+  endtask
+
+  // ----------------------------------------------------------------
+  // table_move
+  // ----------------------------------------------------------------
+
+  // One move search with a contender for the last slot of the victim's destination row
+  task automatic move_race(int contender_gap, ref flow_t placed [$], ref flow_t hashed [$], ref int moves);
+    flow_t batch [$];
+    flow_t racers [$];
+    flow_t target;
+    flow_t victim;
+    flow_t contender;
+    bit [63:0] target_sig;
+    bit [63:0] victim_sig;
+    bit [63:0] contender_sig;
+    bit [63:0] sig;
+    bit [31:0] data;
+    bit [31:0] decision;
+    int rows [4];
+    int contender_rows [4];
+    int avoid [4];
+    int victim_slot;
+    int dest;
+    int dest_row;
+    int fallback;
+    int rounds;
+    int bank;
+    int target_port;
+    bit [15:0] contender_tag;
+    int row;
+    int slot;
+    bit [31:0] move_ok;
+    bit [31:0] move_fail;
+
+    // Four rows of one new flow filled with flows that name them
+    phase = "fill";
+    target = flow_maker::random_flow(1);
+    target_sig = flow_maker::flow_sig(target);
+    for (int b = 0; b < 4; b++) begin
+      rows[b] = flow_maker::row_in(target, ref_model::default_seed[b]);
+      avoid[b] = -1;
+    end
+    rounds = 0;
+    while (!(row_full(0, rows[0]) && row_full(1, rows[1]) && row_full(2, rows[2]) && row_full(3, rows[3]))) begin
+      batch.delete();
+      for (int i = 0; i < 16; i++) begin
+        do bank = $urandom_range(3); while (row_full(bank, rows[bank]));
+        batch.push_back(filler(bank, rows[bank], avoid));
+      end
+      learn_placed(batch);
+      foreach (batch[i]) placed.push_back(batch[i]);
+      rounds++;
+      if (rounds > 40) fail($sformatf("rows of one flow still not full after %0d flows", placed.size()));
+    end
+
+    // The first attempt reads bank 0; its victim is copied to the first later bank with room
+    victim_slot = int'(target_sig[2:0]) % SLOTS;
+    victim_sig = table_sig[0][rows[0]][victim_slot];
+    victim = flow_by_sig[victim_sig];
+    dest = -1;
+    fallback = -1;
+    for (int j = 1; j < 4; j++) begin
+      avoid[j] = flow_maker::row_in(victim, ref_model::default_seed[j]);
+      if (!row_full(j, avoid[j])) begin
+        if (dest < 0) dest = j;
+        else if (fallback < 0) fallback = j;
+      end
+    end
+    if (fallback < 0) fail("bench: the victim has room in fewer than two other banks");
+    dest_row = avoid[dest];
+
+    // One free slot left in the victim's destination row
+    rounds = 0;
+    avoid[dest] = -1;
+    while ($countones(table_used[dest][dest_row]) < SLOTS - 1) begin
+      batch.delete();
+      for (int i = $countones(table_used[dest][dest_row]); i < SLOTS - 1; i++) batch.push_back(filler(dest, dest_row, avoid));
+      learn_placed(batch);
+      foreach (batch[i]) placed.push_back(batch[i]);
+      rounds++;
+      if (rounds > 40) fail("destination row of the victim never reached one free slot");
+    end
+    avoid[dest] = dest_row;
+
+    // Counterexample 1: a contender whose only free slot is the last one of that row
+    phase = "contender rows";
+    contender = flow_maker::flow_at(dest, dest_row, $urandom_range(3));
+    contender_sig = flow_maker::flow_sig(contender);
+    for (int b = 0; b < 4; b++) contender_rows[b] = flow_maker::row_in(contender, ref_model::default_seed[b]);
+    rounds = 0;
+    forever begin
+      batch.delete();
+      for (int b = 0; b < 4; b++)
+        if (b != dest && !row_full(b, contender_rows[b]))
+          for (int i = $countones(table_used[b][contender_rows[b]]); i < SLOTS; i++)
+            batch.push_back(filler(b, contender_rows[b], avoid));
+      if (batch.size() == 0) break;
+      learn_placed(batch);
+      foreach (batch[i]) placed.push_back(batch[i]);
+      rounds++;
+      if (rounds > 40)
+        fail($sformatf("rows of the contender never filled: %0d/%0d %0d/%0d %0d/%0d %0d/%0d slots used", contender_rows[0],
+                       $countones(table_used[0][contender_rows[0]]), contender_rows[1],
+                       $countones(table_used[1][contender_rows[1]]), contender_rows[2],
+                       $countones(table_used[2][contender_rows[2]]), contender_rows[3],
+                       $countones(table_used[3][contender_rows[3]])));
+    end
+    if ($countones(table_used[dest][dest_row]) != SLOTS - 1) fail("bench: the contended row filled up");
+    $display("NOTE %s: %0d flows fill rows %0d %0d %0d %0d; victim slot %0d goes to bank %0d row %0d, else bank %0d",
+             test_name, placed.size(), rows[0], rows[1], rows[2], rows[3], victim_slot, dest, dest_row, fallback);
+
+    // learn_pending, a tracker hit, the contender and new flows of the same row
+    phase = "move";
+    for (int i = 0; i < 6; i++) racers.push_back(flow_maker::flow_at(dest, dest_row, $urandom_range(3)));
+    target_port = ref_model::rendezvous_port(target_sig, 1);
+    flow_by_sig[target_sig] = target;
+    awaiting[target_sig[31:0]] = target_sig;
+    flow_by_sig[contender_sig] = contender;
+    awaiting[contender_sig[31:0]] = contender_sig;
+    send(target, 0, EXPECT_PENDING, target_port);
+    send(target, 3, EXPECT_BOUND, target_port);
+    send(contender, contender_gap);
+    contender_tag = last_tag;
+    foreach (racers[i]) send_learn(racers[i], 1, PORT_ANY);
+    wait_idle();
+    decision = decision_of[contender_tag];
+    $display("NOTE %s: counterexample 1: contender sent %0d cycles behind the target, decided %s", test_name,
+             contender_gap, ref_model::kind_name(decision));
+    if (!decision[DEC_LEARNED] && !decision[DEC_PENDING]) awaiting.delete(contender_sig[31:0]);
+
+    // The victim's old slot now holds the new flow
+    table_used[0][rows[0]][victim_slot] = 0;
+    reg_read(REG_STATUS, data);
+    for (int i = 0; i < int'(data[10:4]); i++)
+      take_learn(0, sig, decision[DEC_PENDING] ? contender_sig : '0, decision[DEC_NOT_LEARNED] ? contender_sig : '0);
+    if (decision[DEC_PENDING] && awaiting.exists(contender_sig[31:0])) awaiting.delete(contender_sig[31:0]);
+    if (awaiting.size() != 0) fail($sformatf("%0d LEARN records missing after the move", awaiting.size()));
+    if (place_bank[target_sig] != 0 || place_row[target_sig] != rows[0] || place_slot[target_sig] != victim_slot)
+      fail($sformatf("move wrote bank %0d row %0d slot %0d, expected bank 0 row %0d slot %0d", place_bank[target_sig],
+                     place_row[target_sig], place_slot[target_sig], rows[0], victim_slot));
+    if (decision[DEC_LEARNED] && !(place_bank[contender_sig] == dest && place_row[contender_sig] == dest_row))
+      fail("contender learned outside the only row with room");
+
+    // The COPY is not logged: it took the last slot of its row unless a new flow was placed there first
+    bank = row_full(dest, dest_row) ? fallback : dest;
+    row = flow_maker::row_in(victim, ref_model::default_seed[bank]);
+    slot = lowest_free(bank, row);
+    if (slot < 0) fail("bench: no room left for the victim's copy");
+    table_used[bank][row][slot] = 1;
+    table_sig[bank][row][slot] = victim_sig;
+    place_bank[victim_sig] = bank;
+    place_row[victim_sig] = row;
+    place_slot[victim_sig] = slot;
+
+    // The target's move succeeded; a contender decided learn_pending started one more search
+    moves += decision[DEC_PENDING] ? 2 : 1;
+    reg_read(REG_CNT_MOVE_OK, move_ok);
+    reg_read(REG_CNT_MOVE_FAIL, move_fail);
+    if (move_ok + move_fail != 32'(moves) || (!decision[DEC_PENDING] && move_fail != 0))
+      fail($sformatf("CNT_MOVE_OK %0d and CNT_MOVE_FAIL %0d after %0d searches, all of the targets moved", move_ok,
+                     move_fail, moves));
+    placed.push_back(target);
+    foreach (racers[i]) placed.push_back(racers[i]);
+    if (decision[DEC_LEARNED]) placed.push_back(contender);
+    else hashed.push_back(contender);
+  endtask
+
+  task automatic run_table_move();
+    flow_t placed [$];
+    flow_t hashed [$];
+    flow_t bound [$];
+    flow_t f;
+    int moves;
+    int first_gap;
+    int port;
+    longint at;
+    core_setup(1);
+
+    // Contenders at three spacings behind the target, offset by the seed
+    moves = 0;
+    first_gap = $urandom_range(0, 3);
+    for (int k = 0; k < 3; k++) move_race(first_gap + 4*k, placed, hashed, moves);
+
+    // Every flow keeps its port
+    phase = "after move";
+    bound = placed;
+    shuffle(bound);
+    foreach (bound[i]) begin
+      send(bound[i], 0, EXPECT_BOUND, PORT_SAME);
+      if (source_queue.size() > 64) wait (source_queue.size() < 32);
+    end
+    foreach (hashed[i]) send(hashed[i], 0, EXPECT_ANY, PORT_SAME);
+    wait_idle();
+
+    // Counterexample 3: the second descriptor of a new flow at every spacing
+    phase = "counterexample 3";
+    bound.delete();
+    for (int d = 0; d < 40; d++) begin
+      f = flow_maker::random_flow($urandom_range(3));
+      bound.push_back(f);
+      send(f, 0, EXPECT_LEARNED, PORT_LEAST);
+      send(f, d, EXPECT_BOUND, PORT_SAME);
+      wait_drained();
+      wait_cycles(12);
+    end
+
+    // Counterexample 4: the port of a decided descriptor drops between edge 8 and the decision.
+    // Edges 7 and 8 may still reach the hit merge, so those decisions are held only to the model.
+    phase = "counterexample 4";
+    for (int e = 7; e <= 15; e++) begin
+      f = flow_maker::random_flow($urandom_range(3));
+      port = ref_model::least_port(int'(f.group));
+      send(f, 0, e >= 9 ? EXPECT_LEARNED : EXPECT_ANY, e >= 9 ? port : PORT_ANY);
+      wait_accepted(last_tag, at);
+      links_at(at + e, ~(64'd1 << port));
+      wait_drained();
+      wait_cycles(20);
+      set_links('1);
+      wait_cycles(20);
+
+      f = bound[e];
+      port = int'(ref_model::flow_last[flow_maker::flow_sig(f)]);
+      send(f, 0, e >= 9 ? EXPECT_BOUND : EXPECT_HIT, e >= 9 ? port : PORT_ANY);
+      wait_accepted(last_tag, at);
+      links_at(at + e, ~(64'd1 << port));
+      wait_drained();
+      wait_cycles(20);
+      set_links('1);
+      wait_cycles(20);
+    end
   endtask
 
   // ----------------------------------------------------------------
@@ -1536,10 +2281,19 @@ module flb_tb;
     ring_lock = 0;
     ring_quiet = 0;
     irq_en_settling = 0;
-    forward_latency = 0;
+    ring_side_latency = 0;
     xcheck_armed = 0;
     ring_xcheck_armed = 0;
     stall_seen = 0;
+    latency_samples = 0;
+    last_stall = -1000;
+    accepted_one_back = 0;
+    accepted_two_back = 0;
+    run_off = 0;
+    core_resets_seen = 0;
+    aging_used = 0;
+    log_exact = 0;
+    log_taken = 0;
     accepted_total = 0;
     decided_total = 0;
     gap_loaded = 0;
@@ -1557,9 +2311,12 @@ module flb_tb;
       "ring_reset":   run_ring_reset();
       "ring_log":     run_ring_log();
       "table_race":   run_table_race();
+      "table_move":   run_table_move();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     wait_drained();
+    check_counters();
+    if (least_check) check_loads(0, 63);
     repeat (20) @(posedge clk);
     if (ring_responses.size() != 0)
       fail($sformatf("%0d ring responses nobody asked for", ring_responses.size()));
@@ -1567,6 +2324,8 @@ module flb_tb;
     $display("NOTE %s: %0d accepted, %0d decided: hit %0d learned %0d learn_pending %0d not_learned %0d rebound %0d no_port %0d",
              test_name, accepted_total, decided_total, ref_model::count_kind[0], ref_model::count_kind[1], ref_model::count_kind[2],
              ref_model::count_kind[3], ref_model::count_kind[4], ref_model::count_kind[5]);
+    $display("NOTE %s: latency measured on %0d decisions clear of sink stalls", test_name, latency_samples);
+    if (decided_total > 0 && latency_samples == 0) fail("no decision was clear of sink stalls, latency not measured");
     if (ref_model::count_picks_checked > 0)
       $display("NOTE %s: %0d picks checked, least margin to the tolerance %0d", test_name,
                ref_model::count_picks_checked, ref_model::worst_pick_slack);
