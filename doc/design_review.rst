@@ -56,7 +56,7 @@ architecture plan and interface specification.
        about 26 cycles into a burst of new flows.
      - high
      - Inserts go to the bank with the fewest outstanding commands, and entries
-       are freed 4 cycles after their reply (rules 7 and 12).
+       are freed 1 cycle after their reply (rules 7 and 12).
      - testbench run ``all_miss`` (peak occupancy, flows not learned)
    * - R6
      - A move's outcome is known only after the decision leaves, so a flag

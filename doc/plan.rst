@@ -196,10 +196,11 @@ Tracker and reservations:
     tracker entry, and the free masks seen at edge 8 are masked by the
     reservations. While a move's COPY is open, its destination row counts as
     wholly reserved, because the bank chooses the slot.
-12. An entry is freed 4 cycles after the reply to its last write is registered
-    in the top, whether that write was applied or dropped. The write entered the
-    bank's row buffer at least 2 cycles before that register, so by then every
-    lookup that compared the row's tag before the write has passed edge 8. Entries are taken only
+12. An entry is freed 1 cycle after the reply to its last write is registered
+    in the top, whether that write was applied or dropped. A bank registers the
+    reply at the edge that writes its row buffer, and a lookup that selected the
+    row before that edge is at edge 8 in the cycle after the top registers the
+    reply, so the entry is released only once that lookup has been decided. Entries are taken only
     when one is free, so the tracker never overflows.
 
 Moves and aging:
@@ -266,7 +267,7 @@ maintenance rate. They are listed below.
 Structure           Size   Basis
 ==================  =====  ===================================================
 Output buffer       24     in flight from acceptance to edge 14: at most 10
-Tracker             12     entry life about 14 cycles at 2 in 3 cycles
+Tracker             12     entry life about 11 cycles at 2 in 3 cycles
 Hash filter         16     signatures decided by the hash
 Bank command queue  8      per bank, ``mt_ready`` low below 2 free entries
 Top command queue   8      REFRESH dropped when full
@@ -286,9 +287,9 @@ free, so the other 13 entries absorb short stalls of the sink at full rate.
 The tracker is sized against the insert latency. A learned flow takes its entry
 at edge 8, its pick result reaches the top at edge 13, its INSERT crosses to the
 bank at edges 14 and 15 and is applied to the buffered row, and its reply is
-back in the top about edge 18. The entry is freed 4 cycles later, so it lives
-about 14 cycles. At the all-miss rate of two in three cycles the mean occupancy
-is about 9.3 of the 12 entries. A burst in which some inserts wait for a fill
+back in the top about edge 18. The entry is freed 1 cycle later, so it lives
+about 11 cycles when the row is still buffered. At the all-miss rate of two in
+three cycles the mean occupancy is then about 7.3 of the 12 entries. A burst in which some inserts wait for a fill
 read of their row can still fill the tracker. The misses refused meanwhile are decided by the hash, put in the
 filter and learned with the same port once an entry is free (rule 6). The
 all-miss testbench run reports the peak occupancy and the count of flows not
@@ -579,6 +580,6 @@ Core-register frames answered negatively  ring accesses had no defined outcome
 during a core reset                       during a core reset
 Destination row reserved while a COPY     the bank chooses the slot, which the
 is open                                   reservations could not name
-Entry freed 4 cycles after its reply      gives the drain of rule 4 of the
+Entry freed 1 cycle after its reply       gives the drain of rule 4 of the
                                           reviewed plan a fixed length
 ========================================  ====================================

@@ -99,12 +99,14 @@ Row-buffer entries       1      every fill can evict a live entry
 Command queue            2      mt_ready low below 2 free entries
 Tracker entries          2
 Pick wait                1      edge 8 to insert ready, 5 in the design
-Drain                    3      cycles from the top's DONE register, 4 in the design
+Drain                    3      cycles from the top's DONE register, 1 in the design
 Age limit                2      sweep steps from insert to eviction
 =======================  =====  ==========================================
 
-The drain in the model is shorter than the design's 4 cycles. A longer drain
-only holds an entry longer, so every safety check passed at 3 also holds at 4.
+The drain in the model (3 cycles) is longer than the design's 1 cycle, so the
+model does not show that 1 is safe. That rests on the argument of rule 12 of
+the plan: the bank registers DONE at the edge that writes its row buffer. Cutting
+the model's drain to 1 is open.
 
 4 Checks
 ========

@@ -21,18 +21,22 @@ module flb_insert
   input  logic [16*BANKS-1:0]   done_bind,
 
   // Tracker
-  input  logic [TRK-1:0]        trk_valid,
   input  logic [TRK-1:0][1:0]   trk_kind,
   input  logic [TRK-1:0][63:0]  trk_sig,
   input  logic [TRK-1:0][5:0]   trk_port,
   input  logic [TRK-1:0]        trk_port_valid,
   input  logic [TRK-1:0]        trk_send,
+  input  logic [TRK-1:0]        trk_fresh,
   input  logic [TRK-1:0][1:0]   trk_bank,
   input  logic [TRK-1:0][7:0]   trk_row,
   input  logic [TRK-1:0][2:0]   trk_slot,
   input  logic [TRK-1:0]        trk_pin,
-  output logic                  sent,
-  output logic [3:0]            sent_id,
+  output logic [TRK-1:0]        sent,
+
+  // Pick result from the load unit's output register
+  input  logic                  pick_done,
+  input  logic [3:0]            pick_rid,
+  input  logic [5:0]            pick_port,
   output logic                  mv_take,
   output logic                  mv_alloc,
   output logic [63:0]           mv_sig,
@@ -49,8 +53,15 @@ module flb_insert
   output logic [TRK-1:0]        mv_release,
   output logic [1:0]            f_bank,
   output logic [7:0]            f_row,
-  output logic [TRK-1:0]        f_exclude,
+  output logic [TRK-1:0]        f_skip,
   input  logic [7:0]            f_mask,
+  input  logic [7:0]            f_mask_other,
+  output logic [1:0]            c_bank,
+  output logic [7:0]            c_row,
+  output logic [TRK-1:0]        c_skip,
+  input  logic [7:0]            c_mask,
+  input  logic                  v_compare,
+  input  logic                  v_tracked,
 
   // Requests from the hit merge (edge-8 registers)
   input  logic                  rf_valid,
@@ -91,9 +102,9 @@ module flb_insert
   localparam logic [1:0] K_INSERT = 2'd0;
   localparam logic [1:0] K_REBIND = 2'd1;
 
-  // At most four commands per bank wait for a reply, so the bank queue never
+  // At most five commands per bank wait for a reply, so the bank queue never
   // fills behind the late mt_ready.
-  localparam int          OUT_LIMIT  = 4;
+  localparam int          OUT_LIMIT  = 5;
   localparam logic [3:0]  REFRESH_ID = 4'hF;
 
   typedef enum logic [4:0] {
@@ -104,11 +115,13 @@ module flb_insert
     S_TAKE,
     S_ROW,
     S_COPY_RSV,
+    S_COPY_HOLD,
     S_COPY_SEND,
     S_COPY_WAIT,
     S_REPL_SEND,
     S_REPL_WAIT,
     S_DIRECT_RSV,
+    S_DIRECT_HOLD,
     S_DIRECT_CHK,
     S_DIRECT_SEND,
     S_DIRECT_WAIT,
@@ -122,22 +135,32 @@ module flb_insert
   // Commands per bank
   // ----------------------------------------------------------------
 
+  // A command is counted from the bus register on, so the count never
+  // waits for the sender's own choice. The room flag is registered and
+  // assumes that the bus register takes a command for its bank, which
+  // costs one command of the limit in some cycles.
   logic [BANKS-1:0][2:0] outstanding;
+  logic [BANKS-1:0][2:0] in_flight;
+  logic [BANKS-1:0]      room;
   logic [BANKS-1:0]      bank_ok;
-  logic [BANKS-1:0]      send_bank;
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      bank_ok[b] = ready_q[b] && outstanding[b] < 3'(OUT_LIMIT);
+      in_flight[b] = outstanding[b] + 3'(mt_valid && mt_bank == 2'(b));
+      bank_ok[b]   = ready_q[b] && room[b];
     end
   end
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < BANKS; b++) begin
+      logic [2:0] count;
+      count = in_flight[b] - 3'(done_valid[b]);
       if (!rst_n) begin
         outstanding[b] <= 3'd0;
+        room[b]        <= 1'b0;
       end else begin
-        outstanding[b] <= outstanding[b] + 3'(send_bank[b]) - 3'(done_valid[b]);
+        outstanding[b] <= count;
+        room[b]        <= count < 3'(OUT_LIMIT - 1);
       end
     end
   end
@@ -146,9 +169,9 @@ module flb_insert
   always_ff @(posedge clk) begin
     for (int b = 0; b < BANKS; b++) begin
       logic [4:0] total;
-      total = 5'(outstanding[b]);
+      total = 5'(in_flight[b]);
       for (int e = 0; e < TRK; e++) begin
-        total = total + 5'(trk_valid[e] && trk_send[e] && trk_bank[e] == 2'(b));
+        total = total + 5'(trk_send[e] && trk_bank[e] == 2'(b));
       end
       bank_load[4*b +: 4] <= total > 5'd15 ? 4'd15 : total[3:0];
     end
@@ -158,30 +181,32 @@ module flb_insert
   // Refresh queue
   // ----------------------------------------------------------------
 
+  localparam int RQ_BITS = CQ_DEPTH > 4 ? 3 : CQ_DEPTH > 2 ? 2 : 1;
+
   logic [CQ_DEPTH-1:0][76:0] rq_data;
-  logic [2:0]                rq_wr;
-  logic [2:0]                rq_rd;
-  logic [3:0]                rq_count;
+  logic [RQ_BITS-1:0]        rq_wr;
+  logic [RQ_BITS-1:0]        rq_rd;
+  logic [RQ_BITS:0]          rq_count;
   logic                      rq_push;
   logic                      rq_pop;
   logic [76:0]               rq_head;
 
-  assign rq_push = rf_valid && (rq_count != 4'(CQ_DEPTH) || rq_pop);
+  assign rq_push = rf_valid && rq_count != (RQ_BITS + 1)'(CQ_DEPTH);
   assign rq_head = rq_data[rq_rd];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      rq_wr    <= 3'd0;
-      rq_rd    <= 3'd0;
-      rq_count <= 4'd0;
+      rq_wr    <= '0;
+      rq_rd    <= '0;
+      rq_count <= '0;
     end else begin
       if (rq_push) begin
-        rq_wr <= rq_wr + 3'd1;
+        rq_wr <= rq_wr + 1'b1;
       end
       if (rq_pop) begin
-        rq_rd <= rq_rd + 3'd1;
+        rq_rd <= rq_rd + 1'b1;
       end
-      rq_count <= rq_count + 4'(rq_push) - 4'(rq_pop);
+      rq_count <= rq_count + (RQ_BITS + 1)'(rq_push) - (RQ_BITS + 1)'(rq_pop);
     end
   end
 
@@ -212,8 +237,6 @@ module flb_insert
   logic [1:0]            copy_bank;
   logic [7:0]            copy_row;
 
-  assign victim_slot = 3'((32'(n_sig[2:0]) + 32'(attempt)) % SLOTS);
-  assign src_row     = n_rows[attempt];
   assign move_busy   = state != S_IDLE || ms_start;
   assign mv_take     = state == S_TAKE || state == S_ALLOC;
 
@@ -234,39 +257,39 @@ module flb_insert
   assign copy_ok   = done_ok[copy_bank];
   assign copy_slot = done_slot[3*copy_bank +: 3];
 
-  // Victim already tracked
-  logic v_tracked;
 
-  always_comb begin
-    v_tracked = 1'b0;
-    for (int e = 0; e < TRK; e++) begin
-      if (trk_valid[e] && trk_sig[e] == v_sig) begin
-        v_tracked = 1'b1;
-      end
+  // Victim's row in the copy bank. One index hash serves both banks: the
+  // victim's base is taken while its entry is allocated, and each copy row
+  // from the base.
+  logic [1:0] next_copy_bank;
+  logic [1:0] hash_bank;
+  logic [7:0] hash_row;
+  logic [7:0] v_base;
+
+  assign next_copy_bank = attempt + copy_step;
+  assign hash_row       = bank_hash(cfg_seed[64*hash_bank +: 64], v_sig);
+
+  always_ff @(posedge clk) begin
+    if (state == S_TAKE) begin
+      hash_bank <= attempt;
+    end else if (state == S_ALLOC) begin
+      hash_bank <= next_copy_bank;
+    end else if (state == S_COPY_WAIT) begin
+      hash_bank <= next_copy_bank + 2'd1;
     end
   end
 
-  // Victim's row in the copy bank
-  logic [1:0] next_copy_bank;
-  logic [7:0] next_copy_row;
-
-  assign next_copy_bank = attempt + copy_step;
-  assign next_copy_row  = src_row
-                        ^ bank_hash(cfg_seed[64*attempt +: 64], v_sig)
-                        ^ bank_hash(cfg_seed[64*next_copy_bank +: 64], v_sig);
-
-  // Reservation query
+  // Reservation queries of the victim's row and of the copy's row, each
+  // also without the search's own entry there
   always_comb begin
-    f_bank    = attempt;
-    f_row     = src_row;
-    f_exclude = '0;
-    if (state == S_DIRECT_CHK) begin
-      f_exclude[n_entry] = 1'b1;
-    end else if (state == S_COPY_SEND) begin
-      f_bank             = copy_bank;
-      f_row              = copy_row;
-      f_exclude[v_entry] = 1'b1;
-    end
+    f_bank          = attempt;
+    f_row           = src_row;
+    f_skip          = '0;
+    f_skip[n_entry] = 1'b1;
+    c_bank          = copy_bank;
+    c_row           = copy_row;
+    c_skip          = '0;
+    c_skip[v_entry] = 1'b1;
   end
 
   // ----------------------------------------------------------------
@@ -324,41 +347,69 @@ module flb_insert
   // Move search
   // ----------------------------------------------------------------
 
+  // Entry edits reach the tracker one cycle after they are decided, which
+  // keeps the reply and reservation checks off the tracker's enables. Each
+  // reservation is therefore checked two cycles after it is decided.
+  logic       set_go;
+  logic [3:0] set_id;
+  logic       set_has;
+  logic       set_whole;
+  logic [1:0] set_bank;
+  logic [7:0] set_row;
+  logic [2:0] set_slot;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mv_set <= 1'b0;
+    end else begin
+      mv_set <= set_go;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    mv_set_id    <= set_id;
+    mv_set_has   <= set_has;
+    mv_set_whole <= set_whole;
+    mv_set_bank  <= set_bank;
+    mv_set_row   <= set_row;
+    mv_set_slot  <= set_slot;
+  end
+
   always_comb begin
-    mv_alloc     = 1'b0;
-    mv_sig       = v_sig;
-    mv_port      = v_bind[13:8];
-    mv_set       = 1'b0;
-    mv_set_id    = n_entry;
-    mv_set_has   = 1'b0;
-    mv_set_whole = 1'b0;
-    mv_set_bank  = attempt;
-    mv_set_row   = src_row;
-    mv_set_slot  = victim_slot;
-    mv_release   = '0;
+    mv_alloc   = 1'b0;
+    mv_sig     = v_sig;
+    mv_port    = v_bind[13:8];
+    set_go     = 1'b0;
+    set_id     = n_entry;
+    set_has    = 1'b0;
+    set_whole  = 1'b0;
+    set_bank   = attempt;
+    set_row    = src_row;
+    set_slot   = victim_slot;
+    mv_release = '0;
     case (state)
       S_ALLOC: begin
         mv_alloc = mv_free;
       end
-      // The destination row is reserved one cycle before the COPY is sent, so
-      // an insert merged in the send cycle is already in the COPY's mask.
+      // The destination row is reserved before the COPY is sent, so an
+      // insert merged in the send cycle is already in the COPY's mask.
       S_COPY_RSV: begin
-        mv_set       = 1'b1;
-        mv_set_id    = v_entry;
-        mv_set_has   = 1'b1;
-        mv_set_whole = 1'b1;
-        mv_set_bank  = copy_bank;
-        mv_set_row   = copy_row;
-        mv_set_slot  = 3'd0;
+        set_go    = 1'b1;
+        set_id    = v_entry;
+        set_has   = 1'b1;
+        set_whole = 1'b1;
+        set_bank  = copy_bank;
+        set_row   = copy_row;
+        set_slot  = 3'd0;
       end
       S_COPY_WAIT: begin
         if (copy_done) begin
-          mv_set       = 1'b1;
-          mv_set_id    = v_entry;
-          mv_set_has   = copy_ok;
-          mv_set_bank  = copy_bank;
-          mv_set_row   = copy_row;
-          mv_set_slot  = copy_slot;
+          set_go   = 1'b1;
+          set_id   = v_entry;
+          set_has  = copy_ok;
+          set_bank = copy_bank;
+          set_row  = copy_row;
+          set_slot = copy_slot;
           if (!copy_ok && copy_step == 2'd3) begin
             mv_release[v_entry] = 1'b1;
           end
@@ -373,15 +424,15 @@ module flb_insert
         end
       end
       S_DIRECT_RSV: begin
-        mv_set     = !f_mask[victim_slot];
-        mv_set_has = 1'b1;
+        set_go  = !f_mask[victim_slot];
+        set_has = 1'b1;
       end
       S_DIRECT_CHK: begin
-        mv_set = f_mask[victim_slot];
+        set_go = f_mask_other[victim_slot];
       end
       S_DIRECT_WAIT: begin
         if (src_done) begin
-          mv_set              = !src_ok;
+          set_go              = !src_ok;
           mv_release[n_entry] = src_ok;
         end
       end
@@ -428,10 +479,14 @@ module flb_insert
             state <= src_ok ? S_TAKE : S_DIRECT_RSV;
           end
         end
-        // The victim entry is taken one cycle after the checks, and the hit
-        // merge takes no REBIND entry in either cycle.
+        // The victim is compared with the tracker in a cycle without a
+        // lookup at edge 6, whose compare it borrows. The victim entry is
+        // taken one cycle after the checks, and the hit merge takes no
+        // REBIND entry meanwhile.
         S_TAKE: begin
-          state <= (v_tracked || f_mask[victim_slot]) ? S_NEXT : S_ALLOC;
+          if (v_compare) begin
+            state <= (v_tracked || f_mask[victim_slot]) ? S_NEXT : S_ALLOC;
+          end
         end
         S_ALLOC: begin
           state <= mv_free ? S_ROW : S_IDLE;
@@ -440,6 +495,9 @@ module flb_insert
           state <= S_COPY_RSV;
         end
         S_COPY_RSV: begin
+          state <= S_COPY_HOLD;
+        end
+        S_COPY_HOLD: begin
           state <= S_COPY_SEND;
         end
         S_COPY_SEND: begin
@@ -469,10 +527,13 @@ module flb_insert
           end
         end
         S_DIRECT_RSV: begin
-          state <= f_mask[victim_slot] ? S_NEXT : S_DIRECT_CHK;
+          state <= f_mask[victim_slot] ? S_NEXT : S_DIRECT_HOLD;
+        end
+        S_DIRECT_HOLD: begin
+          state <= S_DIRECT_CHK;
         end
         S_DIRECT_CHK: begin
-          state <= f_mask[victim_slot] ? S_NEXT : S_DIRECT_SEND;
+          state <= f_mask_other[victim_slot] ? S_NEXT : S_DIRECT_SEND;
         end
         S_DIRECT_SEND: begin
           if (fr_grant) begin
@@ -508,6 +569,14 @@ module flb_insert
   end
 
   always_ff @(posedge clk) begin
+    // This attempt's row and victim slot
+    if (state == S_IDLE) begin
+      src_row     <= ms_rows[7:0];
+      victim_slot <= 3'(32'(ms_sig[2:0]) % SLOTS);
+    end else if (state == S_NEXT) begin
+      src_row     <= n_rows[attempt + 2'd1];
+      victim_slot <= 3'((32'(n_sig[2:0]) + 32'(attempt) + 1) % SLOTS);
+    end
     if (state == S_IDLE && ms_start) begin
       n_sig   <= ms_sig;
       n_entry <= ms_entry;
@@ -522,9 +591,12 @@ module flb_insert
     if (mv_alloc) begin
       v_entry <= mv_index;
     end
+    if (state == S_ALLOC) begin
+      v_base <= src_row ^ hash_row;
+    end
     if (state == S_ROW) begin
       copy_bank <= next_copy_bank;
-      copy_row  <= next_copy_row;
+      copy_row  <= v_base ^ hash_row;
     end
   end
 
@@ -553,50 +625,89 @@ module flb_insert
   // Command sender
   // ----------------------------------------------------------------
 
-  // Priority: move search, INSERT, REBIND, REFRESH
+  // Priority: move search, the INSERT whose pick result arrives now, other
+  // INSERTs, REBIND, REFRESH. Entries are granted one-hot, and every field
+  // is an AND-OR over the grant. The other INSERTs and REBINDs are chosen
+  // one cycle ahead into a candidate register, which is sent if its bank
+  // can still take it. A candidate that loses to a pick result or to the
+  // move search is chosen again one cycle later.
+  function automatic logic [TRK-1:0] lowest_one(input logic [TRK-1:0] request);
+    logic [TRK-1:0] grant;
+    for (int e = 0; e < TRK; e++) begin
+      grant[e] = request[e] && !(|(request & TRK'((1 << e) - 1)));
+    end
+    return grant;
+  endfunction
+
   logic [TRK-1:0] ins_ready;
   logic [TRK-1:0] reb_ready;
+  logic [TRK-1:0] pick_ready;
+  logic [TRK-1:0] cand;
+  logic [TRK-1:0] cand_ready;
+  logic [TRK-1:0] next_cand;
+  logic [TRK-1:0] ent_grant;
   logic           ent_pick;
-  logic [3:0]     ent_id;
   logic           rq_ready;
 
   always_comb begin
     for (int e = 0; e < TRK; e++) begin
-      ins_ready[e] = trk_valid[e] && trk_send[e] && trk_port_valid[e] && bank_ok[trk_bank[e]] && trk_kind[e] == K_INSERT;
-      reb_ready[e] = trk_valid[e] && trk_send[e] && trk_port_valid[e] && bank_ok[trk_bank[e]] && trk_kind[e] == K_REBIND;
+      logic queued;
+      queued        = trk_send[e] && !trk_fresh[e] && trk_port_valid[e] && !cand[e] && bank_ok[trk_bank[e]];
+      ins_ready[e]  = queued && trk_kind[e] == K_INSERT;
+      reb_ready[e]  = queued && trk_kind[e] == K_REBIND;
+      pick_ready[e] = pick_done && pick_rid == 4'(e) && trk_send[e] && bank_ok[trk_bank[e]];
+      cand_ready[e] = cand[e] && trk_send[e] && bank_ok[trk_bank[e]];
     end
-    ent_pick = 1'b0;
-    ent_id   = 4'd0;
-    for (int e = TRK - 1; e >= 0; e--) begin
-      if (reb_ready[e]) begin
-        ent_pick = 1'b1;
-        ent_id   = 4'(e);
-      end
+    next_cand = |ins_ready ? lowest_one(ins_ready) : lowest_one(reb_ready);
+    ent_grant = |pick_ready ? pick_ready : cand_ready;
+    ent_pick  = |ent_grant;
+    rq_ready  = rq_count != '0 && bank_ok[rq_head[76:75]];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cand <= '0;
+    end else begin
+      cand <= next_cand;
     end
-    if (|ins_ready) begin
-      for (int e = TRK - 1; e >= 0; e--) begin
-        if (ins_ready[e]) begin
-          ent_id = 4'(e);
-        end
-      end
-    end
-    ent_pick = ent_pick || |ins_ready;
-    rq_ready = rq_count != 4'd0 && bank_ok[rq_head[76:75]];
   end
 
   assign fr_grant = fr_valid && bank_ok[fr_bank];
-  assign sent     = !fr_grant && ent_pick;
-  assign sent_id  = ent_id;
+  assign sent     = fr_grant ? '0 : ent_grant;
   assign rq_pop   = !fr_grant && !ent_pick && rq_ready;
 
+  logic [3:0]  ent_id;
+  logic [1:0]  ent_bank;
+  logic        ent_rebind;
+  logic [7:0]  ent_row;
+  logic [2:0]  ent_slot;
+  logic [63:0] ent_sig;
+  logic        ent_pin;
+  logic [5:0]  ent_port;
+
   always_comb begin
-    send_bank = '0;
-    if (fr_grant) begin
-      send_bank[fr_bank] = 1'b1;
-    end else if (ent_pick) begin
-      send_bank[trk_bank[ent_id]] = 1'b1;
-    end else if (rq_pop) begin
-      send_bank[rq_head[76:75]] = 1'b1;
+    ent_id     = 4'd0;
+    ent_bank   = 2'd0;
+    ent_rebind = 1'b0;
+    ent_row    = 8'd0;
+    ent_slot   = 3'd0;
+    ent_sig    = 64'd0;
+    ent_pin    = 1'b0;
+    ent_port   = 6'd0;
+    for (int e = 0; e < TRK; e++) begin
+      if (ent_grant[e]) begin
+        ent_id     = ent_id | 4'(e);
+        ent_bank   = ent_bank | trk_bank[e];
+        ent_rebind = ent_rebind | (trk_kind[e] == K_REBIND);
+        ent_row    = ent_row | trk_row[e];
+        ent_slot   = ent_slot | trk_slot[e];
+        ent_sig    = ent_sig | trk_sig[e];
+        ent_pin    = ent_pin | trk_pin[e];
+        ent_port   = ent_port | trk_port[e];
+      end
+    end
+    if (|pick_ready) begin
+      ent_port = pick_port;
     end
   end
 
@@ -608,8 +719,10 @@ module flb_insert
     end
   end
 
+  // REPLACE is sent while the search still holds its new signature
+  assign mt_nsig = n_sig;
+
   always_ff @(posedge clk) begin
-    mt_nsig <= n_sig;
     mt_mask <= 8'd0;
     if (fr_grant) begin
       mt_bank <= fr_bank;
@@ -620,16 +733,16 @@ module flb_insert
       mt_sig  <= fr_sig;
       mt_bind <= fr_bind;
       if (fr_op == MT_COPY) begin
-        mt_mask <= f_mask;
+        mt_mask <= c_mask;
       end
     end else if (ent_pick) begin
-      mt_bank <= trk_bank[ent_id];
-      mt_op   <= trk_kind[ent_id] == K_REBIND ? MT_REBIND : MT_INSERT;
+      mt_bank <= ent_bank;
+      mt_op   <= ent_rebind ? MT_REBIND : MT_INSERT;
       mt_id   <= ent_id;
-      mt_row  <= trk_row[ent_id];
-      mt_slot <= trk_slot[ent_id];
-      mt_sig  <= trk_sig[ent_id];
-      mt_bind <= {1'b1, trk_pin[ent_id], trk_port[ent_id], 7'd0, 1'b0};
+      mt_row  <= ent_row;
+      mt_slot <= ent_slot;
+      mt_sig  <= ent_sig;
+      mt_bind <= {1'b1, ent_pin, ent_port, 7'd0, 1'b0};
     end else begin
       mt_bank <= rq_head[76:75];
       mt_op   <= MT_REFRESH;
@@ -648,10 +761,13 @@ module flb_insert
   always_ff @(posedge clk) begin
     if (rst_n) begin
       for (int b = 0; b < BANKS; b++) begin
-        assert (outstanding[b] <= 3'(OUT_LIMIT));
+        assert (in_flight[b] <= 3'(OUT_LIMIT));
         assert (!(done_valid[b] && outstanding[b] == 3'd0));
       end
-      assert ((32'(fr_grant) + 32'(sent) + 32'(rq_pop)) <= 1);
+      assert ((32'(fr_grant) + 32'(ent_pick && !fr_grant) + 32'(rq_pop)) <= 1);
+      assert ((ent_grant & (ent_grant - 1'b1)) == '0);
+      assert (state != S_ALLOC || hash_bank == attempt);
+      assert (state != S_ROW || hash_bank == next_copy_bank);
     end
   end
 

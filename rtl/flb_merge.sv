@@ -9,6 +9,7 @@ module flb_merge
   input  logic                  rst_n,
 
   // Edge-7 registers
+  input  logic                  d6_valid,
   input  logic [63:0]           d6_sig,
   input  logic                  d7_valid,
   input  logic [63:0]           d7_sig,
@@ -47,6 +48,11 @@ module flb_merge
   input  logic                  mv_alloc,
   input  logic [3:0]            mv_index,
   input  logic [63:0]           mv_sig,
+  output logic                  v_tracked,
+  input  logic [5:0]            mv_port,
+  input  logic                  pick_done,
+  input  logic [3:0]            pick_rid,
+  input  logic [5:0]            pick_port,
 
   // Filter
   input  logic [FILT-1:0]       filt_hit,
@@ -138,12 +144,34 @@ module flb_merge
   logic            put_q;
   logic [3:0]      put_index_q;
 
-  always_ff @(posedge clk) begin
+  // The matched entry's port is registered with the match, as it will
+  // stand after this edge, so the link check at edge 8 starts from a flop.
+  // A cycle without a lookup at edge 6 lends the compare to the move
+  // search's victim.
+  logic [63:0]    cmp_sig;
+  logic [TRK-1:0] t_match;
+  logic [5:0]     match_port;
+  logic           match_prev;
+  logic [5:0]     t_port_q;
+
+  always_comb begin
+    cmp_sig    = d6_valid ? d6_sig : mv_sig;
+    match_port = 6'd0;
     for (int e = 0; e < TRK; e++) begin
-      t_early[e] <= trk_valid[e] && trk_sig[e] == d6_sig;
+      t_match[e] = trk_valid[e] && trk_sig[e] == cmp_sig;
+      if (t_match[e]) begin
+        match_port = match_port | ((pick_done && pick_rid == 4'(e)) ? pick_port : trk_port[e]);
+      end
     end
+    match_prev = d6_sig == d7_sig;
+    v_tracked  = |t_match;
+  end
+
+  always_ff @(posedge clk) begin
+    t_early        <= t_match;
+    t_port_q       <= |t_match ? match_port : match_prev ? al_port : mv_port;
     f_early        <= filt_hit;
-    same_prev      <= d6_sig == d7_sig;
+    same_prev      <= match_prev;
     same_victim    <= d6_sig == mv_sig;
     alloc_index_q  <= al_index;
     victim_index_q <= mv_index;
@@ -183,16 +211,15 @@ module flb_merge
     filt_match = |f_kept || (put_q && same_prev);
   end
 
-  // At most one entry holds a signature, so the fields are ORed together.
+  // At most one entry holds a signature, so the index is ORed together.
   always_comb begin
     t_any   = |t_hit;
     t_known = |(t_hit & trk_port_valid);
+    t_port  = t_port_q;
     t_id    = 4'd0;
-    t_port  = 6'd0;
     for (int e = 0; e < TRK; e++) begin
       if (t_hit[e]) begin
-        t_id   = t_id | 4'(e);
-        t_port = t_port | trk_port[e];
+        t_id = t_id | 4'(e);
       end
     end
   end
@@ -226,14 +253,34 @@ module flb_merge
   // Rebind select on the bound port
   // ----------------------------------------------------------------
 
-  logic [5:0] bound_port;
   logic       hit_link_down;
   logic       hit_disabled;
   logic       rebind_sel;
 
-  assign bound_port    = t_any ? t_port : h_bind[13:8];
-  assign hit_link_down = !link_up_q[bound_port];
-  assign hit_disabled  = !cfg_enable[bound_port];
+  // Every candidate port is looked up before the match and the bank
+  // priority settle
+  logic [5:0]       h_port;
+  logic             t_port_down;
+  logic             t_port_off;
+  logic             h_port_down;
+  logic             h_port_off;
+  logic [BANKS-1:0] bank_port_down;
+  logic [BANKS-1:0] bank_port_off;
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      bank_port_down[b] = !link_up_q[rs_bind_q[16*b+8 +: 6]];
+      bank_port_off[b]  = !cfg_enable[rs_bind_q[16*b+8 +: 6]];
+    end
+  end
+
+  assign h_port        = h_bind[13:8];
+  assign t_port_down   = !link_up_q[t_port];
+  assign t_port_off    = !cfg_enable[t_port];
+  assign h_port_down   = bank_port_down[h_bank];
+  assign h_port_off    = bank_port_off[h_bank];
+  assign hit_link_down = t_any ? t_port_down : h_port_down;
+  assign hit_disabled  = t_any ? t_port_off : h_port_off;
 
   // The only source of the rebind select. Stepping B ties hit_disabled off
   // at this cell.
@@ -264,38 +311,82 @@ module flb_merge
     any_free = |bank_free;
   end
 
-  // Bank order by queued commands, ties from the rotating pointer,
-  // registered one cycle ahead of its use.
+  // Bank order by queued commands, ties from the rotating pointer. The
+  // queue counts lag one allocation, which is added back here, so that two
+  // inserts in consecutive cycles do not pick the same bank. The choice only
+  // steers entry data and stays off the allocation path.
+  logic [BANKS-1:0]      sent_last;
+  logic [BANKS-1:0][4:0] load_now;
+  logic [BANKS-1:0]      best;
+  logic [BANKS-1:0][2:0] low_slot;
+
   always_ff @(posedge clk) begin
-    for (int a = 0; a < BANKS; a++) begin
+    if (!rst_n) begin
+      sent_last <= '0;
+    end else begin
       for (int b = 0; b < BANKS; b++) begin
-        prefer[a][b] <= (bank_load[4*a +: 4] < bank_load[4*b +: 4])
-                     || (bank_load[4*a +: 4] == bank_load[4*b +: 4] && 2'(a - 32'(rotate)) < 2'(b - 32'(rotate)));
+        sent_last[b] <= al_valid && al_send && (h_any ? h_bank == 2'(b) : best[b]);
       end
     end
   end
 
   always_comb begin
-    ins_bank = 2'd0;
+    for (int b = 0; b < BANKS; b++) begin
+      load_now[b] = 5'(bank_load[4*b +: 4]) + 5'(sent_last[b]);
+    end
     for (int a = 0; a < BANKS; a++) begin
-      logic best;
-      best = bank_free[a];
+      for (int b = 0; b < BANKS; b++) begin
+        prefer[a][b] = (load_now[a] < load_now[b])
+                    || (load_now[a] == load_now[b] && 2'(a - 32'(rotate)) < 2'(b - 32'(rotate)));
+      end
+    end
+  end
+
+  // Lowest free slot of every bank, selected by the one-hot bank choice
+
+  always_comb begin
+    for (int a = 0; a < BANKS; a++) begin
+      best[a] = bank_free[a];
       for (int b = 0; b < BANKS; b++) begin
         if (b != a && bank_free[b] && !prefer[a][b]) begin
-          best = 1'b0;
+          best[a] = 1'b0;
         end
       end
-      if (best) begin
-        ins_bank = 2'(a);
+      low_slot[a] = 3'd0;
+      for (int s = 7; s >= 0; s--) begin
+        if (free_slots[a][s]) begin
+          low_slot[a] = 3'(s);
+        end
       end
     end
+    ins_bank = 2'd0;
     ins_slot = 3'd0;
-    for (int s = 7; s >= 0; s--) begin
-      if (free_slots[ins_bank][s]) begin
-        ins_slot = 3'(s);
+    ins_row  = 8'd0;
+    for (int a = 0; a < BANKS; a++) begin
+      if (best[a]) begin
+        ins_bank = ins_bank | 2'(a);
+        ins_slot = ins_slot | low_slot[a];
+        ins_row  = ins_row | rs_row_q[8*a +: 8];
       end
     end
-    ins_row = rs_row_q[8*ins_bank +: 8];
+  end
+
+  // ----------------------------------------------------------------
+  // Allocation data
+  // ----------------------------------------------------------------
+
+  // These depend only on the case, never on the rebind select or the free
+  // entry, because the tracker writes them into its lowest free entry every
+  // cycle. Only a table hit takes a REBIND entry.
+  always_comb begin
+    al_kind       = h_any ? K_REBIND : K_INSERT;
+    al_port       = rdv_port;
+    al_port_valid = h_any || filt_match || !any_free;
+    al_has_slot   = h_any || any_free;
+    al_send       = h_any || any_free;
+    al_bank       = h_any ? h_bank : ins_bank;
+    al_row        = h_any ? h_row : ins_row;
+    al_slot       = h_any ? h_slot : ins_slot;
   end
 
   // ----------------------------------------------------------------
@@ -333,14 +424,6 @@ module flb_merge
     c_failover    = 1'b0;
     c_hashed      = 1'b0;
     al_valid      = 1'b0;
-    al_kind       = K_INSERT;
-    al_port       = rdv_port;
-    al_port_valid = 1'b1;
-    al_has_slot   = 1'b1;
-    al_bank       = ins_bank;
-    al_row        = ins_row;
-    al_slot       = ins_slot;
-    al_send       = 1'b1;
     filt_put      = 1'b0;
 
     if (!d7_valid) begin
@@ -366,7 +449,7 @@ module flb_merge
       // table hit
       if (!rebind_sel) begin
         c_hit     = 1'b1;
-        c_port    = h_bind[13:8];
+        c_port    = h_port;
         c_update  = 1'b1;
         c_refresh = h_bind[7:1] != 7'd0;
       end else if (any_eligible) begin
@@ -379,10 +462,6 @@ module flb_merge
         if (al_ok && !move_take) begin
           c_failover = 1'b1;
           al_valid   = 1'b1;
-          al_kind    = K_REBIND;
-          al_bank    = h_bank;
-          al_row     = h_row;
-          al_slot    = h_slot;
         end
       end else begin
         c_no_port = 1'b1;
@@ -404,7 +483,6 @@ module flb_merge
       c_pick        = 1'b1;
       c_src         = SRC_PICK;
       al_valid      = 1'b1;
-      al_port_valid = 1'b0;
     end else if (!any_free && al_ok && !move_busy) begin
       c_pending   = 1'b1;
       c_port      = rdv_port;
@@ -412,8 +490,6 @@ module flb_merge
       c_start     = 1'b1;
       filt_put    = 1'b1;
       al_valid    = 1'b1;
-      al_has_slot = 1'b0;
-      al_send     = 1'b0;
     end else begin
       c_not_learned = 1'b1;
       c_port        = rdv_port;
@@ -427,12 +503,25 @@ module flb_merge
   // Rotating pointer
   // ----------------------------------------------------------------
 
+  // Moved one cycle after the insert, while the added-back queue count
+  // already steers the next choice away from the same bank.
+  logic       rotate_go;
+  logic [1:0] rotate_bank;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      rotate <= 2'd0;
-    end else if (al_valid && al_kind == K_INSERT && al_has_slot) begin
-      rotate <= ins_bank + 2'd1;
+      rotate_go <= 1'b0;
+      rotate    <= 2'd0;
+    end else begin
+      rotate_go <= al_valid && !h_any;
+      if (rotate_go) begin
+        rotate <= rotate_bank + 2'd1;
+      end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    rotate_bank <= ins_bank;
   end
 
   // ----------------------------------------------------------------
@@ -502,11 +591,13 @@ module flb_merge
   always_ff @(posedge clk) begin
     if (rst_n && d7_valid) begin
       assert ((t_hit & (t_hit - 1'b1)) == '0);
+      assert (!t_any || t_port == trk_port[t_id]);
       for (int e = 0; e < TRK; e++) begin
         assert (t_hit[e] == (trk_valid[e] && trk_sig[e] == d7_sig));
       end
       assert (32'(c_hit) + 32'(c_learned) + 32'(c_pending) + 32'(c_not_learned) + 32'(c_no_port) == 1);
       assert (!c_rebound || c_hit);
+      assert ((best & (best - 1'b1)) == '0);
     end
   end
 

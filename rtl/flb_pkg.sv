@@ -20,10 +20,14 @@ package flb_pkg;
   localparam int TRK         = 12;
   localparam int RB_DEPTH    = 8;
   localparam int MQ_DEPTH    = 8;
-  localparam int CQ_DEPTH    = 8;
+  localparam int CQ_DEPTH    = 2;
   localparam int OB_DEPTH    = 24;
   localparam int FILT        = 16;
-  localparam int DRAIN       = 4;
+
+  // A bank registers DONE at the edge that writes its row buffer, so a
+  // lookup that selected the row before the write is at edge 8 in the cycle
+  // after the top registers the DONE. The entry is freed at the end of it.
+  localparam int DRAIN       = 1;
 
   // ----------------------------------------------------------------
   // Maintenance command codes (mt_op)

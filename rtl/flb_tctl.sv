@@ -207,6 +207,7 @@ module flb_tctl
   logic [3:0]           al_index;
   logic                 mv_take;
   logic                 mv_alloc;
+  logic                 v_tracked;
   logic [63:0]          mv_sig;
   logic [5:0]           mv_port;
   logic                 mv_free;
@@ -219,22 +220,26 @@ module flb_tctl
   logic [7:0]           mv_set_row;
   logic [2:0]           mv_set_slot;
   logic [TRK-1:0]       mv_release;
-  logic                 sent;
-  logic [3:0]           sent_id;
-  logic                 report_take;
+  logic [TRK-1:0]       sent;
   logic                 report_valid;
-  logic [3:0]           report_id;
+  logic [TRK-1:0]       report_grant;
   logic [31:0]          res_mask;
   logic [1:0]           f_bank;
   logic [7:0]           f_row;
-  logic [TRK-1:0]       f_exclude;
+  logic [TRK-1:0]       f_skip;
   logic [7:0]           f_mask;
+  logic [7:0]           f_mask_other;
+  logic [1:0]           c_bank;
+  logic [7:0]           c_row;
+  logic [TRK-1:0]       c_skip;
+  logic [7:0]           c_mask;
   logic [TRK-1:0]       trk_valid;
   logic [TRK-1:0][1:0]  trk_kind;
   logic [TRK-1:0][63:0] trk_sig;
   logic [TRK-1:0][5:0]  trk_port;
   logic [TRK-1:0]       trk_port_valid;
   logic [TRK-1:0]       trk_send;
+  logic [TRK-1:0]       trk_fresh;
   // verilator lint_off UNUSEDSIGNAL
   logic [TRK-1:0]       trk_has_slot;
   // verilator lint_on UNUSEDSIGNAL
@@ -242,7 +247,6 @@ module flb_tctl
   logic [TRK-1:0][7:0]  trk_row;
   logic [TRK-1:0][2:0]  trk_slot;
   logic [TRK-1:0]       trk_pin;
-  logic [3:0]           trk_used;
 
   logic [FILT-1:0]      filt_hit;
   logic [3:0]           filt_index;
@@ -288,6 +292,7 @@ module flb_tctl
   flb_merge u_merge (
     .clk             (clk),
     .rst_n           (rst_n),
+    .d6_valid        (kd_valid[DELAY-2]),
     .d6_sig          (kd_sig[DELAY-2]),
     .d7_valid        (d7_valid),
     .d7_sig          (d7_sig),
@@ -322,6 +327,11 @@ module flb_tctl
     .mv_alloc        (mv_alloc),
     .mv_index        (mv_index),
     .mv_sig          (mv_sig),
+    .v_tracked       (v_tracked),
+    .mv_port         (mv_port),
+    .pick_done       (pick_done),
+    .pick_rid        (pick_rid),
+    .pick_port       (pick_port),
     .filt_hit        (filt_hit),
     .filt_index      (filt_index),
     .filt_put        (filt_put),
@@ -404,31 +414,35 @@ module flb_tctl
     .pick_rid       (pick_rid),
     .pick_port      (pick_port),
     .sent           (sent),
-    .sent_id        (sent_id),
     .done_valid     (done_valid),
     .done_id        (rm_id_q),
     .done_ok        (rm_ok_q),
-    .report_take    (report_take),
+    .report_hold    (mv_ev_valid),
     .report_valid   (report_valid),
-    .report_id      (report_id),
+    .report_grant   (report_grant),
     .q_row          (rs_row_q),
     .q_mask         (res_mask),
     .f_bank         (f_bank),
     .f_row          (f_row),
-    .f_exclude      (f_exclude),
+    .f_skip         (f_skip),
     .f_mask         (f_mask),
+    .f_mask_other   (f_mask_other),
+    .c_bank         (c_bank),
+    .c_row          (c_row),
+    .c_skip         (c_skip),
+    .c_mask         (c_mask),
     .trk_valid      (trk_valid),
     .trk_kind       (trk_kind),
     .trk_sig        (trk_sig),
     .trk_port       (trk_port),
     .trk_port_valid (trk_port_valid),
     .trk_send       (trk_send),
+    .trk_fresh      (trk_fresh),
     .trk_has_slot   (trk_has_slot),
     .trk_bank       (trk_bank),
     .trk_row        (trk_row),
     .trk_slot       (trk_slot),
-    .trk_pin        (trk_pin),
-    .used           (trk_used)
+    .trk_pin        (trk_pin)
   );
 
   // ----------------------------------------------------------------
@@ -446,18 +460,20 @@ module flb_tctl
     .done_slot      (rm_slot_q),
     .done_sig       (rm_sig_q),
     .done_bind      (rm_bind_q),
-    .trk_valid      (trk_valid),
     .trk_kind       (trk_kind),
     .trk_sig        (trk_sig),
     .trk_port       (trk_port),
     .trk_port_valid (trk_port_valid),
     .trk_send       (trk_send),
+    .trk_fresh      (trk_fresh),
     .trk_bank       (trk_bank),
     .trk_row        (trk_row),
     .trk_slot       (trk_slot),
     .trk_pin        (trk_pin),
     .sent           (sent),
-    .sent_id        (sent_id),
+    .pick_done      (pick_done),
+    .pick_rid       (pick_rid),
+    .pick_port      (pick_port),
     .mv_take        (mv_take),
     .mv_alloc       (mv_alloc),
     .mv_sig         (mv_sig),
@@ -474,8 +490,15 @@ module flb_tctl
     .mv_release     (mv_release),
     .f_bank         (f_bank),
     .f_row          (f_row),
-    .f_exclude      (f_exclude),
+    .f_skip         (f_skip),
     .f_mask         (f_mask),
+    .f_mask_other   (f_mask_other),
+    .c_bank         (c_bank),
+    .c_row          (c_row),
+    .c_skip         (c_skip),
+    .c_mask         (c_mask),
+    .v_compare      (!kd_valid[DELAY-2]),
+    .v_tracked      (v_tracked),
     .rf_valid       (rf_valid),
     .rf_bank        (rf_bank),
     .rf_row         (rf_row),
@@ -611,15 +634,61 @@ module flb_tctl
   // LEARN and MOVE_FAIL records
   // ----------------------------------------------------------------
 
-  // Move search results go first. An insert report that waits holds its
-  // tracker entry until it is taken.
-  logic        learn_ev_valid;
-  logic [63:0] learn_ev_data;
-  logic [63:0] report_rec;
+  // A move search result goes first. An insert report that waits holds its
+  // tracker entry until it is granted. Both are registered once more before
+  // the record is formed, and the entry's fields are read in the cycle after
+  // the grant, before a freed entry can be written again.
+  logic                learn_ev_valid;
+  logic [63:0]         learn_ev_data;
+  logic [63:0]         report_rec;
+  logic                report_q;
+  logic [TRK-1:0]      report_grant_q;
+  logic                mv_ev_q;
+  logic [63:0]         mv_ev_data_q;
+  logic                mv_ok_q;
+  logic                mv_fail_q;
 
-  assign report_take = report_valid && !mv_ev_valid;
-  assign report_rec  = {REC_LEARN, trk_bank[report_id], trk_row[report_id], trk_slot[report_id],
-                        trk_port[report_id], 6'd0, 3'd0, trk_sig[report_id][31:0]};
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      report_q  <= 1'b0;
+      mv_ev_q   <= 1'b0;
+      mv_ok_q   <= 1'b0;
+      mv_fail_q <= 1'b0;
+    end else begin
+      report_q  <= report_valid;
+      mv_ev_q   <= mv_ev_valid;
+      mv_ok_q   <= mv_ok;
+      mv_fail_q <= mv_fail;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    report_grant_q <= report_grant;
+    mv_ev_data_q   <= mv_ev_data;
+  end
+
+  always_comb begin
+    logic [1:0]  bank;
+    logic [7:0]  row;
+    logic [2:0]  slot;
+    logic [5:0]  port;
+    logic [31:0] sig;
+    bank = 2'd0;
+    row  = 8'd0;
+    slot = 3'd0;
+    port = 6'd0;
+    sig  = 32'd0;
+    for (int e = 0; e < TRK; e++) begin
+      if (report_grant_q[e]) begin
+        bank = bank | trk_bank[e];
+        row  = row | trk_row[e];
+        slot = slot | trk_slot[e];
+        port = port | trk_port[e];
+        sig  = sig | trk_sig[e][31:0];
+      end
+    end
+    report_rec = {REC_LEARN, bank, row, slot, port, 6'd0, 3'd0, sig};
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -628,15 +697,15 @@ module flb_tctl
       inc_move_ok    <= 1'b0;
       inc_move_fail  <= 1'b0;
     end else begin
-      learn_ev_valid <= mv_ev_valid || report_take;
-      inc_learned    <= mv_ok || report_take;
-      inc_move_ok    <= mv_ok;
-      inc_move_fail  <= mv_fail;
+      learn_ev_valid <= mv_ev_q || report_q;
+      inc_learned    <= mv_ok_q || report_q;
+      inc_move_ok    <= mv_ok_q;
+      inc_move_fail  <= mv_fail_q;
     end
   end
 
   always_ff @(posedge clk) begin
-    learn_ev_data <= mv_ev_valid ? mv_ev_data : report_rec;
+    learn_ev_data <= mv_ev_q ? mv_ev_data_q : report_rec;
   end
 
   // ----------------------------------------------------------------
@@ -650,11 +719,25 @@ module flb_tctl
     inc_parity = 3'(bank_parity[0]) + 3'(bank_parity[1]) + 3'(bank_parity[2]) + 3'(bank_parity[3]);
   end
 
+  // Entries in use are counted from a copy of the valid bits, one cycle
+  // later, to keep the count off the tracker's own paths.
+  logic [TRK-1:0] trk_seen;
+  logic [3:0]     trk_used;
+
+  always_comb begin
+    trk_used = 4'd0;
+    for (int e = 0; e < TRK; e++) begin
+      trk_used = trk_used + 4'(trk_seen[e]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      trk_seen     <= '0;
       st_move_busy <= 1'b0;
       st_trk_used  <= 4'd0;
     end else begin
+      trk_seen     <= trk_valid;
       st_move_busy <= move_busy;
       st_trk_used  <= trk_used;
     end

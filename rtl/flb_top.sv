@@ -40,6 +40,8 @@ module flb_top (
   logic          core_rst_n;
   logic          ring_sync_rst_n;
   logic          part_rst_n;
+  logic          top_rst_n;
+  logic          port_rst_n;
 
   // Pins and status
   logic [63:0]   link_up_q;
@@ -166,6 +168,18 @@ module flb_top (
     part_rst_n <= core_rst_n;
   end
 
+  // The partitions take their reset into a register of their own, so the top's logic
+  // runs one flop later as well. Every part of the core then enters and leaves reset
+  // in the same cycle, and no bank result from before a short reset reaches the top
+  // after it.
+  always_ff @(posedge clk) begin
+    top_rst_n <= part_rst_n;
+  end
+
+  // The descriptor and decision ports close as soon as the synchronized reset is seen
+  // and stay closed until the last reset stage has released.
+  assign port_rst_n = core_rst_n & part_rst_n & top_rst_n;
+
   // ----------------------------------------------------------------
   // Pin and status registers
   // ----------------------------------------------------------------
@@ -174,10 +188,21 @@ module flb_top (
     link_up_q <= link_up;
   end
 
-  // Cleared with the partitions' reset, so that a short core reset cannot pass on the
-  // banks' ready from before it.
+  // Held clear for two cycles after the reset, because the banks' rs_ready comes from
+  // an output register behind their own reset register and still shows the ready from
+  // before a short core reset for that long.
+  logic [1:0] ready_hold_n;
+
   always_ff @(posedge clk) begin
-    if (!part_rst_n) begin
+    if (!top_rst_n) begin
+      ready_hold_n <= 2'b00;
+    end else begin
+      ready_hold_n <= {ready_hold_n[0], 1'b1};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!top_rst_n || !ready_hold_n[1]) begin
       bank_ready_q <= 4'd0;
     end else begin
       bank_ready_q <= rs_ready;
@@ -194,7 +219,7 @@ module flb_top (
 
   flb_admit u_admit (
     .clk        (clk),
-    .rst_n      (core_rst_n),
+    .rst_n      (port_rst_n),
     .desc_valid (desc_valid),
     .desc_ready (desc_ready),
     .desc_data  (desc_data),
@@ -207,7 +232,7 @@ module flb_top (
 
   flb_key u_key (
     .clk      (clk),
-    .rst_n    (core_rst_n),
+    .rst_n    (top_rst_n),
     .in_valid (in_valid),
     .in_desc  (in_desc),
     .k_valid  (k_valid),
@@ -431,7 +456,7 @@ module flb_top (
 
   flb_tctl u_tctl (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (top_rst_n),
     .k_valid         (k_valid),
     .k_sig           (k_sig),
     .k_base          (k_base),
@@ -501,7 +526,7 @@ module flb_top (
 
   flb_outbuf u_outbuf (
     .clk       (clk),
-    .rst_n     (core_rst_n),
+    .rst_n     (port_rst_n),
     .accept    (in_valid),
     .dr_valid  (dr_valid),
     .dr_data   (dr_data),
@@ -517,7 +542,7 @@ module flb_top (
 
   flb_ctrl u_ctrl (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (top_rst_n),
     .ring_clk        (ring_clk),
     .ring_rst_n      (ring_sync_rst_n),
     .ring_in_valid   (ring_in_valid),

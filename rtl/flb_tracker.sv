@@ -45,8 +45,7 @@ module flb_tracker
   input  logic [5:0]            pick_port,
 
   // Command sender
-  input  logic                  sent,
-  input  logic [3:0]            sent_id,
+  input  logic [TRK-1:0]        sent,
 
   // DONE replies from the top-side registers
   input  logic [BANKS-1:0]      done_valid,
@@ -54,17 +53,22 @@ module flb_tracker
   input  logic [BANKS-1:0]      done_ok,
 
   // LEARN reports of applied inserts
-  input  logic                  report_take,
+  input  logic                  report_hold,
   output logic                  report_valid,
-  output logic [3:0]            report_id,
+  output logic [TRK-1:0]        report_grant,
 
   // Reservation lookups
   input  logic [8*BANKS-1:0]    q_row,
   output logic [8*BANKS-1:0]    q_mask,
   input  logic [1:0]            f_bank,
   input  logic [7:0]            f_row,
-  input  logic [TRK-1:0]        f_exclude,
+  input  logic [TRK-1:0]        f_skip,
   output logic [7:0]            f_mask,
+  output logic [7:0]            f_mask_other,
+  input  logic [1:0]            c_bank,
+  input  logic [7:0]            c_row,
+  input  logic [TRK-1:0]        c_skip,
+  output logic [7:0]            c_mask,
 
   // Entry state
   output logic [TRK-1:0]        trk_valid,
@@ -73,19 +77,21 @@ module flb_tracker
   output logic [TRK-1:0][5:0]   trk_port,
   output logic [TRK-1:0]        trk_port_valid,
   output logic [TRK-1:0]        trk_send,
+  output logic [TRK-1:0]        trk_fresh,
   output logic [TRK-1:0]        trk_has_slot,
   output logic [TRK-1:0][1:0]   trk_bank,
   output logic [TRK-1:0][7:0]   trk_row,
   output logic [TRK-1:0][2:0]   trk_slot,
-  output logic [TRK-1:0]        trk_pin,
-  output logic [3:0]            used
+  output logic [TRK-1:0]        trk_pin
 );
 
-  localparam logic [1:0] K_INSERT = 2'd0;
+  localparam logic [1:0] K_INSERT  = 2'd0;
+  localparam logic [1:0] K_VICTIM  = 2'd2;
+  localparam int         LEFT_INIT = DRAIN > 1 ? DRAIN - 2 : 0;
 
   logic [TRK-1:0]      wait_done;
   logic [TRK-1:0]      draining;
-  logic [TRK-1:0][1:0] drain_count;
+  logic [TRK-1:0][1:0] drain_left;
   logic [TRK-1:0]      report;
   logic [TRK-1:0]      whole;
 
@@ -116,76 +122,139 @@ module flb_tracker
 
   // The last free entry goes to the move search while it is taking one, so
   // that the two allocations of a cycle never meet.
-  assign al_ok    = any_free && !(mv_take && low_free == high_free);
+  logic [TRK-1:0] first_free;
+  logic           one_free;
+
+  always_comb begin
+    for (int e = 0; e < TRK; e++) begin
+      first_free[e] = !trk_valid[e] && &(trk_valid | ~TRK'((1 << e) - 1));
+    end
+    one_free = (~trk_valid & ~first_free) == '0;
+  end
+
+  assign al_ok    = any_free && !(mv_take && one_free);
   assign al_index = low_free;
   assign mv_free  = any_free;
   assign mv_index = high_free;
-
-  always_comb begin
-    used = 4'd0;
-    for (int e = 0; e < TRK; e++) begin
-      used = used + 4'(trk_valid[e]);
-    end
-  end
 
   // ----------------------------------------------------------------
   // Reservations
   // ----------------------------------------------------------------
 
-  function automatic logic [7:0] entry_mask(input int e);
-    logic [7:0] onehot;
-    onehot = 8'd1 << trk_slot[e];
-    return whole[e] ? 8'hFF : onehot;
-  endfunction
+  // A new entry's bank, row and slot come from the bank choice, the
+  // latest result of the hit merge. They wait one cycle in a shadow
+  // register, which reserves the slot in place of the entry meanwhile.
+  logic [TRK-1:0]      shadow_entry;
+  logic [1:0]          shadow_bank;
+  logic [7:0]          shadow_row;
+  logic [2:0]          shadow_slot;
+  logic                shadow_res;
+  logic [7:0]          shadow_mask;
+  logic [TRK-1:0]      reserving;
+  logic [TRK-1:0][7:0] slot_mask;
+
+  assign shadow_res  = |(shadow_entry & trk_valid & trk_has_slot);
+  assign trk_fresh   = shadow_entry;
+  assign shadow_mask = 8'd1 << shadow_slot;
 
   always_comb begin
-    q_mask = '0;
-    f_mask = '0;
+    for (int e = 0; e < TRK; e++) begin
+      reserving[e] = trk_valid[e] && trk_has_slot[e] && !shadow_entry[e];
+      slot_mask[e] = whole[e] ? 8'hFF : 8'd1 << trk_slot[e];
+    end
+  end
+
+  always_comb begin
+    q_mask       = '0;
+    f_mask       = '0;
+    f_mask_other = '0;
+    c_mask       = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      if (shadow_res && shadow_bank == 2'(b) && shadow_row == q_row[8*b +: 8]) begin
+        q_mask[8*b +: 8] = shadow_mask;
+      end
+    end
+    if (shadow_res && shadow_bank == f_bank && shadow_row == f_row) begin
+      f_mask       = shadow_mask;
+      f_mask_other = shadow_mask;
+    end
+    if (shadow_res && shadow_bank == c_bank && shadow_row == c_row) begin
+      c_mask = shadow_mask;
+    end
     for (int e = 0; e < TRK; e++) begin
       for (int b = 0; b < BANKS; b++) begin
-        if (trk_valid[e] && trk_has_slot[e] && trk_bank[e] == 2'(b) && trk_row[e] == q_row[8*b +: 8]) begin
-          q_mask[8*b +: 8] = q_mask[8*b +: 8] | entry_mask(e);
+        if (reserving[e] && trk_bank[e] == 2'(b) && trk_row[e] == q_row[8*b +: 8]) begin
+          q_mask[8*b +: 8] = q_mask[8*b +: 8] | slot_mask[e];
         end
       end
-      if (trk_valid[e] && trk_has_slot[e] && !f_exclude[e] && trk_bank[e] == f_bank && trk_row[e] == f_row) begin
-        f_mask = f_mask | entry_mask(e);
+      if (reserving[e] && trk_bank[e] == f_bank && trk_row[e] == f_row) begin
+        f_mask = f_mask | slot_mask[e];
+        if (!f_skip[e]) begin
+          f_mask_other = f_mask_other | slot_mask[e];
+        end
+      end
+      if (reserving[e] && !c_skip[e] && trk_bank[e] == c_bank && trk_row[e] == c_row) begin
+        c_mask = c_mask | slot_mask[e];
       end
     end
   end
 
   // ----------------------------------------------------------------
-  // DONE per entry
+  // Replies and releases
   // ----------------------------------------------------------------
 
   logic [TRK-1:0] done_hit;
-  logic [TRK-1:0] done_good;
+  logic [TRK-1:0] learn_ok;
+  logic [TRK-1:0] learn_free;
+  logic [TRK-1:0] learn_now;
+  logic [TRK-1:0] finish;
+  logic [TRK-1:0] report_old;
+  logic [TRK-1:0] report_new;
+  logic [TRK-1:0] report_keep;
+  logic [TRK-1:0] drain_end;
+  logic [BANKS-1:0] blocked;
 
+  // A LEARN report is normally taken in the cycle of its DONE, so an insert
+  // entry is not held beyond its drain. Waiting reports go first, then new
+  // ones in bank order. A new report behind any other good DONE of a lower
+  // bank waits one cycle even when that DONE is not an insert's.
   always_comb begin
-    done_hit  = '0;
-    done_good = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      blocked[b] = report_hold || |report;
+      for (int k = 0; k < b; k++) begin
+        blocked[b] = blocked[b] || (done_valid[k] && done_ok[k]);
+      end
+    end
     for (int e = 0; e < TRK; e++) begin
+      done_hit[e]   = 1'b0;
+      learn_ok[e]   = 1'b0;
+      learn_free[e] = 1'b0;
       for (int b = 0; b < BANKS; b++) begin
         if (done_valid[b] && done_id[4*b +: 4] == 4'(e)) begin
-          done_hit[e]  = 1'b1;
-          done_good[e] = done_ok[b];
+          done_hit[e]   = 1'b1;
+          learn_ok[e]   = done_ok[b];
+          learn_free[e] = done_ok[b] && !blocked[b];
         end
       end
     end
   end
 
-  // ----------------------------------------------------------------
-  // LEARN report select
-  // ----------------------------------------------------------------
-
   always_comb begin
-    report_valid = 1'b0;
-    report_id    = 4'd0;
-    for (int e = TRK - 1; e >= 0; e--) begin
-      if (report[e]) begin
-        report_valid = 1'b1;
-        report_id    = 4'(e);
-      end
+    logic below;
+    below = report_hold;
+    for (int e = 0; e < TRK; e++) begin
+      report_old[e] = report[e] && !below;
+      below         = below || report[e];
     end
+    for (int e = 0; e < TRK; e++) begin
+      finish[e]      = trk_valid[e] && ((wait_done[e] && done_hit[e]) || mv_release[e]);
+      learn_now[e]   = learn_ok[e] && trk_valid[e] && wait_done[e] && trk_kind[e] == K_INSERT;
+      report_new[e]  = learn_now[e] && learn_free[e];
+      report_keep[e] = (report[e] && !report_old[e]) || (learn_now[e] && !report_new[e]);
+      drain_end[e]   = (finish[e] && DRAIN <= 1) || (draining[e] && drain_left[e] == 2'd0);
+    end
+    report_grant = report_old | report_new;
+    report_valid = |report_grant;
   end
 
   // ----------------------------------------------------------------
@@ -194,44 +263,57 @@ module flb_tracker
 
   // An entry is cleared at the edge that ends its drain, so the lookup merged
   // in the cycle before that edge still matches it.
+  logic [TRK-1:0] al_take;
+  logic [TRK-1:0] mv_take_entry;
+
+  always_comb begin
+    for (int e = 0; e < TRK; e++) begin
+      al_take[e]       = al_valid && first_free[e];
+      mv_take_entry[e] = mv_alloc && mv_index == 4'(e);
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int e = 0; e < TRK; e++) begin
       if (!rst_n) begin
-        trk_valid[e]      <= 1'b0;
+        trk_valid[e] <= 1'b0;
+      end else if (!trk_valid[e]) begin
+        trk_valid[e] <= al_take[e] || mv_take_entry[e];
+      end else if (drain_end[e] && !report_keep[e]) begin
+        trk_valid[e] <= 1'b0;
+      end
+    end
+  end
+
+  // Control fields of a free entry follow its allocation data every cycle,
+  // so only the valid and send bits wait for the late allocation decision.
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < TRK; e++) begin
+      if (!rst_n) begin
         trk_send[e]       <= 1'b0;
         trk_port_valid[e] <= 1'b0;
         trk_has_slot[e]   <= 1'b0;
         wait_done[e]      <= 1'b0;
         draining[e]       <= 1'b0;
-        drain_count[e]    <= 2'd0;
+        drain_left[e]     <= 2'd0;
         report[e]         <= 1'b0;
         whole[e]          <= 1'b0;
-      end else if (al_valid && al_index == 4'(e)) begin
-        trk_valid[e]      <= 1'b1;
-        trk_send[e]       <= al_send;
-        trk_port_valid[e] <= al_port_valid;
-        trk_has_slot[e]   <= al_has_slot;
+      end else if (!trk_valid[e]) begin
+        trk_send[e]       <= al_take[e] && al_send;
+        trk_port_valid[e] <= mv_take_entry[e] || al_port_valid;
+        trk_has_slot[e]   <= !mv_take_entry[e] && al_has_slot;
         wait_done[e]      <= 1'b0;
         draining[e]       <= 1'b0;
         report[e]         <= 1'b0;
         whole[e]          <= 1'b0;
-      end else if (mv_alloc && mv_index == 4'(e)) begin
-        trk_valid[e]      <= 1'b1;
-        trk_send[e]       <= 1'b0;
-        trk_port_valid[e] <= 1'b1;
-        trk_has_slot[e]   <= 1'b0;
-        wait_done[e]      <= 1'b0;
-        draining[e]       <= 1'b0;
-        report[e]         <= 1'b0;
-        whole[e]          <= 1'b0;
-      end else if (trk_valid[e]) begin
+      end else begin
         // pick result
         if (pick_done && pick_rid == 4'(e)) begin
           trk_port_valid[e] <= 1'b1;
         end
 
         // command sent
-        if (sent && sent_id == 4'(e)) begin
+        if (sent[e]) begin
           trk_send[e]  <= 1'b0;
           wait_done[e] <= 1'b1;
         end
@@ -243,66 +325,61 @@ module flb_tracker
         end
 
         // last write replied, or released by the move search
-        if (wait_done[e] && done_hit[e]) begin
-          wait_done[e]   <= 1'b0;
-          draining[e]    <= 1'b1;
-          drain_count[e] <= 2'(DRAIN - 2);
-          report[e]      <= done_good[e] && trk_kind[e] == K_INSERT;
-        end else if (mv_release[e]) begin
-          draining[e]    <= 1'b1;
-          drain_count[e] <= 2'(DRAIN - 2);
-        end else if (draining[e]) begin
-          if (drain_count[e] != 2'd0) begin
-            drain_count[e] <= drain_count[e] - 2'd1;
-          end else if (!report[e]) begin
-            trk_valid[e] <= 1'b0;
-            draining[e]  <= 1'b0;
-          end
+        if (finish[e]) begin
+          wait_done[e]  <= 1'b0;
+          draining[e]   <= 1'b1;
+          drain_left[e] <= 2'(LEFT_INIT);
+        end else if (draining[e] && drain_left[e] != 2'd0) begin
+          drain_left[e] <= drain_left[e] - 2'd1;
         end
 
-        if (report_take && report_id == 4'(e)) begin
-          report[e] <= 1'b0;
-        end
+        report[e] <= report_keep[e];
       end
     end
   end
 
-  // Signature and pin are written into the lowest free entry whether or not
-  // it is taken, which keeps the late allocation decision off their enables.
-  // The entry stays invalid until it is taken.
+  // Entry data is written into the lowest free entry whether or not it is
+  // taken, which keeps the allocation decision off the enables. The entry
+  // stays invalid until it is taken.
   always_ff @(posedge clk) begin
     for (int e = 0; e < TRK; e++) begin
-      if (mv_alloc && mv_index == 4'(e)) begin
-        trk_sig[e] <= mv_sig;
-        trk_pin[e] <= 1'b0;
-      end else if (any_free && al_index == 4'(e)) begin
-        trk_sig[e] <= al_sig;
-        trk_pin[e] <= al_pin;
-      end
-    end
-  end
-
-  // Entry data
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < TRK; e++) begin
-      if (al_valid && al_index == 4'(e)) begin
+      if (mv_take_entry[e]) begin
+        trk_sig[e]  <= mv_sig;
+        trk_pin[e]  <= 1'b0;
+        trk_kind[e] <= K_VICTIM;
+        trk_port[e] <= mv_port;
+      end else if (first_free[e]) begin
+        trk_sig[e]  <= al_sig;
+        trk_pin[e]  <= al_pin;
         trk_kind[e] <= al_kind;
         trk_port[e] <= al_port;
-        trk_bank[e] <= al_bank;
-        trk_row[e]  <= al_row;
-        trk_slot[e] <= al_slot;
-      end else if (mv_alloc && mv_index == 4'(e)) begin
-        trk_kind[e] <= 2'd2;
-        trk_port[e] <= mv_port;
-      end else begin
-        if (pick_done && pick_rid == 4'(e)) begin
-          trk_port[e] <= pick_port;
-        end
-        if (mv_set && mv_set_id == 4'(e)) begin
-          trk_bank[e] <= mv_set_bank;
-          trk_row[e]  <= mv_set_row;
-          trk_slot[e] <= mv_set_slot;
-        end
+      end else if (pick_done && pick_rid == 4'(e)) begin
+        trk_port[e] <= pick_port;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      shadow_entry <= '0;
+    end else begin
+      shadow_entry <= al_take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    shadow_bank <= al_bank;
+    shadow_row  <= al_row;
+    shadow_slot <= al_slot;
+    for (int e = 0; e < TRK; e++) begin
+      if (shadow_entry[e]) begin
+        trk_bank[e] <= shadow_bank;
+        trk_row[e]  <= shadow_row;
+        trk_slot[e] <= shadow_slot;
+      end else if (mv_set && mv_set_id == 4'(e)) begin
+        trk_bank[e] <= mv_set_bank;
+        trk_row[e]  <= mv_set_row;
+        trk_slot[e] <= mv_set_slot;
       end
     end
   end
@@ -316,6 +393,10 @@ module flb_tracker
       assert (!al_valid || al_ok);
       assert (!mv_alloc || mv_free);
       assert (!(al_valid && mv_alloc && al_index == mv_index));
+      assert ((trk_send & ~trk_valid) == '0);
+      assert (!any_free || one_free == (low_free == high_free));
+      assert (!any_free || first_free == TRK'(1 << low_free));
+      assert (!(mv_set && shadow_entry[mv_set_id]));
 
     end
   end
