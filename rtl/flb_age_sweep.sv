@@ -15,8 +15,10 @@ module flb_age_sweep
   input  logic                    done,
   output logic                    pending,
   output logic [7:0]              row,
+  output logic [7:0]              row_after,
 
-  input  logic [SLOTS-1:0][79:0]  row_data,
+  input  logic [SLOTS-1:0][15:0]  row_bind,
+  input  logic [SLOTS-1:0]        row_parity_ok,
   output logic [SLOTS-1:0][15:0]  new_bind,
   output logic [SLOTS-1:0]        report,
   output logic [SLOTS-1:0]        parity_bad
@@ -26,23 +28,33 @@ module flb_age_sweep
   // Period and row pointer
   // ----------------------------------------------------------------
 
-  logic [15:0] wait_count;
+  // The timer counts down the idle cycles left before the next row is due
+  // and is reloaded from the period, so no subtraction or magnitude compare
+  // sits in front of its flops. A changed period takes effect at the next
+  // reload.
+  logic [15:0] left;
 
+  // The row after the current one is kept in its own flops, because it
+  // is compared with the row-buffer tags in the cycle the sweep ends
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      wait_count <= '0;
-      pending    <= 1'b0;
-      row        <= '0;
+      left      <= '0;
+      pending   <= 1'b0;
+      row       <= '0;
+      row_after <= 8'd1;
     end else begin
       if (done) begin
-        pending <= 1'b0;
-        row     <= row + 8'd1;
-      end else if (enable && !pending && age_period != 16'd0) begin
-        if (wait_count >= age_period - 16'd1) begin
-          wait_count <= '0;
-          pending    <= 1'b1;
+        pending   <= 1'b0;
+        row       <= row_after;
+        row_after <= row_after + 8'd1;
+      end else if (!enable || age_period == 16'd0) begin
+        left <= age_period;
+      end else if (!pending) begin
+        if (left[15:1] == 15'd0) begin
+          left    <= age_period;
+          pending <= 1'b1;
         end else begin
-          wait_count <= wait_count + 16'd1;
+          left <= left - 16'd1;
         end
       end
     end
@@ -52,9 +64,17 @@ module flb_age_sweep
   // Slot update
   // ----------------------------------------------------------------
 
-  logic aging_on;
+  // An incremented age reaches the limit when the stored age is at least
+  // the limit less one, or is saturated, so the compare does not wait for
+  // the increment. The limit less one is taken from flops.
+  logic       aging_on;
+  logic [6:0] limit_less;
 
   assign aging_on = age_limit != 7'd0;
+
+  always_ff @(posedge clk) begin
+    limit_less <= age_limit - 7'd1;
+  end
 
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot
     logic [15:0] binding;
@@ -68,17 +88,17 @@ module flb_age_sweep
     logic        evict;
     logic [15:0] bind_next;
 
-    assign binding      = row_data[s][15:0];
+    assign binding   = row_bind[s];
     assign valid     = binding[15];
     assign pinned    = binding[14];
     assign age       = binding[7:1];
-    assign parity_ok = ~^row_data[s];
+    assign parity_ok = row_parity_ok[s];
 
     assign age_next = (!aging_on || age == 7'd127) ? age : age + 7'd1;
 
     // Kept active low beside pinned: stepping B gates it with one spare NOR2
     // per slot, evict = NOR2(evict_n, pinned), so that pinned slots stay.
-    assign evict_n = ~(aging_on & valid & parity_ok & (age_next >= age_limit));
+    assign evict_n = ~(aging_on & valid & parity_ok & (age == 7'd127 || age >= limit_less));
     assign evict   = ~evict_n;
 
     assign parity_bad[s] = valid & ~parity_ok;
