@@ -269,8 +269,9 @@ Structure           Size   Basis
 Output buffer       24     in flight from acceptance to edge 14: at most 10
 Tracker             12     entry life about 11 cycles at 2 in 3 cycles
 Hash filter         16     signatures decided by the hash
-Bank command queue  8      per bank, ``mt_ready`` low below 2 free entries
-Top command queue   8      REFRESH dropped when full
+Bank command queue  5      per bank; the top keeps at most 5 commands of a bank
+                           outstanding, and ``mt_ready`` allows for its late view
+Refresh queue       2      REFRESH dropped when full, retried by the next hit
 Row buffer          8      rows per bank
 Record queues       4      per log source, 6 sources
 Event log           64     records of 64 bits
