@@ -32,6 +32,9 @@ SYNTH = $(SYNTH_EXE) $(TOOLS_DIR)/synth.tcl
 # DB=IN.odb DEF=OUT.def NETLIST=OUT.v $(DUMP_DB)
 DUMP_DB = $(OPENROAD_EXE) -no_init -no_splash -threads $(THREADS) -exit $(TOOLS_DIR)/dump_db.tcl
 
+# A layout script of the project on a saved database: $(LAYOUT_RUN) SCRIPT
+LAYOUT_RUN = $(OPENROAD_EXE) -no_init -no_splash -threads $(THREADS) -exit
+
 # Gate after global placement: LEVEL=... DB=... SDC=... $(CHECK_PLACED)
 CHECK_PLACED = $(OPENROAD_EXE) -no_init -no_splash -threads $(THREADS) -exit $(TOOLS_DIR)/check_placed.tcl
 
