@@ -82,12 +82,17 @@ FLOW_CONFIG = $(abspath flow/$*/config.mk)
 FLOW_SDC    = $(abspath constraints/$*.func.sdc)
 FLOW_WORK   = $(abspath $(BUILD)/$*/flow)
 FLOW_RESULT = $(FLOW_WORK)/results/asap7/$*/base
-FLOW_INPUTS = $(wildcard flow/common.mk flow/$*/* flow/scripts/*) constraints/$*.func.sdc constraints/$*.shift.sdc tools/tools.mk
+FLOW_INPUTS = $(wildcard flow/common.mk flow/$*/* flow/scripts/*) constraints/$*.func.sdc constraints/$*.shift.sdc tools/tools.mk \
+              $(VIEWS_OF_$*)
 
 FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) FLB_ROOT=$(CURDIR) FLB_BUILD=$(abspath $(BUILD)) \
     SYNTH_NETLIST_FILES=$(abspath $(BUILD)/$*/synth.v) SDC_FILE=$(FLOW_SDC) \
     OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(THREADS)
+
+# After the floorplan, the stock flow must take its copy of the netlist
+# as current, or every call starts again from the netlist.
+FLOW_MAKE_ON = $(FLOW_MAKE) -o $(FLOW_RESULT)/1_2_yosys.v -o $(FLOW_RESULT)/1_2_yosys.sdc
 
 .PHONY: floorplan place gpl $(foreach level,$(LEVELS),floorplan-$(level) place-$(level) gpl-$(level))
 floorplan: $(addprefix floorplan-,$(LEVELS))
@@ -99,7 +104,10 @@ $(addprefix place-,$(LEVELS)):     place-%:     $(BUILD)/%/place.def
 $(BUILD)/%/floorplan.hash: $(BUILD)/%/synth.v FORCE
 	$(call content_hash,$< $(FLOW_INPUTS),floorplan)
 
+# The stock flow judges its stages by date alone, so a new floorplan
+# starts from an empty work folder.
 $(BUILD)/%/floorplan.odb: $(BUILD)/%/floorplan.hash
+	rm -rf $(FLOW_WORK)
 	$(FLOW_MAKE) floorplan > $(@D)/floorplan.log 2>&1 || { tail -30 $(@D)/floorplan.log; exit 1; }
 	cp $(FLOW_RESULT)/2_floorplan.odb $@
 
@@ -108,15 +116,80 @@ $(BUILD)/%/gpl.hash: $(BUILD)/%/floorplan.odb FORCE
 	$(call content_hash,$< $(FLOW_INPUTS),gpl)
 
 $(BUILD)/%/gpl.odb: $(BUILD)/%/gpl.hash
-	$(FLOW_MAKE) $(FLOW_RESULT)/3_3_place_gp.odb > $(@D)/gpl.log 2>&1 || { tail -30 $(@D)/gpl.log; exit 1; }
+	$(FLOW_MAKE_ON) $(FLOW_RESULT)/3_3_place_gp.odb > $(@D)/gpl.log 2>&1 || { tail -30 $(@D)/gpl.log; exit 1; }
 	cp $(FLOW_RESULT)/3_3_place_gp.odb $@
 
 $(BUILD)/%/place.hash: $(BUILD)/%/gpl.odb FORCE
 	$(call content_hash,$< $(FLOW_INPUTS),place)
 
+# Detailed placement, then the flow's timing repair and legalization
 $(BUILD)/%/place.odb: $(BUILD)/%/place.hash
-	$(FLOW_MAKE) place > $(@D)/place.log 2>&1 || { tail -30 $(@D)/place.log; exit 1; }
-	cp $(FLOW_RESULT)/3_place.odb $@
+	$(FLOW_MAKE_ON) place > $(@D)/place.log 2>&1 || { tail -30 $(@D)/place.log; exit 1; }
+	$(FLOW_MAKE_ON) place_repair_timing > $(@D)/place_repair.log 2>&1 || { tail -30 $(@D)/place_repair.log; exit 1; }
+	cp $(FLOW_RESULT)/3_6_place_repair_timing.odb $@
+
+# --------------------------------------------------------------------
+# Partition views
+# --------------------------------------------------------------------
+
+# LEF and one Liberty file a corner, from the placed and unrouted
+# partition, so they are estimates. Each corner is written in a session
+# of its own, because a session with several corners mixes their delays.
+PARTITIONS   := flb_bank flb_load
+VIEW_CORNERS := slow typical fast
+VIEWS_OF_flb_top := $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views/$(level).lef \
+                    $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(level)/views/$(level)_$(corner).lib))
+
+.PHONY: views $(addprefix views-,$(PARTITIONS))
+views: $(addprefix views-,$(PARTITIONS))
+$(addprefix views-,$(PARTITIONS)): views-%: $(BUILD)/%/views/written
+$(VIEWS_OF_flb_top): $$(@D)/written ;
+
+$(BUILD)/%/views/written: $(BUILD)/%/place.odb flow/scripts/write_views.tcl flow/scripts/corner_libraries.tcl constraints/%.func.sdc
+	@mkdir -p $(@D)
+	for corner in $(VIEW_CORNERS); do \
+	    FLB_CORNER=$$corner FLB_DB=$< FLB_SDC=constraints/$*.func.sdc FLB_VIEWS=$(@D) \
+	        $(LAYOUT_RUN) flow/scripts/write_views.tcl > $(@D)/$$corner.log 2>&1 \
+	        || { tail -20 $(@D)/$$corner.log; exit 1; }; \
+	done
+	touch $@
+
+# --------------------------------------------------------------------
+# Timing after placement
+# --------------------------------------------------------------------
+
+# Worst setup at the slow corner and hold at the fast one, with the
+# constraints' derates and uncertainty, from placement parasitics
+.PHONY: $(addprefix timing-,$(LEVELS))
+$(addprefix timing-,$(LEVELS)): timing-%: $(BUILD)/%/place.odb
+	for corner in slow fast; do \
+	    FLB_CORNER=$$corner FLB_DB=$< FLB_SDC=constraints/$*.func.sdc FLB_EXTRA_LIBS="$(call extra_libs_$*,$$corner)" \
+	        $(LAYOUT_RUN) flow/scripts/placed_timing.tcl > $(BUILD)/$*/timing_$$corner.rpt 2>&1 \
+	        || { tail -20 $(BUILD)/$*/timing_$$corner.rpt; exit 1; }; \
+	    grep -E '^(corner|worst slack|tns)' $(BUILD)/$*/timing_$$corner.rpt; \
+	done
+
+# The top places the partitions from their views
+$(BUILD)/flb_top/floorplan.hash: $(VIEWS_OF_flb_top)
+
+extra_libs_flb_top = $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views/$(level)_$1.lib)
+
+# --------------------------------------------------------------------
+# Pictures
+# --------------------------------------------------------------------
+
+.PHONY: $(addprefix picture-,$(LEVELS))
+$(addprefix picture-,$(LEVELS)): picture-%: $(BUILD)/%/place.png
+
+PICTURE_LEFS_flb_bank := $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
+PICTURE_LEFS_flb_top  := $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef \
+                         $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views/$(level).lef)
+
+$(BUILD)/%/place.png: $(BUILD)/%/place.def scripts/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen FLB_DEF=$< FLB_PNG=$@ FLB_LEFS="$(PICTURE_LEFS_$*)" \
+	    openroad -no_splash -threads 1 -exit scripts/layout_picture.tcl > $(@D)/picture.log 2>&1 \
+	    || { tail -20 $(@D)/picture.log; exit 1; }
+	@ls -l $@
 
 # DEF and Verilog of a saved database, for the checks
 $(BUILD)/%.def: $(BUILD)/%.odb
@@ -139,25 +212,26 @@ $(addprefix check-gpl-,$(LEVELS)): check-gpl-%: $(BUILD)/%/gpl.def
 $(addprefix equiv-,$(LEVELS)): equiv-%: $(BUILD)/%/gpl.def
 	$(EQUIV) $* $(BUILD)/$*/gpl.v $(BUILD)/$*/synth.stages $(BUILD)/$*/equiv $(THREADS) $(call rtl_files,$*)
 
-# Floorplan and scan targets, by the layout's own scripts. OpenROAD's Python
-# ends with 1 even after sys.exit(0), so each check's closing line is read
-# instead of its exit status.
+# Floorplan and scan targets, by the layout's own scripts. Each check ends
+# with a non-zero status on any miss or unreadable input.
 TARGET_LEVEL   ?= flb_bank
 TARGET_DEF     ?= $(BUILD)/$(TARGET_LEVEL)/gpl.def
 TARGET_SCRIPTS := check_floorplan check_scan check_spares
+TARGET_SET     ?=
 
 .PHONY: targets
 targets: $(TARGET_DEF)
 	@failed=0; \
 	for check in $(TARGET_SCRIPTS); do \
-	    log=$(BUILD)/$(TARGET_LEVEL)/$$check.log; \
-	    openroad -python scripts/$$check.py --level $(TARGET_LEVEL) --def $(TARGET_DEF) > $$log 2>&1; \
-	    sed -n '/^---/,/ passed, /p' $$log; \
-	    if grep -qE '^[0-9]+ passed, 0 failed$$' $$log; then \
-	        echo "$$check: pass"; \
+	    log=$(dir $(TARGET_DEF))$$check.log; \
+	    if openroad -python -exit scripts/$$check.py --level $(TARGET_LEVEL) --def $(TARGET_DEF) \
+	            $(addprefix --set ,$(TARGET_SET)) > $$log 2>&1; then \
+	        status=pass; \
 	    else \
-	        echo "$$check: FAIL (see $$log)"; failed=1; \
+	        status="FAIL (exit $$?, see $$log)"; failed=1; \
 	    fi; \
+	    sed -n '/^---/,/ passed, /p;/^FAIL: /p' $$log; \
+	    echo "$$check: $$status"; \
 	done; \
 	exit $$failed
 
@@ -221,5 +295,8 @@ versions:
 help:
 	@echo "make synth | floorplan | place          every level (or synth-LEVEL and so on)"
 	@echo "make check-gpl-LEVEL | equiv-LEVEL      gates after global placement"
+	@echo "make timing-LEVEL | picture-LEVEL       slack and a picture after placement"
+	@echo "make views                              partition LEF and Liberty, placed estimates"
+	@echo "make targets TARGET_LEVEL=.. TARGET_DEF=..   floorplan, scan and spare targets"
 	@echo "make bench | early | signoff | model | ci"
 	@echo "levels: $(LEVELS)"

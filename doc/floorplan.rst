@@ -1,3 +1,9 @@
+..
+   --------------------------------------------------------------------
+   floorplan.rst
+   Outlines, macro rows, grid, scan and spares
+   --------------------------------------------------------------------
+
 =====================
 Sealane-FLB floorplan
 =====================
@@ -22,14 +28,18 @@ The outline of each level is given in the following table.
 ===========  ==================  ==================  ===========
 Level        Die (um)            Core (um)           Target use
 ===========  ==================  ==================  ===========
-flb_bank     144.18 x 96.12      143.10 x 95.04      52%
-flb_load     69.39 x 96.12       68.31 x 95.04       57%
-flb_top      651.51 x 133.92     650.43 x 132.84     none
+flb_bank     144.18 x 114.48     143.10 x 113.40     52%
+flb_load     57.618 x 114.48     56.538 x 113.40     57%
+flb_top      639.738 x 153.36    638.658 x 152.28    none
 ===========  ==================  ==================  ===========
 
 Utilization is the standard-cell area, taps and spare cells included and fill
 excluded, over the core area less the macro area. It is measured on the placed
 design and must lie within 2 points of the target.
+
+The top's outline is 4.17 to 1. The requirements ask for about 5 to 1, and
+the floorplan check holds the top to 4.5 to 5.5, so this outline misses the
+requirement. Section 4 gives the cause.
 
 2 Flow-table bank
 -----------------
@@ -46,7 +56,8 @@ puts its pins on its west edge.
 
 Each column is preceded by a channel on its pin side. The channel holds that
 SRAM's share of the 640-bit row bus, its row-buffer slice, its slot compares
-and its spare groups. The channel limit of 12 um sets the column pitch.
+and its spare groups. The channel limit of 12 um sets the column pitch, so the
+bank's width is fixed and any further area must come from its height.
 
 =======================  ==========================================  ==========
 Quantity                 Derivation                                  Value
@@ -55,8 +66,8 @@ Column pitch             16.72 + 11.88, rounded up to a site         28.62 um
 First channel            220 sites, core edge to SRAM                11.88 um
 Other channels           28.62 - 16.72                               11.90 um
 Core width               5 x 28.62                                   143.10 um
-Core height              see 2.2                                     95.04 um
-SRAM row position        (95.04 - 84.0) / 2, rounded down to a row   5.40 um
+Core height              see 2.2                                     113.40 um
+SRAM row position        (113.40 - 84.0) / 2, rounded down to a row  14.58 um
 =======================  ==========================================  ==========
 
 The eastmost SRAM ends 0.02 um short of the core edge, so the bank has no
@@ -65,12 +76,35 @@ channel on its east side.
 2.2 Height
 ~~~~~~~~~~
 
-The height follows from the utilization target. The plan estimates 19,000
-cells at 0.182 um2 each, about 3,460 um2. At 52% this needs 6,650 um2 of free
-core. With the SRAMs' 7,022 um2 and the width of 143.10 um, the core is
-95.5 um high, and 352 rows (95.04 um) are used. The bands above and below the
-SRAM row are then 5.64 um and 5.40 um high. The lookup registers sit in the
-north band and the command and result registers in the south band.
+The height follows from the utilization target and the synthesized netlist.
+The netlist has 21,682 cells and 3,869 um2 of standard cells, 7,430 of them
+registers. The steps from that area to the core height are given in the
+following table. The growth by buffers, ties and repair is taken from the
+placed design, where utilization is measured.
+
+==========================================  ==========================  ==========
+Quantity                                    Derivation                  Value
+==========================================  ==========================  ==========
+Standard cells after synthesis                                          3,869 um2
+Scan flops in place of plain flops          7,430 x 0.0729 um2          542 um2
+Buffers, ties and repair                    as placed (4.4%)            172 um2
+Taps at 420 rows                            3,638 x 0.0292 um2          106 um2
+Spare groups                                63 x 1.443 um2              91 um2
+**Cell area**                                                           4,780 um2
+Free core at 52%                            4,780 / 0.52                9,192 um2
+SRAMs                                       4 x 1,404.5 + 2 x 702.2     7,022 um2
+Core height                                 16,214 / 143.10             113.31 um
+Rows                                        rounded up                  420
+==========================================  ==========================  ==========
+
+The core is 420 rows (113.40 um) high, and the die 114.48 um. The bands above
+and below the SRAM row are then 14.82 um and 14.58 um high. The lookup
+registers sit in the north band and the command and result registers in the
+south band.
+
+When the bank's netlist changes, the table is worked again from its new area,
+the core height is rounded up to whole rows, and the load unit and the top
+follow the new height (sections 3 and 4).
 
 The same height is used by the load unit, so that every partition fills the
 row between the two strips of the top.
@@ -80,10 +114,17 @@ row between the two strips of the top.
 
 Rows are cut 1.08 um beside and 0.54 um above and below each SRAM. Every cut
 row gets a tap cell at each end, so the short channel rows meet the tap
-distance without extra taps. The global placer packs the two ends of each
-channel, where the row bus turns into the bands. A soft placement blockage
-eight rows high covers each end of each channel, which keeps it free during
-global placement and leaves it open to legalization and repair.
+distance without extra taps.
+
+The global placer does not see the cut rows, so a hard placement blockage
+covers each SRAM and its keep-out. The placer's bins are still wider than a
+keep-out, and it leaves some cells across the edge of one (500 on the present
+netlist). Right after global placement, each of them is moved to the nearest
+side of its keep-out that is free, ahead of the scan stitching and the spare
+groups, which are laid out by location. The placer also packs the two ends of each channel,
+where the row bus turns into the bands. A soft placement blockage eight rows
+high covers each end of each channel, which keeps it free during global
+placement and leaves it open to legalization and repair.
 
 2.4 Pins
 ~~~~~~~~
@@ -103,11 +144,12 @@ Ports                                          Edge     Layer
 -----------
 
 The load unit contains no macro. Its height is the bank's, and its width
-follows from the utilization target of 57%. The plan's estimate of 50 um was
-too small for the first synthesized netlist, which placed at 3,696 um2 of
-cells (scan flops and spare groups included). That area at 57% needs 6,484 um2
-of core, which at 95.04 um is 68.2 um wide. The core is 1,265 sites
-(68.31 um) wide.
+follows from the utilization target of 57%. Its netlist has 22,157 cells and
+3,115 um2 of standard cells, 3,286 of them registers. Its trial placement,
+with scan flops, spare groups, the repair of placement and the taps of 420
+rows, held 3,654 um2 of cells. That area at 57% needs 6,411 um2 of core, which
+at 113.40 um is 56.53 um wide. The core is 1,047 sites (56.538 um) wide, and
+the placed design holds 3,644 um2 of cells in it (56.8%).
 
 Every port of the load unit (``pick_*``, ``upd_*``, ``cfg_*``, clock, reset
 and scan) is placed on its south edge, facing the top's south strip.
@@ -116,10 +158,18 @@ and scan) is placed on its south edge, facing the top's south strip.
 -----
 
 The partitions stand 20 sites (1.08 um) apart, flush with the west edge of
-the core and with the bottom of the north strip. Each strip is 68 rows
-(18.36 um) high, so the core is 18.36 + 95.04 + 2 x 0.54 + 18.36 = 132.84 um
-high. The core width is 4 x 144.18 + 69.39 + 4 x 1.08 = 650.43 um. The outline
-is 651.51 x 133.92 um, a ratio of 4.86 to 1.
+the core and with the bottom of the north strip. Each strip is 70 rows
+(18.90 um) high, and the partitions' die is 114.48 um, so the core is
+18.90 + 114.48 + 18.90 = 152.28 um high. The core width is
+4 x 144.18 + 57.618 + 4 x 1.08 = 638.658 um. The die is 639.738 x 153.36 um.
+
+The outline is 4.17 to 1, against the requirements' 5 to 1. The cause is the
+bank's height. Its width is held at 144 um by the channel rule, so the growth
+of its netlist from the planned 19,000 cells to 21,682 adds 18.4 um to every
+partition, and the top grows from 133.92 to 153.36 um. At that height a 5 to 1
+outline would need a core about 765 um wide, which the one row of partitions
+does not fill. The miss stands until the bank's area falls or the plan's
+outline changes.
 
 The gaps between partitions are narrower than a spare group and carry
 top-level wires only. A hard placement blockage over each gap keeps them free
@@ -127,8 +177,7 @@ of cells.
 
 The event SRAM (``fakeregfile_64x64``, 8.36 x 28.0 um) is taller than a strip
 in R0. It is placed R270 at the south edge of the south strip, 21.6 um from
-the west core edge, with its pins facing north into the strip. Its top edge is
-10.0 um below the partition row.
+the west core edge, with its pins facing north into the strip.
 
 The top's pins are placed as given in the following table.
 
@@ -141,6 +190,13 @@ Ports                                                    Edge     Span
 ``irq``, ``scan_in``, ``scan_en``                        west     whole edge
 ``ring_out_*``, ``scan_out``                             east     whole edge
 =======================================================  =======  ==================
+
+The top reads each partition from its views in ``build/LEVEL/views``: a LEF
+abstract and one Liberty file for each corner (slow, typical and fast). They
+are written from the placed, unrouted partition with ideal clocks, so every
+figure that rests on them is an estimate. Each corner is written in a session
+of its own, and the constraints are read without the inputs' driving cell,
+which the view would otherwise count into every arc.
 
 5 Power grid
 ------------
@@ -184,32 +240,36 @@ tie-high, one tie-low and two scan flops. Each master is the smallest of its
 function in the RVT library, and the group is 1.443 um2. One AO22, with an
 inverter on its select, serves as the 2:1 mux that the library lacks. Every
 input of the group is tied to its own tie-low cell, and the cells are kept
-from optimization.
+from optimization. The group's supply pins are connected when it is placed,
+because the grid's connections were made before the group existed.
 
 The groups are placed after global placement on a grid whose cells have a
 diagonal of at most 1.2 x 30 um, and whose count gives at least 1.8% of the
 cell area. The margin over the required 1.5% covers the growth of the cell
-area by the clock tree and repair. A grid point that falls on an SRAM is moved
-sideways into the nearest channel. At the top, grid points on a partition are
-dropped, because each partition is covered by its own groups, and the
-coverage is measured over the core less the partitions and the blocked gaps.
+area by the clock tree and repair. A grid point whose group would reach into
+an SRAM or its keep-out is moved sideways into the nearest channel. At the
+top, grid points on a partition are dropped, because each partition is
+covered by its own groups, and the coverage is measured over the core less the
+partitions and the blocked gaps.
 
-The groups of the first placement of the load unit are given in the following
-table.
+The groups of each placed level are given in the following table. The share
+is measured by the spare check on the placed design, after repair.
 
-===========  ======  ===========  =============  ==================
-Level        Grid    Groups       Share          Farthest point
-===========  ======  ===========  =============  ==================
-flb_load     6 x 8   48           1.87%          9.0 um
-===========  ======  ===========  =============  ==================
+===========  =======  ======  ======  ==============
+Level        Grid     Groups  Share   Farthest point
+===========  =======  ======  ======  ==============
+flb_bank     9 x 7    63      1.95%   12.2 um
+flb_load     5 x 9    45      1.80%   9.2 um
+flb_top      42 x 10  100     1.70%   16.7 um
+===========  =======  ======  ======  ==============
 
 8 Checks
 --------
 
 The placed DEF of each level is held to these targets by the project's own
 scripts, which run in OpenROAD's Python. Each prints a table of figures,
-limits and results, and exits non-zero on any miss or on an input that it
-cannot read.
+limits and results, and ends with a non-zero status on any miss or on an input
+that it cannot read.
 
 =========================  ==========================================================
 Script                     Figures
@@ -227,5 +287,7 @@ Script                     Figures
 A check is run as
 ``openroad -python -exit scripts/check_floorplan.py --level flb_bank --def
 PLACED.def``. The settings of the level are read from its ``config.mk``.
-``make -f tests/cases/Makefile`` runs each check on a small bad input in
-``tests/cases`` and passes only when the expected figure fails.
+``make targets TARGET_LEVEL=LEVEL TARGET_DEF=PLACED.def`` runs all three and
+fails when one fails. ``make -f tests/cases/Makefile`` runs each check on a
+small bad input in ``tests/cases`` and passes only when the check ends with a
+non-zero status and its table marks the expected figure as failed.

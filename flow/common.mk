@@ -24,8 +24,8 @@ export SDC_FILE            ?= $(FLB_ROOT)/constraints/$(DESIGN_NAME).sdc
 export ASAP7_USE_VT   ?= RVT LVT SLVT
 export CORNER          = WC
 export CORNERS         = slow fast
-export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
-export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(FLB_SLOW_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(FLB_FAST_LIBS)
 
 # The platform assigns DONT_USE_CELLS after this file is read, so
 # the list is forced here. DFFHQx4 has no scan twin and must never
@@ -39,6 +39,11 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 export PLACE_SITE          = asap7sc7p5t
 export MACRO_ROWS_HALO_X  ?= 1.08
 export MACRO_ROWS_HALO_Y  ?= 0.54
+
+# The same keep-outs for the placement hooks, where the stock flow has
+# already dropped the floorplan's variables
+export FLB_KEEPOUT_X = $(MACRO_ROWS_HALO_X)
+export FLB_KEEPOUT_Y = $(MACRO_ROWS_HALO_Y)
 export POST_FLOORPLAN_TCL  = $(FLB_SCRIPTS)/scan_swap.tcl
 
 # ----------------------------------------------------------------

@@ -34,14 +34,22 @@ class Table:
         failed = sum(1 for row in self.rows if row[3] == "FAIL")
         if not self.rows:
             print("FAIL: nothing was checked")
-            sys.exit(1)
+            leave(1)
         print(f"{len(self.rows) - failed} passed, {failed} failed")
-        sys.exit(1 if failed else 0)
+        leave(1 if failed else 0)
+
+
+# OpenROAD's Python ends with 1 even after sys.exit(0), so the process is
+# ended directly, once its output is flushed.
+def leave(status):
+    sys.stdout.flush()
+    sys.stderr.flush()
+    os._exit(status)
 
 
 def fail(message):
     print(f"FAIL: {message}")
-    sys.exit(2)
+    leave(2)
 
 
 def arguments(description):
@@ -50,7 +58,7 @@ def arguments(description):
     parser.add_argument("--def", dest="def_path", required=True, help="placed DEF of the level")
     parser.add_argument("--config", help="flow settings (default flow/LEVEL/config.mk)")
     parser.add_argument("--set", action="append", default=[], metavar="NAME=VALUE",
-                        help="override a flow setting, such as FLB_BANK_LEF")
+                        help="override a flow setting, such as FLB_BANK_VIEWS")
     args = parser.parse_args()
     global OVERRIDES
     OVERRIDES = args.set

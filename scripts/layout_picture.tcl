@@ -27,8 +27,19 @@ read_def $::env(FLB_DEF)
 # gui::show starts and that closes it again.
 proc flb_draw {} {
   gui::set_display_controls "*" visible false
-  gui::set_display_controls "Layers/*" visible true
+  gui::set_display_controls "Layers/*" visible false
   gui::set_display_controls "Instances/*" visible true
+
+  # Standard cells are drawn as a density map in 80 bins a side. Their
+  # outlines make a noisy picture several times larger.
+  gui::set_display_controls "Instances/StdCells/*" visible false
+  gui::set_display_controls "Heat Maps/Placement Density" visible true
+  set box [[ord::get_db_block] getBBox]
+  set bin [expr {max(1.0, [ord::dbu_to_microns [expr {max([$box getDX], [$box getDY])}]] / 80.0)}]
+  gui::set_heatmap Placement GridX $bin
+  gui::set_heatmap Placement GridY $bin
+  gui::set_heatmap Placement rebuild
+
   gui::set_display_controls "Nets/*" visible false
   gui::set_display_controls "Nets/Power" visible false
   gui::set_display_controls "Nets/Ground" visible false
@@ -48,9 +59,10 @@ proc flb_draw {} {
     }
   }
 
+  # The longer side gets 480 pixels, which keeps the file small
   gui::fit
-  set width [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDX]]
-  save_image -resolution [expr {$width / 800.0}] $::env(FLB_PNG)
+  set side [ord::dbu_to_microns [expr {max([$box getDX], [$box getDY])}]]
+  save_image -resolution [expr {$side / 480.0}] $::env(FLB_PNG)
 }
 
 gui::show flb_draw false

@@ -12,9 +12,9 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
 # Floorplan
 # ----------------------------------------------------------------
 
-# 1265 sites by 352 rows of core, the bank's height
-export DIE_AREA  = 0 0 69.39 96.12
-export CORE_AREA = 0.54 0.54 68.85 95.58
+# 1047 sites by 420 rows of core, the bank's height
+export DIE_AREA  = 0 0 57.618 114.48
+export CORE_AREA = 0.54 0.54 57.078 113.94
 
 export IO_CONSTRAINTS = $(FLB_FLOW_DIR)/flb_load/pins.tcl
 export PDN_TCL        = $(FLB_SCRIPTS)/pdn_partition.tcl

@@ -12,14 +12,15 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
 # Partitions and the event SRAM
 # ----------------------------------------------------------------
 
-# Views of the hardened partitions, written by their own runs
-FLB_BANK_LEF ?= $(FLB_BUILD)/flb_bank/flb_bank.lef
-FLB_LOAD_LEF ?= $(FLB_BUILD)/flb_load/flb_load.lef
-FLB_BANK_LIB ?= $(FLB_BUILD)/flb_bank/flb_bank.lib
-FLB_LOAD_LIB ?= $(FLB_BUILD)/flb_load/flb_load.lib
+# Views of the placed partitions, one Liberty file a corner
+FLB_BANK_VIEWS ?= $(FLB_BUILD)/flb_bank/views
+FLB_LOAD_VIEWS ?= $(FLB_BUILD)/flb_load/views
 
-export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(FLB_BANK_LEF) $(FLB_LOAD_LEF)
-export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(FLB_BANK_LIB) $(FLB_LOAD_LIB)
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef \
+                         $(FLB_BANK_VIEWS)/flb_bank.lef $(FLB_LOAD_VIEWS)/flb_load.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+export FLB_SLOW_LIBS   = $(FLB_BANK_VIEWS)/flb_bank_slow.lib $(FLB_LOAD_VIEWS)/flb_load_slow.lib
+export FLB_FAST_LIBS   = $(FLB_BANK_VIEWS)/flb_bank_fast.lib $(FLB_LOAD_VIEWS)/flb_load_fast.lib
 export GDS_ALLOW_EMPTY = fake.*
 
 # ----------------------------------------------------------------
@@ -27,11 +28,11 @@ export GDS_ALLOW_EMPTY = fake.*
 # ----------------------------------------------------------------
 
 # Four banks and the load unit in one row between two strips of
-# 68 rows, with 20 sites between partitions
-export DIE_AREA  = 0 0 651.51 133.92
-export CORE_AREA = 0.54 0.54 650.97 133.38
+# 70 rows, with 20 sites between partitions
+export DIE_AREA  = 0 0 639.738 153.36
+export CORE_AREA = 0.54 0.54 639.198 152.82
 
-export FLB_STRIP_HEIGHT  = 18.36
+export FLB_STRIP_HEIGHT  = 18.90
 export FLB_PARTITION_GAP = 1.08
 
 export MACRO_PLACEMENT_TCL = $(FLB_SCRIPTS)/macro_place_top.tcl

@@ -135,3 +135,18 @@ for {set column 0} {$column < [llength $columns]} {incr column} {
     $blockage setSoft
   }
 }
+
+# ----------------------------------------------------------------
+# Hard blockages over the keep-outs
+# ----------------------------------------------------------------
+
+# Rows are cut around each SRAM, but the global placer ignores the
+# cut and spreads cells into it, so each keep-out is blocked as well.
+set halo_x [expr {round($::env(MACRO_ROWS_HALO_X) * $dbu)}]
+set halo_y [expr {round($::env(MACRO_ROWS_HALO_Y) * $dbu)}]
+foreach inst $macros {
+  set box [$inst getBBox]
+  odb::dbBlockage_create $block \
+    [expr {max([$core xMin], [$box xMin] - $halo_x)}] [expr {max([$core yMin], [$box yMin] - $halo_y)}] \
+    [expr {min([$core xMax], [$box xMax] + $halo_x)}] [expr {min([$core yMax], [$box yMax] + $halo_y)}]
+}

@@ -1,7 +1,8 @@
 # ----------------------------------------------------------------
 # post_global_place.tcl
-# Scan stitching and spares after global placement
+# Keep-outs, scan stitching and spares after global placement
 # ----------------------------------------------------------------
 
+source [file join [file dirname [info script]] keepout_clear.tcl]
 source [file join [file dirname [info script]] scan_stitch.tcl]
 source [file join [file dirname [info script]] spares.tcl]

@@ -124,12 +124,14 @@ foreach inst [$block getInsts] {
 }
 set margin [expr {round(1.08 * $dbu)}]
 
-proc ::flb_blocked {x y obstacles margin core} {
-  if {$x <= [$core xMin] || $x >= [$core xMax] || $y <= [$core yMin] || $y >= [$core yMax]} {
+# A group is one row high and reach wide on each side of its point
+proc ::flb_blocked {x y reach obstacles margin core} {
+  if {$x - $reach <= [$core xMin] || $x + $reach >= [$core xMax] \
+      || $y <= [$core yMin] || $y >= [$core yMax]} {
     return 1
   }
   foreach box $obstacles {
-    if {$x > [$box xMin] - $margin && $x < [$box xMax] + $margin \
+    if {$x + $reach > [$box xMin] - $margin && $x - $reach < [$box xMax] + $margin \
         && $y > [$box yMin] - $margin && $y < [$box yMax] + $margin} {
       return 1
     }
@@ -139,13 +141,13 @@ proc ::flb_blocked {x y obstacles margin core} {
 
 # Step outward from the point until it leaves every SRAM and its
 # margin. Sideways moves come first, into the pin-side channels.
-proc ::flb_free_point {x y obstacles margin core} {
+proc ::flb_free_point {x y reach obstacles margin core} {
   set step [expr {$margin / 2}]
   for {set distance 0} {$distance < [$core dx] + [$core dy]} {incr distance $step} {
     foreach {dx dy} {-1 0 1 0 0 -1 0 1} {
       set new_x [expr {$x + $dx * $distance}]
       set new_y [expr {$y + $dy * $distance}]
-      if {![flb_blocked $new_x $new_y $obstacles $margin $core]} {
+      if {![flb_blocked $new_x $new_y $reach $obstacles $margin $core]} {
         return [list $new_x $new_y]
       }
     }
@@ -158,10 +160,17 @@ proc ::flb_free_point {x y obstacles margin core} {
 # ----------------------------------------------------------------
 
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set group_width 0
+foreach {kind master count} $group_masters {
+  set group_width [expr {$group_width + $count * [$master getWidth]}]
+}
+set reach [expr {$group_width / 2 + $site_width}]
+
 set groups 0
 foreach grid_point $points {
   lassign $grid_point x y
-  set point [flb_free_point $x $y $obstacles $margin $core]
+  set point [flb_free_point $x $y $reach $obstacles $margin $core]
   if {[llength $point] == 0} {
     utl::error FLW 942 "no free spot for a spare group near ($x, $y)"
   }
@@ -180,11 +189,8 @@ foreach grid_point $points {
   set tie_net [odb::dbNet_create $block ${prefix}_tie_low]
   [$tie_low findITerm L] connect $tie_net
 
-  set group_width 0
-  foreach inst $insts {
-    set group_width [expr {$group_width + [[$inst getMaster] getWidth]}]
-  }
-  set cursor [expr {max([$core xMin], $x - $group_width / 2)}]
+  set cursor [expr {$x - $group_width / 2}]
+  set cursor [expr {[$core xMin] + (($cursor - [$core xMin] + $site_width - 1) / $site_width) * $site_width}]
   foreach inst $insts {
     foreach iterm [$inst getITerms] {
       if {[$iterm isInputSignal]} {
@@ -199,6 +205,14 @@ foreach grid_point $points {
   $tie_net setDoNotTouch 1
   incr groups
 }
+
+# ----------------------------------------------------------------
+# Supplies of the new cells
+# ----------------------------------------------------------------
+
+# The grid's connection rules were applied before the groups existed,
+# so they are applied again for the new cells.
+global_connect
 
 utl::info FLW 943 [format "%d spare groups, %.1f um2, %.2f%% of the cell area" \
   $groups [expr {$groups * $group_area}] [expr {100.0 * $groups * $group_area / $cell_area}]]
