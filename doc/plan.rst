@@ -104,11 +104,25 @@ fills a clean entry from the SRAM output at edge 5. Every write edits the
 buffered copy of its row, marks it dirty, and is written back whole later. If
 all 8 entries are dirty, nothing is allocated until a write-back frees one.
 
+The row of a learned insert is held for it. At edge 8 the hit merge asserts
+``mt_hold`` of the bank chosen for the insert, and that bank marks the entry its
+lookup used or filled as held. A held entry is not replaced until a command is
+applied to it or 9 cycles have passed. The command reaches the head of the bank
+queue about 5 cycles after the hold is set, so 4 cycles remain for commands
+queued ahead of it, and an insert that is never sent cannot keep the entry. A
+bank takes at most two holds in any three cycles, so at most 6 entries are held
+at once.
+
 The input stage admits at most two descriptors in any three cycles, so every
 bank has at least one SRAM cycle in three without a lookup. That cycle, and any
 other cycle without a lookup, is a maintenance cycle. Its priority order is:
 write-back of a dirty row, fill read for a queued command, the aging sweep's
 read, initialization writes.
+
+Under an all-miss stream a fill lands in two cycles of every three, and a
+command edit can only be made in the third. The sweep's read therefore yields
+once to a waiting command edit, which delays the sweep by one maintenance cycle
+at most.
 
 The maintenance bandwidth is derived for the worst sustained case, every
 descriptor a new flow. Inserts then arrive at two in three cycles and are spread

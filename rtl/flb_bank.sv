@@ -41,6 +41,7 @@ module flb_bank
   input  logic [15:0]  mt_bind,
   input  logic [7:0]   mt_mask,
   output logic         mt_ready,
+  input  logic         mt_hold,
 
   output logic         rs_m_valid,
   output logic [1:0]   rs_m_kind,
@@ -59,6 +60,15 @@ module flb_bank
 
   localparam int CMD_BITS   = 170;
   localparam int QUEUE_BITS = CMD_BITS + 2;
+
+  // Row hold. The insert reaches the queue head about 5 cycles after its
+  // hold is taken, and HOLD_TIME leaves 4 more for commands ahead of it.
+  // The top sends at most two holds in any three cycles, so no more than
+  // HOLD_LIMIT entries are held at once.
+  localparam int HOLD_DELAY     = 4;
+  localparam int HOLD_TIME      = 9;
+  localparam int HOLD_TIME_BITS = 4;
+  localparam int HOLD_LIMIT     = 2 * HOLD_TIME / 3;
 
   function automatic row_t select_row(input rows_t rows, input logic [RB_DEPTH-1:0] pick);
     row_t result;
@@ -119,6 +129,7 @@ module flb_bank
   logic [63:0]         lk_sig_q;
   logic [7:0]          lk_base_q;
   logic                mt_valid_q;
+  logic                mt_hold_q;
   logic [1:0]          mt_bank_q;
   logic [CMD_BITS-1:0] mt_data_q;
 
@@ -126,9 +137,11 @@ module flb_bank
     if (!reset_n) begin
       lk_valid_q <= 1'b0;
       mt_valid_q <= 1'b0;
+      mt_hold_q  <= 1'b0;
     end else begin
       lk_valid_q <= lk_valid;
       mt_valid_q <= mt_valid;
+      mt_hold_q  <= mt_hold;
     end
   end
 
@@ -520,11 +533,31 @@ module flb_bank
   assign sweep_go = port_user == PORT_SWEEP && sweep_ready
                  && (!ed_valid || (!(|filling) && !(|(ed_entry & sweep_match))));
 
+  // Under lookup misses the cycle after a free one is the only cycle
+  // without a fill landing, so a sweep fill there stalls a waiting command
+  // edit. The sweep read yields once to that edit and is delayed by at
+  // most one free cycle.
+  logic sweep_yield;
+  logic sweep_yielded;
+
+  assign sweep_yield = ed_valid && !ed_sweep && !sweep_yielded;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      sweep_yielded <= 1'b0;
+    end else if (!sweep_pending || access_sweep_fill) begin
+      sweep_yielded <= 1'b0;
+    end else if (!access_lookup && !access_wb && !access_head_fill && !sweep_buffered && victim_valid && sweep_yield) begin
+      sweep_yielded <= 1'b1;
+    end
+  end
+
   assign access_lookup     = lk_valid_q;
   assign access_wb         = !access_lookup && port_user == PORT_WB && wb_pending;
   assign head_fill_want    = head_valid && !head_buffered && !init_busy;
   assign access_head_fill  = !access_lookup && !access_wb && head_fill_want && victim_valid;
-  assign access_sweep_fill = !access_lookup && !access_wb && !access_head_fill && sweep_pending && !sweep_buffered && victim_valid;
+  assign access_sweep_fill = !access_lookup && !access_wb && !access_head_fill && sweep_pending && !sweep_buffered && victim_valid
+                          && !sweep_yield;
   assign init_write        = !access_lookup && !access_wb && init_busy;
 
   assign wb_done = access_wb;
@@ -881,10 +914,91 @@ module flb_bank
 
   assign edit = ed_last && ed_write;
 
+  // ----------------------------------------------------------------
+  // Row hold for learned inserts
+  // ----------------------------------------------------------------
+
+  // The entry each lookup used or allocated is kept until the top's
+  // decision on it at edge 9. The lookup's own flops are copied first and
+  // the fills are taken one cycle late, to keep loads off e4_buffered and
+  // filling. An entry that is filled again on the way holds another row by
+  // then, so it is dropped from the line.
+  logic                                    line_lookup;
+  logic                                    line_valid;
+  logic [RB_DEPTH-1:0]                     line_match;
+  logic [RB_DEPTH-1:0]                     line_fill;
+  logic [RB_DEPTH-1:0]                     fill_seen;
+  logic [RB_DEPTH-1:0]                     lookup_entry;
+  logic [HOLD_DELAY-1:0][RB_DEPTH-1:0]     entry_line;
+  logic [RB_DEPTH-1:0]                     hold_entry;
+  logic [RB_DEPTH-1:0]                     hold_take;
+  logic [RB_DEPTH-1:0]                     held;
+  logic [RB_DEPTH-1:0][HOLD_TIME_BITS-1:0] held_time;
+  logic [RB_DEPTH-1:0]                     held_release;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      line_lookup <= 1'b0;
+      line_valid  <= 1'b0;
+      entry_line  <= '0;
+    end else begin
+      line_lookup   <= lk_valid_q;
+      line_valid    <= line_lookup;
+      entry_line[0] <= lookup_entry;
+      for (int k = 1; k < HOLD_DELAY; k++) begin
+        entry_line[k] <= entry_line[k-1] & ~fill_seen;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    line_match <= e4_entry;
+    line_fill  <= filling;
+    fill_seen  <= filling;
+  end
+
+  assign lookup_entry = {RB_DEPTH{line_valid}} & (|line_match ? line_match : line_fill);
+
+  assign hold_entry   = {RB_DEPTH{mt_hold_q}} & entry_line[HOLD_DELAY-1];
+  assign hold_take    = hold_entry & ~fill_seen & ~filling;
+  assign held_release = {RB_DEPTH{ed_last && !ed_sweep}} & ed_entry;
+
+  // The timeout counts down from HOLD_TIME. A new hold on a held entry
+  // starts it again.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      held      <= '0;
+      held_time <= '0;
+    end else begin
+      for (int e = 0; e < RB_DEPTH; e++) begin
+        if (hold_take[e]) begin
+          held[e]      <= 1'b1;
+          held_time[e] <= HOLD_TIME_BITS'(HOLD_TIME - 1);
+        end else if (held_release[e] || held_time[e] == '0) begin
+          held[e] <= 1'b0;
+        end else begin
+          held_time[e] <= held_time[e] - 1'b1;
+        end
+      end
+    end
+  end
+
+  logic [1:0] hold_seen;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      hold_seen <= '0;
+    end else begin
+      hold_seen <= {hold_seen[0], mt_hold_q};
+    end
+  end
+
   assign hold = ({RB_DEPTH{e4_valid && e4_buffered}} & e4_entry)
               | ({RB_DEPTH{ed_valid}} & ed_entry)
               | ({RB_DEPTH{head_valid}} & head_match)
-              | ({RB_DEPTH{sweep_pending}} & sweep_match);
+              | ({RB_DEPTH{sweep_pending}} & sweep_match)
+              | held
+              | hold_entry;
 
   // ----------------------------------------------------------------
   // Replies and reports
@@ -941,6 +1055,9 @@ module flb_bank
       assert (!(cmd_go && (lookup_cycle[0] ? lookup_pick[0] : maint_pick[0]) != head_match));
       assert (!(sweep_go && (lookup_cycle[0] ? lookup_pick[0] : maint_pick[0]) != sweep_match));
       assert (!(access_wb && maint_pick[0] != wb_entry));
+      assert ($countones(held) <= HOLD_LIMIT);
+      assert (!(mt_hold_q && &hold_seen));
+      assert (!(alloc && |(victim & held)));
     end
   end
 

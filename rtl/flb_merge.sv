@@ -102,7 +102,10 @@ module flb_merge
   output logic                  ev_valid,
   output logic [63:0]           ev_data,
   output logic                  inc_failover,
-  output logic                  inc_not_learned
+  output logic                  inc_not_learned,
+
+  // Row hold for the bank of a learned insert, edge 8
+  output logic [BANKS-1:0]      mt_hold
 );
 
   localparam logic [1:0] K_INSERT = 2'd0;
@@ -522,6 +525,18 @@ module flb_merge
 
   always_ff @(posedge clk) begin
     rotate_bank <= ins_bank;
+  end
+
+  // ----------------------------------------------------------------
+  // Row hold
+  // ----------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mt_hold <= '0;
+    end else begin
+      mt_hold <= {BANKS{c_learned}} & best;
+    end
   end
 
   // ----------------------------------------------------------------

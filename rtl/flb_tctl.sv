@@ -54,6 +54,7 @@ module flb_tctl
   output logic [63:0]   mt_nsig,
   output logic [15:0]   mt_bind,
   output logic [7:0]    mt_mask,
+  output logic [3:0]    mt_hold,
 
   // Load unit
   output logic          pick_valid,
@@ -367,7 +368,8 @@ module flb_tctl
     .ev_valid        (merge_ev_valid),
     .ev_data         (merge_ev_data),
     .inc_failover    (inc_failover),
-    .inc_not_learned (inc_not_learned)
+    .inc_not_learned (inc_not_learned),
+    .mt_hold         (mt_hold)
   );
 
   flb_filter u_filter (

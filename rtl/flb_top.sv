@@ -93,6 +93,7 @@ module flb_top (
   logic [63:0]   mt_nsig;
   logic [15:0]   mt_bind;
   logic [7:0]    mt_mask;
+  logic [3:0]    mt_hold;
 
   // Bank scan outputs, stitched in layout
   // verilator lint_off UNUSEDSIGNAL
@@ -280,6 +281,7 @@ module flb_top (
     .mt_bind        (mt_bind),
     .mt_mask        (mt_mask),
     .mt_ready       (mt_ready[0]),
+    .mt_hold        (mt_hold[0]),
     .rs_m_valid     (rs_m_valid[0]),
     .rs_m_kind      (rs_m_kind[1:0]),
     .rs_m_id        (rs_m_id[3:0]),
@@ -323,6 +325,7 @@ module flb_top (
     .mt_bind        (mt_bind),
     .mt_mask        (mt_mask),
     .mt_ready       (mt_ready[1]),
+    .mt_hold        (mt_hold[1]),
     .rs_m_valid     (rs_m_valid[1]),
     .rs_m_kind      (rs_m_kind[3:2]),
     .rs_m_id        (rs_m_id[7:4]),
@@ -366,6 +369,7 @@ module flb_top (
     .mt_bind        (mt_bind),
     .mt_mask        (mt_mask),
     .mt_ready       (mt_ready[2]),
+    .mt_hold        (mt_hold[2]),
     .rs_m_valid     (rs_m_valid[2]),
     .rs_m_kind      (rs_m_kind[5:4]),
     .rs_m_id        (rs_m_id[11:8]),
@@ -409,6 +413,7 @@ module flb_top (
     .mt_bind        (mt_bind),
     .mt_mask        (mt_mask),
     .mt_ready       (mt_ready[3]),
+    .mt_hold        (mt_hold[3]),
     .rs_m_valid     (rs_m_valid[3]),
     .rs_m_kind      (rs_m_kind[7:6]),
     .rs_m_id        (rs_m_id[15:12]),
@@ -492,6 +497,7 @@ module flb_top (
     .mt_nsig         (mt_nsig),
     .mt_bind         (mt_bind),
     .mt_mask         (mt_mask),
+    .mt_hold         (mt_hold),
     .pick_valid      (pick_valid),
     .pick_group      (pick_group),
     .pick_mask       (pick_mask),
