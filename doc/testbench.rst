@@ -144,9 +144,13 @@ writes no binding.
 4 Runs
 ------
 
-The runs are chosen by ``+test=NAME`` and optionally ``+seed=N``. All twelve
-together took 9.7 s of Verilator time on the build machine (the sum of the
-runs' own wall times, build excluded).
+The runs are chosen by ``+test=NAME`` and optionally ``+seed=N``. With the
+default seed the twelve runs simulate 237,137 core cycles in all, and they
+took 35 s of Verilator time on the loaded build machine (the sum of the runs'
+own wall times, build excluded). The simulator's time goes mostly into the
+banks on every core cycle, so the cycle count is the figure to keep down. The
+directed runs spend most of their cycles waiting for register accesses over
+the ring, which is why the fill phases read the log while they learn.
 
 =============  ==============================================================  ==========
 Run            Stimulus and run-specific checks                                Covers
@@ -201,13 +205,23 @@ table_move     three successful move searches with default seeds, each raced   R
 =============  ==============================================================  ==========
 
 The bench learns where a flow was placed from its LEARN record. Flows are
-learned 24 to 27 cycles apart and in shuffled order, so that each pick is
-exact, each insert sees the one before it, and a rotating bank pointer cannot
-fall into step with the banks aimed at. The record must name the flow's
-decided port, the row that the index hash gives for the named bank, and the
-lowest slot that the bench knows to be free. A COPY is not logged, so the
-bench places a moved flow in the first later bank whose row has room. The
-bench takes SLOTS as 8.
+learned in batches, 24 to 27 cycles apart, so that each pick is
+exact and each insert sees the one before it. The records of a batch are read
+while it is still being learned, and one ``STATUS`` read covers all the
+records that it counts. The record must name the flow's decided port, the row
+that the index hash gives for the named bank, and the lowest slot that the
+bench knows to be free. A COPY is not logged, so the bench places a moved flow
+in the first later bank whose row has room. The bench takes SLOTS as 8.
+
+In port_down the batch is sent in shuffled order, so that a rotating bank
+pointer cannot fall into step with the banks aimed at. The rows of table_move
+are filled the other way round. Inserts were seen to take the banks in turn,
+from the bank after that of the last LEARN record, and to skip a bank whose
+row is full. Each filler of table_move is therefore aimed at the bank expected
+next, and a spacer (a flow whose row no case needs) takes a turn of a bank
+that needs no flow. The bench does not check this order. A wrong guess costs
+one flow, because every batch is planned again from the records, and a fill
+that takes more than 40 batches fails the run.
 
 The directed cases are built as follows.
 

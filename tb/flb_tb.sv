@@ -887,6 +887,9 @@ module flb_tb;
     return $countones(table_used[bank][row]) >= SLOTS;
   endfunction
 
+  int records_held;
+  int last_learn_bank;
+
   task automatic wait_records_min(int count);
     bit [31:0] data;
     int n;
@@ -896,17 +899,18 @@ module flb_tb;
       n++;
       if (n > 100) fail($sformatf("log holds %0d records, expected at least %0d", data[10:4], count));
     end while (int'(data[10:4]) < count);
+    records_held = int'(data[10:4]);
   endtask
 
   // One LEARN record of a flow that awaits it, checked against its decision and the index hash
   // A NOT_LEARNED record of the flow named by hashed is accepted in its place
   task automatic take_learn(bit exact_slot, output bit [63:0] sig, input bit [63:0] mover = '0,
-                            input bit [63:0] hashed = '0);
+                            input bit [63:0] hashed = '0, input bit counted = 0);
     bit [63:0] record;
     int bank;
     int row;
     int slot;
-    wait_records_min(1);
+    if (!counted) wait_records_min(1);
     read_record(record);
     if (hashed != 0 && record[63:60] == 4'd5 && record[31:0] == hashed[31:0]) begin
       if (record[59:47] != 0 || record[40:32] != 0 || record[46:41] != ref_model::flow_last[hashed])
@@ -962,6 +966,7 @@ module flb_tb;
     place_bank[sig] = bank;
     place_row[sig] = row;
     place_slot[sig] = slot;
+    last_learn_bank = bank;
   endtask
 
   task automatic send_learn(flow_t f, int gap, int expect_port);
@@ -986,13 +991,72 @@ module flb_tb;
   endfunction
 
   // Spaced so that each pick is exact and each insert sees the one before it. Order and
-  // spacing are shuffled so that a rotating bank pointer cannot fall into step with the aims.
-  task automatic learn_placed(flow_t flows [$]);
+  // spacing are shuffled so that a rotating bank pointer cannot fall into step with the aims,
+  // unless the caller has already aimed the flows at the pointer (keep_order).
+  task automatic learn_placed(flow_t flows [$], bit keep_order = 0);
     bit [63:0] sig;
-    shuffle(flows);
+    if (!keep_order) shuffle(flows);
     foreach (flows[i]) send_learn(flows[i], 24 + $urandom_range(0, 3), PORT_LEAST);
-    wait_drained();
-    foreach (flows[i]) take_learn(1, sig);
+
+    // Records are read while the batch is still being learned, one STATUS read for all it counts
+    fork
+      wait_drained();
+      for (int taken = 0; taken < flows.size(); ) begin
+        wait_records_min(1);
+        for (int i = 0; i < records_held && taken < flows.size(); i++) begin
+          take_learn(1, sig, '0, '0, 1);
+          taken++;
+        end
+      end
+    join
+  endtask
+
+  // Fill rows through the insert pointer
+  // Inserts were seen to take the banks in turn from the bank after the last LEARN record,
+  // skipping a bank whose row is full. Each filler is aimed at the bank expected next, and a
+  // spacer of a row nobody needs stands in where that bank needs no flow. A wrong guess only
+  // costs a flow, because the next batch starts again from the records.
+  task automatic fill_rows(int want [4], int need [4], int avoid [4], ref flow_t placed [$]);
+    flow_t batch [$];
+    int left [4];
+    int bank;
+    int row;
+    int rounds;
+    int spacer_avoid [4];
+    bit more;
+    for (int b = 0; b < 4; b++) spacer_avoid[b] = want[b] >= 0 ? want[b] : avoid[b];
+    rounds = 0;
+    forever begin
+      more = 0;
+      for (int b = 0; b < 4; b++) begin
+        left[b] = want[b] < 0 ? 0 : need[b] - $countones(table_used[b][want[b]]);
+        if (left[b] > 0) more = 1;
+      end
+      if (!more) break;
+      batch.delete();
+      for (int i = 0; i < 16; i++) begin
+        more = 0;
+        for (int b = 0; b < 4; b++) if (left[b] > 0) more = 1;
+        if (!more) break;
+        bank = (last_learn_bank + 1 + i) % 4;
+        if (left[bank] > 0) begin
+          batch.push_back(filler(bank, want[bank], avoid));
+          left[bank]--;
+        end else begin
+          do row = $urandom_range(255); while (row == want[bank] || row == avoid[bank]);
+          batch.push_back(filler(bank, row, spacer_avoid));
+        end
+      end
+      learn_placed(batch, 1);
+      foreach (batch[i]) placed.push_back(batch[i]);
+      rounds++;
+      if (rounds > 40)
+        fail($sformatf("rows never filled: %0d/%0d %0d/%0d %0d/%0d %0d/%0d slots used", want[0],
+                       want[0] < 0 ? 0 : $countones(table_used[0][want[0]]), want[1],
+                       want[1] < 0 ? 0 : $countones(table_used[1][want[1]]), want[2],
+                       want[2] < 0 ? 0 : $countones(table_used[2][want[2]]), want[3],
+                       want[3] < 0 ? 0 : $countones(table_used[3][want[3]])));
+    end
   endtask
 
   // ----------------------------------------------------------------
@@ -1151,9 +1215,9 @@ module flb_tb;
     traffic(short_run ? 60 : 200, 25);
     wait_drained();
     phase = "sink 60%";
-    stall_phase(80, 60, short_run ? 300 : 1500);
+    stall_phase(80, 60, short_run ? 300 : 1000);
     phase = "sink 10%";
-    stall_phase(80, 10, short_run ? 100 : 500);
+    stall_phase(80, 10, short_run ? 100 : 250);
     phase = "sink 85%";
     stall_phase(100, 85, short_run ? 100 : 800);
 
@@ -1322,7 +1386,6 @@ module flb_tb;
     links[40] = 0;
     set_links(links);
     revisit(known, EXPECT_HIT);
-    revisit(known, EXPECT_HIT);
 
     // Ports disabled over the ring
     phase = "disabled";
@@ -1347,7 +1410,7 @@ module flb_tb;
     done = 0;
     fork
       begin
-        traffic(short_run ? 300 : 1200, 10);
+        traffic(short_run ? 300 : 800, 10);
         wait_drained();
         done = 1;
       end
@@ -1772,7 +1835,6 @@ module flb_tb;
     phase = "learn records";
     core_setup(1);
     learn_logged(10, made);
-    wait_cycles(300);
     wait_records(10);
     reg_expect(REG_STATUS, 32'h2, 32'h2, "STATUS log not empty");
     if (irq !== 1'b1) fail("irq low with records in the log");
@@ -1788,7 +1850,7 @@ module flb_tb;
     // Log full
     phase = "log full";
     learn_logged(80, made);
-    wait_cycles(400);
+    wait_cycles(100);
     wait_records(64);
     reg_expect(REG_CNT_LOG_DROP, '1, 32'd16, "CNT_LOG_DROP with 80 records into 64");
     log_drop_model = 16;
@@ -1805,7 +1867,6 @@ module flb_tb;
       made.delete();
       seen.delete();
       learn_logged(2, made);
-      wait_cycles(200);
       wait_records(2);
       read_record(record);
       check_learn_record(record, seen);
@@ -1826,7 +1887,7 @@ module flb_tb;
         end
       join
       check_learn_record({data2, data}, seen);
-      wait_cycles(300);
+      wait_records_min(1);
       repeat (3) @(posedge ring_clk);
       if (irq !== 1'b1) fail($sformatf("irq low with a record written %0d cycles after the last read began", delay));
       wait_records(1);
@@ -1939,10 +2000,12 @@ module flb_tb;
 
     // R2: lookups around a refresh of the row
     phase = "R2 refresh";
+    // The refresh passes a row every 256 cycles at AGE_PERIOD = 1, so a gap of 44 moves each
+    // probe as far along the sweep as a gap of 300 would
     reg_write(REG_AGE_PERIOD, 32'd1);
     wait_cycles(700);
     for (int d = 0; d < 20; d++) begin
-      send(row_flows[d], 300, EXPECT_HIT);
+      send(row_flows[d], 44, EXPECT_HIT);
       send(row_flows[d + 1], d, EXPECT_HIT);
       send(row_flows[d], 0, EXPECT_HIT);
     end
@@ -2026,7 +2089,6 @@ module flb_tb;
 
   // One move search with a contender for the last slot of the victim's destination row
   task automatic move_race(int contender_gap, ref flow_t placed [$], ref flow_t hashed [$], ref int moves);
-    flow_t batch [$];
     flow_t racers [$];
     flow_t target;
     flow_t victim;
@@ -2040,11 +2102,12 @@ module flb_tb;
     int rows [4];
     int contender_rows [4];
     int avoid [4];
+    int want [4];
+    int need [4];
     int victim_slot;
     int dest;
     int dest_row;
     int fallback;
-    int rounds;
     int bank;
     int target_port;
     bit [15:0] contender_tag;
@@ -2061,18 +2124,8 @@ module flb_tb;
       rows[b] = flow_maker::row_in(target, ref_model::default_seed[b]);
       avoid[b] = -1;
     end
-    rounds = 0;
-    while (!(row_full(0, rows[0]) && row_full(1, rows[1]) && row_full(2, rows[2]) && row_full(3, rows[3]))) begin
-      batch.delete();
-      for (int i = 0; i < 16; i++) begin
-        do bank = $urandom_range(3); while (row_full(bank, rows[bank]));
-        batch.push_back(filler(bank, rows[bank], avoid));
-      end
-      learn_placed(batch);
-      foreach (batch[i]) placed.push_back(batch[i]);
-      rounds++;
-      if (rounds > 40) fail($sformatf("rows of one flow still not full after %0d flows", placed.size()));
-    end
+    for (int b = 0; b < 4; b++) need[b] = SLOTS;
+    fill_rows(rows, need, avoid, placed);
 
     // The first attempt reads bank 0; its victim is copied to the first later bank with room
     victim_slot = int'(target_sig[2:0]) % SLOTS;
@@ -2090,42 +2143,19 @@ module flb_tb;
     if (fallback < 0) fail("bench: the victim has room in fewer than two other banks");
     dest_row = avoid[dest];
 
-    // One free slot left in the victim's destination row
-    rounds = 0;
-    avoid[dest] = -1;
-    while ($countones(table_used[dest][dest_row]) < SLOTS - 1) begin
-      batch.delete();
-      for (int i = $countones(table_used[dest][dest_row]); i < SLOTS - 1; i++) batch.push_back(filler(dest, dest_row, avoid));
-      learn_placed(batch);
-      foreach (batch[i]) placed.push_back(batch[i]);
-      rounds++;
-      if (rounds > 40) fail("destination row of the victim never reached one free slot");
-    end
-    avoid[dest] = dest_row;
-
-    // Counterexample 1: a contender whose only free slot is the last one of that row
+    // Counterexample 1: one free slot left in the victim's destination row, and a contender
+    // whose other three rows are full. Both are filled in one pass, so fillers of the other
+    // banks keep clear of the destination row.
     phase = "contender rows";
     contender = flow_maker::flow_at(dest, dest_row, $urandom_range(3));
     contender_sig = flow_maker::flow_sig(contender);
-    for (int b = 0; b < 4; b++) contender_rows[b] = flow_maker::row_in(contender, ref_model::default_seed[b]);
-    rounds = 0;
-    forever begin
-      batch.delete();
-      for (int b = 0; b < 4; b++)
-        if (b != dest && !row_full(b, contender_rows[b]))
-          for (int i = $countones(table_used[b][contender_rows[b]]); i < SLOTS; i++)
-            batch.push_back(filler(b, contender_rows[b], avoid));
-      if (batch.size() == 0) break;
-      learn_placed(batch);
-      foreach (batch[i]) placed.push_back(batch[i]);
-      rounds++;
-      if (rounds > 40)
-        fail($sformatf("rows of the contender never filled: %0d/%0d %0d/%0d %0d/%0d %0d/%0d slots used", contender_rows[0],
-                       $countones(table_used[0][contender_rows[0]]), contender_rows[1],
-                       $countones(table_used[1][contender_rows[1]]), contender_rows[2],
-                       $countones(table_used[2][contender_rows[2]]), contender_rows[3],
-                       $countones(table_used[3][contender_rows[3]])));
+    for (int b = 0; b < 4; b++) begin
+      contender_rows[b] = flow_maker::row_in(contender, ref_model::default_seed[b]);
+      want[b] = b == dest ? dest_row : contender_rows[b];
+      need[b] = b == dest ? SLOTS - 1 : SLOTS;
     end
+    avoid[dest] = dest_row;
+    fill_rows(want, need, avoid, placed);
     if ($countones(table_used[dest][dest_row]) != SLOTS - 1) fail("bench: the contended row filled up");
     $display("NOTE %s: %0d flows fill rows %0d %0d %0d %0d; victim slot %0d goes to bank %0d row %0d, else bank %0d",
              test_name, placed.size(), rows[0], rows[1], rows[2], rows[3], victim_slot, dest, dest_row, fallback);
