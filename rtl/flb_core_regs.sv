@@ -100,8 +100,12 @@ module flb_core_regs
         ADDR_AGE_PERIOD: cfg_age_period        <= cr_wdata[15:0];
         ADDR_RSEED:      cfg_rseed             <= cr_wdata;
         default: begin
-          if (seed_hit) begin
-            cfg_seed[32*cr_addr[2:0] +: 32] <= cr_wdata;
+          // Seed words are written through constant part-selects, because the
+          // netlist read from a variable-base select writes zero to words 1 to 7.
+          for (int w = 0; w < 8; w++) begin
+            if (seed_hit && cr_addr[2:0] == 3'(w)) begin
+              cfg_seed[32*w +: 32] <= cr_wdata;
+            end
           end
         end
       endcase
@@ -189,9 +193,17 @@ module flb_core_regs
       ADDR_RSEED:      read_mux = cfg_rseed;
       default: begin
         if (seed_hit) begin
-          read_mux = cfg_seed[32*cr_addr[2:0] +: 32];
+          for (int w = 0; w < 8; w++) begin
+            if (cr_addr[2:0] == 3'(w)) begin
+              read_mux = cfg_seed[32*w +: 32];
+            end
+          end
         end else if (count_hit) begin
-          read_mux = counter[count_index];
+          for (int i = 0; i < COUNTERS; i++) begin
+            if (count_index == 4'(i)) begin
+              read_mux = counter[i];
+            end
+          end
         end
       end
     endcase

@@ -97,19 +97,25 @@ module flb_ctrl (
       if (source >= 4'(SOURCES)) begin
         source = source - 4'(SOURCES);
       end
-      if (!queue_empty[source[2:0]]) begin
-        grant       = source[2:0];
-        grant_valid = 1'b1;
+      for (int i = 0; i < SOURCES; i++) begin
+        if (source == 4'(i) && !queue_empty[i]) begin
+          grant       = 3'(i);
+          grant_valid = 1'b1;
+        end
       end
     end
   end
 
   always_comb begin
     queue_pop = '0;
-    queue_pop[grant] = grant_valid;
+    record    = 64'd0;
+    for (int i = 0; i < SOURCES; i++) begin
+      if (grant == 3'(i)) begin
+        queue_pop[i] = grant_valid;
+        record       = queue_head[i];
+      end
+    end
   end
-
-  assign record = queue_head[grant];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -77,6 +77,7 @@ module flb_dpipe
   logic        last_valid;
   logic [1:0]  last_src;
   logic [3:0]  last_entry;
+  logic [5:0]  tracked_port;
   logic [5:0]  entry_port;
   logic [5:0]  final_port;
 
@@ -86,7 +87,16 @@ module flb_dpipe
 
   // A forwarded port normally sits in the tracker by now, because the pick
   // that fills the entry was requested at least one cycle earlier.
-  assign entry_port = (pick_done && pick_rid == last_entry) ? pick_port : trk_port[last_entry];
+  always_comb begin
+    tracked_port = 6'd0;
+    for (int e = 0; e < TRK; e++) begin
+      if (last_entry == 4'(e)) begin
+        tracked_port = trk_port[e];
+      end
+    end
+  end
+
+  assign entry_port = (pick_done && pick_rid == last_entry) ? pick_port : tracked_port;
 
   always_comb begin
     case (last_src)
@@ -123,7 +133,8 @@ module flb_dpipe
       assert (!(last_valid && last_src == SRC_PICK) || (pick_done && pick_rid == last_entry && !pick_none));
       assert (!(pick_done && !(last_valid && last_src == SRC_PICK)));
       assert (!(last_valid && last_src == SRC_ENTRY)
-              || (trk_valid[last_entry] && (trk_port_valid[last_entry] || (pick_done && pick_rid == last_entry))));
+              || (last_entry < 4'(TRK) && trk_valid[last_entry]
+                  && (trk_port_valid[last_entry] || (pick_done && pick_rid == last_entry))));
     end
   end
 

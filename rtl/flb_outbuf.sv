@@ -50,6 +50,7 @@ module flb_outbuf
   logic        head_load;
   logic        refill;
   logic [31:0] refill_data;
+  logic [31:0] store_head;
 
   logic        accept_q;
   logic        transfer_q;
@@ -60,11 +61,21 @@ module flb_outbuf
   // Refill of the output pair
   // ----------------------------------------------------------------
 
+  // Store head
+  always_comb begin
+    store_head = 32'd0;
+    for (int i = 0; i < STORE_DEPTH; i++) begin
+      if (read_ptr == 5'(i)) begin
+        store_head = store[i];
+      end
+    end
+  end
+
   // Refill depends on registered state only. A decision bypasses the store while the
   // store is empty, so an idle buffer shows it on dec_valid one edge after dr_valid.
   assign store_empty = (store_count == 5'd0);
   assign refill      = ~skid_valid & (~store_empty | dr_valid);
-  assign refill_data = store_empty ? dr_data : store[read_ptr];
+  assign refill_data = store_empty ? dr_data : store_head;
   assign pop         = ~skid_valid & ~store_empty;
   assign push        = dr_valid & (skid_valid | ~store_empty);
 
