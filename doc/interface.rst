@@ -166,7 +166,7 @@ that reaches it earlier may see either value.
 5 Flow table as seen from outside
 ---------------------------------
 
-The table holds 4 x 256 x SLOTS flows (8,192 at SLOTS = 8). A flow is aged out
+The table holds 4 x 256 x SLOTS flows (7,168 at SLOTS = 7). A flow is aged out
 when AGE_LIMIT sweeps of its row have passed without a refresh. A sweep visits
 one row every ``AGE_PERIOD`` cycles, so an idle flow leaves the table between
 (AGE_LIMIT - 1) x 256 x AGE_PERIOD and AGE_LIMIT x 256 x AGE_PERIOD cycles after

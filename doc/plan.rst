@@ -28,7 +28,7 @@ returned in descriptor order 14 cycles after its descriptor was accepted,
 against a limit of 15.
 
 The flow table has four banks of 256 buckets with SLOTS slots each, so it holds
-4 x 256 x SLOTS flows, 8,192 at the planned SLOTS = 8. Each slot of a bucket is
+4 x 256 x SLOTS flows, 7,168 at the chosen SLOTS = 7. Each slot of a bucket is
 worth 1,024 flows. SLOTS may be set from 6 to 8 after the first synthesis
 (section 5.3), and the throughput does not depend on it.
 
@@ -81,7 +81,7 @@ further without breaking that rule.
 ~~~~~~~~~~~~~~~~
 
 A slot is a 64-bit signature and a 16-bit binding, 80 bits in all. A row holds
-one bucket, so a row is SLOTS x 80 bits (640 at SLOTS = 8). The signatures are
+one bucket, so a row is SLOTS x 80 bits (560 at SLOTS = 7). The signatures are
 held in four 256x128 SRAMs (two slots per word) and the bindings in two 256x64
 SRAMs (four slots per word), so one address reads the whole row in one cycle.
 The macros have no write mask, and a row is always written whole. With SLOTS
@@ -313,24 +313,42 @@ learned.
 5.3 Cell counts and SLOTS
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-SLOTS is set once, from the cell counts of the first synthesis at full size. The
-bank's cell count grows with SLOTS (row buffer, compares, free masks and the
-640-bit row bus), and the other levels hardly depend on it. The table below
-receives the counts of that synthesis. Until it is filled, every figure in this
-plan that rests on a cell count is the requirements' estimate.
+SLOTS is set from the cell counts of synthesis at full size. The bank's count
+grows with SLOTS (row buffer, compares, free masks and the row bus), and the
+other levels hardly depend on it. The counts of each level at the planned
+SLOTS = 8 are given below, first from the first synthesis of the complete RTL
+and then from the RTL after its timing rework.
 
-=============  =========  ================  ===========  ==========
-Level          Estimate   First synthesis   Area (um2)   SLOTS
-=============  =========  ================  ===========  ==========
-``flb_bank``   19,000
-``flb_load``   18,000
-``flb_top``    17,000
-=============  =========  ================  ===========  ==========
+=============  =========  ================  ===============
+Level          Estimate   First synthesis   After rework
+=============  =========  ================  ===============
+``flb_bank``   19,000     40,446            22,424
+``flb_load``   18,000     22,641            22,157
+``flb_top``    17,000     40,073            39,042
+=============  =========  ================  ===============
 
-The rule for the choice is the following. SLOTS stays at 8 if the bank's count
-places at or under 52% in the bank outline of section 6. Otherwise SLOTS is
-lowered to 7 or 6, whichever is the largest that fits, and the table size
-becomes 7,168 or 6,144 flows.
+The bank was then synthesized at each setting that the requirements allow.
+The counts are listed below.
+
+=======  ============  =========  ==============  =================
+SLOTS    Bank cells    SRAMs      Table (flows)   Cell area (um2)
+=======  ============  =========  ==============  =================
+8        22,424        6          8,192           3,945
+7        20,106        6          7,168           3,547
+6        18,065        5          6,144           3,175
+=======  ============  =========  ==============  =================
+
+SLOTS is set to 7. At 6 the count lies 935 cells under the estimate and at 7
+1,106 over it, but 6 leaves the fourth signature SRAM of every bank empty, so
+the block would have 21 macros instead of 25. At 7 every SRAM that the plan
+places is used (slot 6 in the low half of the fourth signature SRAM), the row
+is 560 bits, and the table holds 4 x 256 x 7 = 7,168 flows. No setting fits
+the bank's logic into the 95 um height of the first floorplan at 52%, so the
+bank's height is derived from its area (Sealane-FLB floorplan, section 2.2).
+The top's own count is 2.3 times its estimate, mostly the table control's
+signature storage and compares, the record queues of the event log and one
+inverter for each register that keeps its polarity through synthesis. It lies
+within the 1.5 times the planned 34,000 cells that the size check allows.
 
 6 Floorplan
 -----------
@@ -522,8 +540,8 @@ and an XOR of the A and B GDS differs only on V1 and above.
    its ``hit_disabled`` input low from a spare tie-low cell.
 2. The aging sweep skips pinned slots. In A the per-slot eviction term is built
    active-low (``evict_n``) where ``pinned`` is in reach. B adds one NOR2 of
-   ``evict_n`` and ``pinned`` per slot from the bank's spares, 8 NOR2 from 4
-   groups at SLOTS = 8.
+   ``evict_n`` and ``pinned`` per slot from the bank's spares, 7 NOR2 from 4
+   groups at SLOTS = 7.
 
 The bank change is made once and serves all four instances. The load unit does
 not change. B has its own sign-off configurations (``flb_bank_b`` and

@@ -356,7 +356,7 @@ module flb_merge
         end
       end
       low_slot[a] = 3'd0;
-      for (int s = 7; s >= 0; s--) begin
+      for (int s = SLOTS - 1; s >= 0; s--) begin
         if (free_slots[a][s]) begin
           low_slot[a] = 3'(s);
         end

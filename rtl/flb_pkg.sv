@@ -11,7 +11,7 @@ package flb_pkg;
   // Sizes
   // ----------------------------------------------------------------
 
-  localparam int SLOTS       = 8;
+  localparam int SLOTS       = 7;
   localparam int BANKS       = 4;
   localparam int ROWS        = 256;
   localparam int PORTS       = 64;

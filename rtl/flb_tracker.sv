@@ -160,7 +160,7 @@ module flb_tracker
   always_comb begin
     for (int e = 0; e < TRK; e++) begin
       reserving[e] = trk_valid[e] && trk_has_slot[e] && !shadow_entry[e];
-      slot_mask[e] = whole[e] ? 8'hFF : 8'd1 << trk_slot[e];
+      slot_mask[e] = whole[e] ? 8'((1 << SLOTS) - 1) : 8'd1 << trk_slot[e];
     end
   end
 

@@ -867,8 +867,8 @@ module flb_tb;
   // Table placement from LEARN records
   // ----------------------------------------------------------------
 
-  // The table of the interface specification, 8,192 flows at SLOTS = 8
-  localparam int SLOTS = 8;
+  // The table of the interface specification, 7,168 flows at SLOTS = 7
+  localparam int SLOTS = 7;
 
   bit [63:0] table_sig [4][256][SLOTS];
   bit [7:0]  table_used [4][256];
@@ -1459,7 +1459,7 @@ module flb_tb;
     // Fill both rows of all four banks
     phase = "fill";
     for (int r = 0; r < 2; r++)
-      for (int i = 0; i < 32; i++) begin
+      for (int i = 0; i < 4 * SLOTS; i++) begin
         f = flow_maker::flow_in_row(rows[r], 1);
         fill.push_back(f);
         send(f, 6, EXPECT_LEARNED);
@@ -1960,7 +1960,7 @@ module flb_tb;
     phase = "R3 inserts";
     for (int c = 0; c < 2; c++) begin
       row_flows.delete();
-      for (int i = 0; i < 30 + c; i++) begin
+      for (int i = 0; i < 4 * SLOTS - 2 + c; i++) begin
         f = flow_maker::flow_in_row(rows[c], 1);
         row_flows.push_back(f);
         send(f, 6, EXPECT_LEARNED);
@@ -2015,7 +2015,7 @@ module flb_tb;
     // R2, R3: lookups and a rebind around a move search on a full row
     phase = "R2 R3 move";
     row_flows.delete();
-    for (int i = 0; i < 32; i++) begin
+    for (int i = 0; i < 4 * SLOTS; i++) begin
       f = flow_maker::flow_in_row(rows[3], 3);
       row_flows.push_back(f);
       send(f, 6, EXPECT_LEARNED);
@@ -2024,9 +2024,9 @@ module flb_tb;
     links = '1;
     for (int d = 0; d < 16; d++) begin
       send(flow_maker::flow_in_row(rows[3], 3), 200, EXPECT_NO_LEARN);
-      send(row_flows[(2*d) % 32], d, EXPECT_HIT);
-      send(row_flows[(2*d + 1) % 32], 0, EXPECT_HIT);
-      send(row_flows[(2*d + 5) % 32], 2, EXPECT_HIT);
+      send(row_flows[(2*d) % (4 * SLOTS)], d, EXPECT_HIT);
+      send(row_flows[(2*d + 1) % (4 * SLOTS)], 0, EXPECT_HIT);
+      send(row_flows[(2*d + 5) % (4 * SLOTS)], 2, EXPECT_HIT);
       if (d % 4 == 3) begin
         wait_drained();
         links[48 + $urandom_range(15)] = 0;
@@ -2037,7 +2037,7 @@ module flb_tb;
           end
           begin
             send(flow_maker::flow_in_row(rows[3], 3), 0, EXPECT_NO_LEARN);
-            for (int k = 0; k < 32; k += 3) send(row_flows[k], 0, EXPECT_HIT);
+            for (int k = 0; k < 4 * SLOTS; k += 3) send(row_flows[k], 0, EXPECT_HIT);
             wait_drained();
           end
         join
@@ -2052,12 +2052,12 @@ module flb_tb;
     // C1: a hash-decided flow learned on its rendezvous port once a slot ages out
     phase = "C1 aging";
     row_flows.delete();
-    for (int i = 0; i < 32; i++) begin
+    for (int i = 0; i < 4 * SLOTS; i++) begin
       f = flow_maker::flow_in_row(rows[4], 0);
       row_flows.push_back(f);
       send(f, 6, EXPECT_LEARNED);
     end
-    $display("NOTE %s: C1 row %0d, tags from %h, C3 rows %0d %0d", test_name, rows[4], next_tag - 16'd32,
+    $display("NOTE %s: C1 row %0d, tags from %h, C3 rows %0d %0d", test_name, rows[4], next_tag - 16'(4 * SLOTS),
              flow_maker::row_of(c3_first), flow_maker::row_of(c3_second));
     wait_drained();
     u = flow_maker::flow_in_row(rows[4], 0);
