@@ -51,7 +51,7 @@ ring_rst_n, ring_in_valid, ring_in_data,       ring_clk   4000        4000
 ring_id, ring_out_valid, ring_out_data, irq
 scan_en, scan_in[3:0], scan_out[3:0]           clk        448         448
 scan_in[4], scan_out[4]                        ring_clk   4000        4000
-rst_n                                          clk        bounded, see section 4
+rst_n                                          clk        bounded     see section 4
 =============================================  =========  ==========  ===========
 
 3 Partition ports

@@ -28,16 +28,16 @@ The outline of each level is given in the following table.
 ===========  ==================  ==================  ===========
 Level        Die (um)            Core (um)           Target use
 ===========  ==================  ==================  ===========
-flb_bank     144.18 x 114.48     143.10 x 113.40     52%
-flb_load     57.618 x 114.48     56.538 x 113.40     57%
-flb_top      639.738 x 153.36    638.658 x 152.28    none
+flb_bank     144.18 x 109.35     143.10 x 108.27     52%
+flb_load     60.156 x 109.35     59.076 x 108.27     57%
+flb_top      642.276 x 148.23    641.196 x 147.15    none
 ===========  ==================  ==================  ===========
 
 Utilization is the standard-cell area, taps and spare cells included and fill
 excluded, over the core area less the macro area. It is measured on the placed
 design and must lie within 2 points of the target.
 
-The top's outline is 4.17 to 1. The requirements ask for about 5 to 1, and
+The top's outline is 4.33 to 1. The requirements ask for about 5 to 1, and
 the floorplan check holds the top to 4.5 to 5.5, so this outline misses the
 requirement. Section 4 gives the cause.
 
@@ -66,8 +66,8 @@ Column pitch             16.72 + 11.88, rounded up to a site         28.62 um
 First channel            220 sites, core edge to SRAM                11.88 um
 Other channels           28.62 - 16.72                               11.90 um
 Core width               5 x 28.62                                   143.10 um
-Core height              see 2.2                                     113.40 um
-SRAM row position        (113.40 - 84.0) / 2, rounded down to a row  14.58 um
+Core height              see 2.2                                     108.27 um
+SRAM row position        (108.27 - 84.0) / 2, rounded down to a row  12.15 um
 =======================  ==========================================  ==========
 
 The eastmost SRAM ends 0.02 um short of the core edge, so the bank has no
@@ -77,28 +77,28 @@ channel on its east side.
 ~~~~~~~~~~
 
 The height follows from the utilization target and the synthesized netlist.
-The netlist has 21,682 cells and 3,869 um2 of standard cells, 7,430 of them
-registers. The steps from that area to the core height are given in the
+The netlist (SLOTS = 7) has 20,106 cells and 3,547 um2 of standard cells,
+6,813 of them registers. The steps from that area to the core height are given in the
 following table. The growth by buffers, ties and repair is taken from the
 placed design, where utilization is measured.
 
 ==========================================  ==========================  ==========
 Quantity                                    Derivation                  Value
 ==========================================  ==========================  ==========
-Standard cells after synthesis                                          3,869 um2
-Scan flops in place of plain flops          7,430 x 0.0729 um2          542 um2
-Buffers, ties and repair                    as placed (4.4%)            172 um2
-Taps at 420 rows                            3,638 x 0.0292 um2          106 um2
-Spare groups                                63 x 1.443 um2              91 um2
-**Cell area**                                                           4,780 um2
-Free core at 52%                            4,780 / 0.52                9,192 um2
+Standard cells after synthesis                                          3,547 um2
+Scan flops in place of plain flops          6,813 x 0.0729 um2          497 um2
+Buffers, ties and repair                    4.4%, as placed at SLOTS 8  156 um2
+Taps at 401 rows                            3,473 x 0.0292 um2          101 um2
+Spare groups                                60 x 1.443 um2              87 um2
+**Cell area**                                                           4,388 um2
+Free core at 52%                            4,388 / 0.52                8,438 um2
 SRAMs                                       4 x 1,404.5 + 2 x 702.2     7,022 um2
-Core height                                 16,214 / 143.10             113.31 um
-Rows                                        rounded up                  420
+Core height                                 15,460 / 143.10             108.04 um
+Rows                                        rounded up                  401
 ==========================================  ==========================  ==========
 
-The core is 420 rows (113.40 um) high, and the die 114.48 um. The bands above
-and below the SRAM row are then 14.82 um and 14.58 um high. The lookup
+The core is 401 rows (108.27 um) high, and the die 109.35 um. The bands above
+and below the SRAM row are then 12.12 um and 12.15 um high. The lookup
 registers sit in the north band and the command and result registers in the
 south band.
 
@@ -145,11 +145,11 @@ Ports                                          Edge     Layer
 
 The load unit contains no macro. Its height is the bank's, and its width
 follows from the utilization target of 57%. Its netlist has 22,157 cells and
-3,115 um2 of standard cells, 3,286 of them registers. Its trial placement,
-with scan flops, spare groups, the repair of placement and the taps of 420
-rows, held 3,654 um2 of cells. That area at 57% needs 6,411 um2 of core, which
-at 113.40 um is 56.53 um wide. The core is 1,047 sites (56.538 um) wide, and
-the placed design holds 3,644 um2 of cells in it (56.8%).
+3,115 um2 of standard cells, 3,286 of them registers. Its placement at a core
+height of 113.40 um, with scan flops, spare groups, the repair of placement
+and the taps, held 3,644 um2 of cells. That area at 57% needs 6,393 um2 of
+core, which at 108.27 um is 59.05 um wide. The core is 1,094 sites
+(59.076 um) wide.
 
 Every port of the load unit (``pick_*``, ``upd_*``, ``cfg_*``, clock, reset
 and scan) is placed on its south edge, facing the top's south strip.
@@ -159,16 +159,16 @@ and scan) is placed on its south edge, facing the top's south strip.
 
 The partitions stand 20 sites (1.08 um) apart, flush with the west edge of
 the core and with the bottom of the north strip. Each strip is 70 rows
-(18.90 um) high, and the partitions' die is 114.48 um, so the core is
-18.90 + 114.48 + 18.90 = 152.28 um high. The core width is
-4 x 144.18 + 57.618 + 4 x 1.08 = 638.658 um. The die is 639.738 x 153.36 um.
+(18.90 um) high, and the partitions' die is 109.35 um, so the core is
+18.90 + 109.35 + 18.90 = 147.15 um high. The core width is
+4 x 144.18 + 60.156 + 4 x 1.08 = 641.196 um. The die is 642.276 x 148.23 um.
 
-The outline is 4.17 to 1, against the requirements' 5 to 1. The cause is the
+The outline is 4.33 to 1, against the requirements' 5 to 1. The cause is the
 bank's height. Its width is held at 144 um by the channel rule, so the growth
-of its netlist from the planned 19,000 cells to 21,682 adds 18.4 um to every
-partition, and the top grows from 133.92 to 153.36 um. At that height a 5 to 1
-outline would need a core about 765 um wide, which the one row of partitions
-does not fill. The miss stands until the bank's area falls or the plan's
+of its netlist from the planned 19,000 cells to 20,106 (at SLOTS = 7) adds
+about 13 um to every partition, and the top grows from about 134 to
+148.23 um. At that height a 5 to 1 outline would need a core about 740 um
+wide, which the one row of partitions does not fill. The miss stands until the bank's area falls or the plan's
 outline changes.
 
 The gaps between partitions are narrower than a spare group and carry
@@ -181,15 +181,15 @@ the west core edge, with its pins facing north into the strip.
 
 The top's pins are placed as given in the following table.
 
-=======================================================  =======  ==================
-Ports                                                    Edge     Span
-=======================================================  =======  ==================
-``desc_*``, ``clk``, ``rst_n``                           north    middle 150 um
-``dec_*``, ``link_up``                                   south    middle 300 um
-``ring_in_*``, ``ring_id``, ``ring_clk``, ``ring_rst_n``  west     whole edge
-``irq``, ``scan_in``, ``scan_en``                        west     whole edge
-``ring_out_*``, ``scan_out``                             east     whole edge
-=======================================================  =======  ==================
+========================================================  =======  ==================
+Ports                                                     Edge     Span
+========================================================  =======  ==================
+``desc_*``, ``clk``, ``rst_n``                            north    middle 150 um
+``dec_*``, ``link_up``                                    south    middle 300 um
+``ring_in_*``, ``ring_id``, ``ring_clk``, ``ring_rst_n``   west     whole edge
+``irq``, ``scan_in``, ``scan_en``                         west     whole edge
+``ring_out_*``, ``scan_out``                              east     whole edge
+========================================================  =======  ==================
 
 The top reads each partition from its views in ``build/LEVEL/views``: a LEF
 abstract and one Liberty file for each corner (slow, typical and fast). They

@@ -41,19 +41,22 @@ section 2.2) and the top's outline follows from it.
 
 The sizes before and after are listed below.
 
-=====================  ==================  ==================  ==================
-Figure                 P2 (c01ffc9 first)  P6 (7ec9c76)        P9 (7e29323)
-=====================  ==================  ==================  ==================
-Bank cells             40,446              21,682              22,424
-Bank outline (um)      144 x 95            144.2 x 114.5       144.2 x 114.5
-Utilization            128% (no fit)       51.9%               52.6%
-Top outline ratio      (plan 4.8:1)        4.17:1              4.17:1
-=====================  ==================  ==================  ==================
+=====================  ==================  ==================  ==================  ==================
+Figure                 P2 (c01ffc9 first)  P6 (7ec9c76)        P9 (7e29323)        P12 (b8bddc7)
+=====================  ==================  ==================  ==================  ==================
+SLOTS                  8                   8                   8                   7
+Bank cells             40,446              21,682              22,424              20,100
+Bank outline (um)      144 x 95            144.2 x 114.5       144.2 x 114.5       144.2 x 109.4
+Utilization            128% (no fit)       51.9%               52.6%               51.9%
+Top outline ratio      (plan 4.8:1)        4.17:1              4.17:1              4.33:1
+=====================  ==================  ==================  ==================  ==================
 
 4 Open
 ======
 
-The top's outline is 4.17:1 against the requirement's "about 5:1", and the
-floorplan check fails it. The bank is 18% over its estimate, so every partition
-is 19.5 um taller than planned. Closing it needs a smaller bank (about 19,000
-cells), which no run has reached.
+SLOTS was then set to 7 (b8bddc7), the setting nearest the bank's estimate that
+keeps all six SRAMs (Sealane-FLB architecture plan, section 5.3), and the
+floorplan was derived again: the bank is 109.35 um high. The top's outline is
+4.33:1 against the requirement's "about 5:1", and the floorplan check fails it.
+Closing it needs a bank of about 19,000 cells at a smaller register count,
+which no run has reached.

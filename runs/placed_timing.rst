@@ -4,9 +4,9 @@
    Record: placed timing of every level
    --------------------------------------------------------------------
 
-=================================
-Record P1, P4 to P11: placed timing
-=================================
+===================================
+Record P1, P4 to P14: placed timing
+===================================
 
 1 What was seen
 ===============
@@ -43,15 +43,17 @@ below, before and after.
 =========  ==========  =========  ==========  ===========================================
 Level      Before      After      Hold (FF)   Worst path after
 =========  ==========  =========  ==========  ===========================================
-flb_load   -191.6 P1   +41.9 P10  +1.3        ``pick_group[1]`` to ``req_group[1]``
-flb_bank   -58.3 P4    +18.8 P9   +2.6        in ``u_sweep`` and the queue's read select
-flb_top    -31.4 P5    -50.7 P11  +2.0        ``u_tctl.u_insert.v_sig[52]`` to ``v_base[4]``
+flb_load   -191.6 P1   +47.9 P13  +2.7        ``scan_in[2]`` to ``weights[507]``
+flb_bank   -58.3 P4    +25.0 P12  +0.6        ``mt_data_q[47]`` to ``scan_out[0]``
+flb_top    -31.4 P5    +26.9 P14  +1.9        ``u_ctrl.u_core_regs.cfg_seed[205]`` to ``u_tctl.u_insert.copy_row[4]``
 =========  ==========  =========  ==========  ===========================================
 
-P11 meets the -56 ps target with 5 ps to spare. Its worst path is the move
-search's bank-index hash of the victim's signature (a 64-bit XOR fold mapped
-onto full adders), which has no cycle limit of its own and can be split over
-two cycles. TNS at the top is -0.285 ns.
+In between, P11 (SLOTS 8, with the row hold) met the -56 ps target at the top
+with 5 ps to spare; its worst path was the move search's bank-index hash of the
+victim's signature (a 64-bit XOR fold mapped onto full adders). At SLOTS 7
+(P12 to P14) every level meets timing with positive slack after placement. The
+worst paths of the partitions run into or out of their scan ports, which have
+the partition budget of 15% of the period. The bank's hold slack at FF is +0.6 ps, the smallest.
 
 4 Not checked
 =============

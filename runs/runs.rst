@@ -19,26 +19,30 @@ tree synthesis or global routing yet, so overflow and DRC counts do not exist.
 Area is the placed standard-cell utilization as the project's floorplan check
 measures it (standard cells, taps and spares over core area less macro area).
 
-=====  ========  ========  ==========================  =========  ========  =======  ========  =====  ==============================
-Run    Level     RTL       Stage reached               WNS (ps)   TNS (ns)  Hold     Overflow  DRC    Area
-=====  ========  ========  ==========================  =========  ========  =======  ========  =====  ==============================
-P1     flb_load  007a3a7   detailed placement          -191.6     not kept  not run  not run   n/a    57.7%, 22,528 cells
-P2     flb_bank  c01ffc9   global placement, failed    n/a        n/a       n/a      n/a       n/a    128% of the core (GPL-0301)
-P3     flb_bank  c01ffc9   detailed placement, trial   -119.8     not kept  not run  not run   n/a    52.7% in a 148.5 um core
-P4     flb_bank  c01ffc9   placement with repair       -58.3      not kept  not kept not run   n/a    about 52%
-P5     flb_top   b392f69   placement with repair       -31.4      not kept  not kept not run   n/a    strips 35.7%
-P6     flb_bank  7ec9c76   placement with repair       +3.1       0.0       +1.9     not run   n/a    51.9%, 144.2 x 114.5 um
-P7     flb_load  b392f69   placement with repair       +41.9      0.0       +1.3     not run   n/a    56.8%, 57.6 x 114.5 um
-P8     flb_top   552f0f9   placement with repair       +57.4      0.0       +1.9     not run   n/a    639.7 x 153.4 um (4.17:1)
-P9     flb_bank  7e29323   placement with repair       +18.8      0.0       +2.6     not run   n/a    52.6%, 22,424 cells
-P10    flb_load  7e29323   placement with repair       +41.9      0.0       +1.3     not run   n/a    56.8%, 22,157 cells
-P11    flb_top   7e29323   placement with repair       -50.7      -0.285    +2.0     not run   n/a    639.7 x 153.4 um (4.17:1)
-=====  ========  ========  ==========================  =========  ========  =======  ========  =====  ==============================
+=====  ========  ========  ==========================  =========  ========  ========  ========  =====  ==============================
+Run    Level     RTL       Stage reached               WNS (ps)   TNS (ns)  Hold      Overflow  DRC    Area
+=====  ========  ========  ==========================  =========  ========  ========  ========  =====  ==============================
+P1     flb_load  007a3a7   detailed placement          -191.6     not kept  not run   not run   n/a    57.7%, 22,528 cells
+P2     flb_bank  c01ffc9   global placement, failed    n/a        n/a       n/a       n/a       n/a    128% of the core (GPL-0301)
+P3     flb_bank  c01ffc9   detailed placement, trial   -119.8     not kept  not run   not run   n/a    52.7% in a 148.5 um core
+P4     flb_bank  c01ffc9   placement with repair       -58.3      not kept  not kept  not run   n/a    about 52%
+P5     flb_top   b392f69   placement with repair       -31.4      not kept  not kept  not run   n/a    strips 35.7%
+P6     flb_bank  7ec9c76   placement with repair       +3.1       0.0       +1.9      not run   n/a    51.9%, 144.2 x 114.5 um
+P7     flb_load  b392f69   placement with repair       +41.9      0.0       +1.3      not run   n/a    56.8%, 57.6 x 114.5 um
+P8     flb_top   552f0f9   placement with repair       +57.4      0.0       +1.9      not run   n/a    639.7 x 153.4 um (4.17:1)
+P9     flb_bank  7e29323   placement with repair       +18.8      0.0       +2.6      not run   n/a    52.6%, 22,424 cells
+P10    flb_load  7e29323   placement with repair       +41.9      0.0       +1.3      not run   n/a    56.8%, 22,157 cells
+P11    flb_top   7e29323   placement with repair       -50.7      -0.285    +2.0      not run   n/a    639.7 x 153.4 um (4.17:1)
+P12    flb_bank  b8bddc7   placement with repair       +25.0      0.0       +0.6      not run   n/a    51.9%, 144.2 x 109.4 um, SLOTS 7
+P13    flb_load  b8bddc7   placement with repair       +47.9      0.0       +2.7      not run   n/a    57.1%, 60.2 x 109.4 um
+P14    flb_top   b8bddc7   placement with repair       +26.9      0.0       +1.9      not run   n/a    642.3 x 148.2 um (4.33:1)
+=====  ========  ========  ==========================  =========  ========  ========  ========  =====  ==============================
 
 P1 to P5 were run before the stage scripts kept every report, so some of their
 figures were not kept. P3 was a trial with the core height set on the command
-line, and no file of the project holds that setting. P9 to P11 are the current
-layouts; their pictures are ``flb_bank_place.png``, ``flb_load_place.png`` and
+line, and no file of the project holds that setting. P12 to P14, at SLOTS = 7
+with the floorplan derived again from the smaller bank, are the current layouts;
+their pictures are ``flb_bank_place.png``, ``flb_load_place.png`` and
 ``flb_top_place.png`` in this folder.
 
 2 Records
@@ -46,7 +50,7 @@ layouts; their pictures are ``flb_bank_place.png``, ``flb_load_place.png`` and
 
 The runs that changed the design have a record of their own:
 
-* ``bank_outline.rst``: P2 and P3, the bank that did not fit its outline.
-* ``placed_timing.rst``: P1 and P4 to P11, placed timing of every level.
+* ``bank_outline.rst``: P2, P3 and P12, the bank that did not fit its outline.
+* ``placed_timing.rst``: P1 and P4 to P14, placed timing of every level.
 * ``all_miss.rst``: the testbench run that found the tracker filling under
   all-miss traffic.

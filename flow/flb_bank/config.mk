@@ -22,8 +22,8 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
 # ----------------------------------------------------------------
 
 # 2650 sites by 420 rows of core, 2 rows and 10 sites of margin
-export DIE_AREA  = 0 0 144.18 114.48
-export CORE_AREA = 0.54 0.54 143.64 113.94
+export DIE_AREA  = 0 0 144.18 109.35
+export CORE_AREA = 0.54 0.54 143.64 108.81
 
 # Pin-side channel of every SRAM column, 220 sites
 export FLB_MACRO_CHANNEL = 11.88

@@ -13,8 +13,8 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
 # ----------------------------------------------------------------
 
 # 1047 sites by 420 rows of core, the bank's height
-export DIE_AREA  = 0 0 57.618 114.48
-export CORE_AREA = 0.54 0.54 57.078 113.94
+export DIE_AREA  = 0 0 60.156 109.35
+export CORE_AREA = 0.54 0.54 59.616 108.81
 
 export IO_CONSTRAINTS = $(FLB_FLOW_DIR)/flb_load/pins.tcl
 export PDN_TCL        = $(FLB_SCRIPTS)/pdn_partition.tcl

@@ -29,8 +29,8 @@ export GDS_ALLOW_EMPTY = fake.*
 
 # Four banks and the load unit in one row between two strips of
 # 70 rows, with 20 sites between partitions
-export DIE_AREA  = 0 0 639.738 153.36
-export CORE_AREA = 0.54 0.54 639.198 152.82
+export DIE_AREA  = 0 0 642.276 148.23
+export CORE_AREA = 0.54 0.54 641.736 147.69
 
 export FLB_STRIP_HEIGHT  = 18.90
 export FLB_PARTITION_GAP = 1.08
