@@ -241,7 +241,7 @@ targets: $(TARGET_DEF)
 
 .PHONY: bench early signoff $(addprefix early-,$(LEVELS)) $(addprefix signoff-,$(LEVELS))
 bench:
-	signoff run signoff/flb_top.toml --only lock,design,bench
+	signoff run signoff/flb_top.toml --only lock,design,bench,mutants -j $(THREADS)
 
 # A level that CI places is judged on its placed DEF, the others on their
 # synthesized netlists.
