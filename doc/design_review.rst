@@ -5,8 +5,8 @@ Sealane-FLB design review
 1 Findings
 ----------
 
-The architecture plan was reviewed against the requirements by reviewers who had
-no part in it, and the reviewed plan was then reviewed again. Every fault
+The architecture plan was reviewed against the requirements, and the reviewed
+plan was then reviewed again. Every fault
 reported with a failing case is listed below with its fix and the item that
 covers it. R1 to R10 are the findings of the first review and C1 to C5 the cases
 of the second. Section and rule numbers refer to the current Sealane-FLB
@@ -146,13 +146,18 @@ The state of each covering item is listed below.
 ===================================  ===========================================
 Item                                 State
 ===================================  ===========================================
-Testbench runs                       all eleven written, not yet run against
-                                     the complete RTL
-Message model                        written, in the project
-Pipeline model                       does not exist yet
-Floorplan checks                     do not exist yet
-Stepping-B trial                     does not exist yet, needs a routed A
-                                     database
+Testbench runs                       twelve runs, all passing at SLOTS = 7
+                                     (commit b8bddc7); all_miss learns 3,000 of
+                                     3,000 new flows with a tracker peak of 9
+Message model                        passes, explored to a depth of 22 steps
+Pipeline model                       passes, exhaustive at its size
+Floorplan checks                     channels 11.90 um and 10.54 um, spare
+                                     share 1.69% to 1.88% within 16.7 um: pass;
+                                     the top's outline 4.33:1: fails (R10)
+Stepping-B trial                     not run, needs a routed A database
 ===================================  ===========================================
 
-No finding is closed until its covering item has run and passed.
+R10's channel fix holds, but the outline it also set (about 635 x 133 um) does
+not: the bank's logic needs more height than planned (Sealane-FLB floorplan,
+section 4), and the miss stands in the sign-off pending list. Every other
+finding's covering item has run and passed, except R8's.
