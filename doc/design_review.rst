@@ -100,7 +100,7 @@ architecture plan and interface specification.
      - high
      - A 16-entry filter of hash-decided signatures. A miss that matches it is
        learned with the rendezvous port (rule 6).
-     - testbench runs ``all_miss`` and ``table_full``, message model
+     - testbench run ``table_race`` (phase C1 aging), message model
    * - C2
      - A hit on a down port with the tracker full was covered by no rule, and
        repeated rebinds of one flow could disagree.
@@ -113,20 +113,21 @@ architecture plan and interface specification.
        another group.
      - high
      - ``group[1:0]`` is in the folded key (interface, section 10.1).
-     - testbench run ``mixed``
+     - testbench run ``table_race``
    * - C4
      - A move could copy back the old port of a flow whose rebind was pending.
      - high
      - A flow with a tracker entry is never moved and never rebound by a write,
        and its decisions use the hash (rules 4 and 13).
-     - testbench run ``table_race``, message model
+     - message model (property P5); the testbench cannot make a victim hold
+       a tracker entry at the moment it is read from the ports alone
    * - C5
      - Ring accesses to core registers had no defined behaviour during a core
        reset.
      - medium
      - Such frames get RESP_NACK, and an access open when the core reset starts
        ends with RESP_NACK (interface, section 9.1).
-     - testbench run ``core_reset``
+     - testbench runs ``ring_log`` and ``core_reset``
 
 2 Watch items
 -------------
