@@ -86,7 +86,8 @@ The checks below hold in every run and do not depend on internal timing.
 - learn_pending, not_learned and a learned decision of a flow in the model's
   filter give exactly the rendezvous port.
 - A flow that was learned is never learned again and never decided by the hash
-  (aging is kept out of reach, except in the last phase of table_race).
+  (aging is kept out of reach, except in the last phases of all_miss and
+  table_race).
 - A learned flow that is not in the filter gets a least-loaded port within the
   tolerance of section 5.
 - A decision whose port the bench can predict carries exactly that port: the
@@ -122,7 +123,7 @@ Counter                                 Expected
 ``CNT_MOVE_OK`` plus ``CNT_MOVE_FAIL``  learn_pending decisions
 ``CNT_FAILOVER``                        at most the rebound decisions
 ``CNT_PARITY``                          0
-``CNT_AGED``                            0, except in table_race
+``CNT_AGED``                            0, except in all_miss and table_race
 ======================================  ======================================================
 
 While the log has been cleared by no reset, ``STATUS[10:4]`` plus
@@ -145,10 +146,11 @@ writes no binding.
 ------
 
 The runs are chosen by ``+test=NAME`` and optionally ``+seed=N``. With the
-default seed the twelve runs simulate 237,137 core cycles in all, and they
-took 35 s of Verilator time on the loaded build machine (the sum of the runs'
-own wall times, build excluded). The simulator's time goes mostly into the
-banks on every core cycle, so the cycle count is the figure to keep down. The
+default seed the twelve runs simulate 245,725 core cycles in all, and they
+took 34.5 s of Verilator time on the build machine (the sum of the runs' own
+wall times, run one after another, build excluded). The simulator's time goes
+mostly into the banks on every core cycle, so the cycle count is the figure to
+keep down. The
 directed runs spend most of their cycles waiting for register accesses over
 the ring, which is why the fill phases read the log while they learn.
 
@@ -160,10 +162,15 @@ workload       200 flows learned, then 4,000 descriptors with 20% new flows    R
 all_miss       3,000 new flows at full rate, each must be learned on first     R5, R6
                sight; CSTATUS polled for the tracker peak; CNT_DESC,
                CNT_LEARNED, CNT_NOT_LEARNED, records held (64) and
-               CNT_LOG_DROP compared with the model; every LOAD read back
+               CNT_LOG_DROP compared with the model; every LOAD read back;
+               then AGE_LIMIT = 1 and AGE_PERIOD = 1 for 3,272 cycles, after
+               which CNT_AGED must equal the flows learned
 mixed          random WEIGHT per port, 300 flows learned, 3,000 descriptors    R5
                with 30% new flows at full rate; every LOAD read back
-               exactly, then DECAY = 3 and the decayed counters checked
+               exactly, then DECAY = 3 and the decayed counters checked,
+               then DECAY = 1 for 2,560 cycles (40 decay steps), after which
+               every LOAD must read 1 if the model's sum is non-zero and 0
+               otherwise
 all_hit        256 flows learned, then 3,000 descriptors that must all hit     R5
 backpressure   source at 80%, sink at 60%, 10% and 85%, each phase followed
                by 200 descriptors into a ready sink; the sink stopped until
@@ -189,11 +196,13 @@ ring_reset     ring resets of 1 and 30 ring cycles while full-rate traffic     R
                answered correctly; IRQ_EN and STATUS back to reset, RUN kept
 ring_log       reset value of every register, RW read-back, unmapped           R1, R7, C5
                addresses, W1C, frames for other stations, RESP_NACK for a
-               request behind an open core access, LEARN records (type,
-               signature, port, row of the named bank), log full with
-               CNT_LOG_DROP, a new record in each of the cycles around the
-               host's last LOG_HI read (irq high again, nothing dropped), a
-               core reset at 0 to 27 ns into an open core access
+               request behind an open core access, READs of AGE_LIMIT and
+               RSEED with a non-zero data field (reset value returned and
+               kept), LEARN records (type, signature, port, row of the named
+               bank), log full with CNT_LOG_DROP, a new record in each of the
+               cycles around the host's last LOG_HI read (irq high again,
+               nothing dropped), a core reset at 0 to 27 ns into an open core
+               access
 table_race     C3 (one five-tuple in two groups), two inserts on one row with  R2, R3, C1,
                two free slots and with one, lookups 0 to 19 cycles around an   C3
                insert and a refresh of their own row, lookups and a link
@@ -203,6 +212,10 @@ table_race     C3 (one five-tuple in two groups), two inserts on one row with  R
 table_move     three successful move searches with default seeds, each raced   R3, R6
                by counterexample 1, then counterexamples 3 and 4 (below)
 =============  ==============================================================  ==========
+
+At DECAY = 1 a counter of value L becomes L - (L >> 1), which takes any 32-bit
+value above 0 to 1 within 32 decay steps and then holds it, so the final check
+of mixed does not depend on the decay phase.
 
 The bench learns where a flow was placed from its LEARN record. Flows are
 learned in batches, 24 to 27 cycles apart, so that each pick is
@@ -304,6 +317,10 @@ all_hit, backpressure, port_down and table_full and compared with the model.
   table_move). Elsewhere learned, learn_pending and not_learned are accepted
   with their port rules.
 - The least-loaded pick with DECAY on (workload) and the exact decay phase.
+- The sweep rate of one row every ``AGE_PERIOD`` cycles. The sweep was seen to
+  take about AGE_PERIOD + 6 cycles per row (about 10.5 at AGE_PERIOD = 4), so
+  the aging phase of all_miss allows 12 cycles per row and checks only that
+  every row is reached.
 - ``dec_data`` while ``dec_valid`` is low and ``ring_out_data`` while
   ``ring_out_valid`` is low, whose values the specification leaves open.
 - C4 (no move of a flow with a tracker entry) is covered only where a link

@@ -748,6 +748,23 @@ module flb_tb;
     end
   endtask
 
+  // At DECAY = 1 every non-zero counter falls to 1 within 32 decay steps
+  task automatic settle_decay();
+    bit [31:0] data;
+    int moved;
+    reg_write(REG_DECAY, 32'd1);
+    wait_cycles(64 * 40);
+    moved = 0;
+    for (int p = 0; p < 64; p++) begin
+      reg_read(REG_LOAD + 11'(p), data);
+      if (data != 32'(ref_model::load_total[p] != 0))
+        fail($sformatf("LOAD(%0d) reads %0d after 40 decay steps at DECAY=1, model started at %0d", p, data,
+                       ref_model::load_total[p]));
+      if (ref_model::load_total[p] > 1) moved++;
+    end
+    if (moved == 0) fail("no load counter above 1 to decay");
+  endtask
+
   // ----------------------------------------------------------------
   // Counters read back
   // ----------------------------------------------------------------
@@ -1147,6 +1164,17 @@ module flb_tb;
     reg_expect(REG_CNT_NOT_LEARNED, '1, 32'(ref_model::count_kind[3]), "CNT_NOT_LEARNED");
     reg_expect(REG_STATUS, 32'h7F0, 32'(64) << 4, "STATUS records");
     reg_expect(REG_CNT_LOG_DROP, '1, 32'(ref_model::count_kind[1] - 64), "CNT_LOG_DROP");
+
+    // Every idle flow ages out
+    // The wait allows 12 cycles per row, not AGE_PERIOD, because the sweep was seen to spend
+    // several cycles on each row before its period starts again.
+    phase = "aging";
+    aging_used = 1;
+    reg_write(REG_AGE_LIMIT, 32'd1);
+    reg_write(REG_AGE_PERIOD, 32'd1);
+    wait_cycles(256 * 12 + 200);
+    reg_write(REG_AGE_PERIOD, 32'd0);
+    reg_expect(REG_CNT_AGED, '1, 32'(ref_model::count_kind[1]), "CNT_AGED once every idle flow has aged out");
   endtask
 
   // ----------------------------------------------------------------
@@ -1170,6 +1198,7 @@ module flb_tb;
     wait_cycles(50);
     check_loads(0, 63);
     check_decay(3);
+    settle_decay();
   endtask
 
   // ----------------------------------------------------------------
@@ -1830,6 +1859,19 @@ module flb_tb;
     ring_give();
     if (op != OP_OK || data != 0) fail($sformatf("CTRL read answered op %0d data %h", op, data));
     if (op2 != OP_NACK) fail($sformatf("request behind an open core access answered op %0d, expected RESP_NACK", op2));
+
+    // Reads with a data field
+    phase = "read data field";
+    ring_take();
+    ring_put(frame(OP_READ, RING_ID, REG_AGE_LIMIT, 32'h5A5A_5A2A), 0);
+    ring_wait_response(REG_AGE_LIMIT, op, data);
+    ring_put(frame(OP_READ, RING_ID, REG_RSEED, 32'h0123_4567), 0);
+    ring_wait_response(REG_RSEED, op2, data2);
+    ring_give();
+    if (op != OP_OK || data != 32'd100) fail($sformatf("AGE_LIMIT read with data answered op %0d data %h", op, data));
+    if (op2 != OP_OK || data2 != RSEED_RESET) fail($sformatf("RSEED read with data answered op %0d data %h", op2, data2));
+    reg_expect(REG_AGE_LIMIT, 32'h7F, 32'd100, "AGE_LIMIT after a read with a data field");
+    reg_expect(REG_RSEED, '1, RSEED_RESET, "RSEED after a read with a data field");
 
     // LEARN records
     phase = "learn records";
