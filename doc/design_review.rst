@@ -148,8 +148,8 @@ The state of each covering item is listed below.
 Item                                 State
 ===================================  ===========================================
 Testbench runs                       twelve runs, all passing at SLOTS = 7
-                                     (commit b8bddc7); all_miss learns 3,000 of
-                                     3,000 new flows with a tracker peak of 9
+                                     (commit 0e4b5cf); all_miss learns 3,000 of
+                                     3,000 new flows with a tracker peak of 10
 Message model                        passes, explored to a depth of 22 steps
 Pipeline model                       passes, exhaustive at its size
 Floorplan checks                     channels 11.90 um and 10.54 um, spare

@@ -20,11 +20,11 @@ stage, event log, ring station).
 
 ## Targets and results
 
-Layout figures come from runs P12 to P14 (RTL b8bddc7, floorplan 82a7443) and
-bench figures from the twelve testbench runs at b8bddc7. P-runs
-are listed in `runs/runs.rst`; bench figures are from the testbench runs of
-`make bench`. Nothing is signed off yet: the layouts stop after detailed
-placement, so every timing figure below is a placed estimate with ideal clocks.
+Layout figures come from runs P12 to P14 (RTL b8bddc7, floorplan 82a7443),
+listed in `runs/runs.rst`. Bench and mutant figures come from the sign-off
+command's bench and mutants groups at 0e4b5cf, as `make bench` runs them in CI.
+Nothing is signed off yet: the layouts stop after detailed placement, so every
+timing figure below is a placed estimate with ideal clocks.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
@@ -32,6 +32,8 @@ placement, so every timing figure below is a placed estimate with ideal clocks.
 | Hold at FF | >= 0 | top +1.9 ps, bank +0.6 ps, load +2.7 ps | P14, P12, P13 | placed only |
 | Throughput | <= 1.5 cycles per descriptor | 1.4998 (all-miss, mixed, all-hit), 1.4999 (workload) | bench | met |
 | Descriptor to decision | <= 15 cycles, in order | 14 cycles in every run | bench | met |
+| Table learning at full rate | every new flow learned (design review, R5) | 3,000 of 3,000, tracker peak 10 of 12 | bench, all_miss | met |
+| Aging sweep rate | one row every AGE_PERIOD cycles (interface, section 5) | about AGE_PERIOD + 6 cycles a row | bench, all_miss | missed, in `signoff/pending` |
 | Utilization, bank / load unit | 52% / 57% | 51.9% / 57.1% | P12, P13 | met |
 | Channels | <= 12 um | 11.90 um (bank), 10.54 um (top) | P12, P14 | met |
 | Outline | about 5:1 | 642.3 x 148.2 um, 4.33:1 | P14 | missed |
@@ -41,7 +43,7 @@ placement, so every timing figure below is a placed estimate with ideal clocks.
 | Scan | 4 chains a partition, 5 at the top, clocks not mixed | as required, none ending on a synchronizer | P12 to P14 | stitched; shift not simulated |
 | Static IR drop | 2% per rail (0.8% partitions, 1.2% top) | not run | | open |
 | Cell counts against estimates | bank 19,000, load 18,000, top 17,000 | 20,100, 22,157, 39,183 after synthesis (SLOTS 7) | b8bddc7 | over the estimates, within the size limits |
-| Mutants caught | 85% of 30, 70% of 20 in control | 80% and 65% | sign-off at 7a6b7ce | missed, in `signoff/pending` |
+| Mutants caught | 85% of 30, 70% of 20 in control | 80% (24 of 30) and 90% (18 of 20) | sign-off at 0e4b5cf | general draw missed, in `signoff/pending` |
 
 ## Closed and open
 
@@ -53,15 +55,17 @@ slack, with scan, spares and partition views.
 
 Open: clock trees, routing, GDS, the full sign-off run at every level, coverage,
 RTL freeze, the scan shift simulation, flat timing, stepping B, and the misses
-listed in `signoff/pending`, among them the top's outline ratio and the mutant
-check. The flow-table protocol model was run with a tracker drain of three
-cycles, and the design's one-cycle drain rests on an argument, not on the model. The sign-off command has not
-given SIGNOFF PASS at any level, so the design is **not signed off**.
+listed in `signoff/pending`, among them the top's outline ratio, the aging
+sweep's rate and the general mutant draw. The flow-table protocol model was run with a tracker drain of three
+cycles, and the design's one-cycle drain rests on an argument, not on the model.
+
+The sign-off command has not given SIGNOFF PASS at any level, so the design is
+**not signed off**.
 
 ## Building and testing
 
 The test command is `make ci`; CI runs it through `.ci/run`. It runs the
-sign-off command's lock, design and bench groups on the top, synthesis of
+sign-off command's lock, design, bench and mutants groups on the top, synthesis of
 every level, the flow through global placement of `flb_bank` with a gate for
 unconstrained endpoints, unmatched constraints, illegal macros and unconnected
 supplies, the equivalence check of that netlist against the RTL, the early
@@ -70,7 +74,7 @@ sign-off of every level, and the floorplan and scan target checks.
 | Command | What it does |
 |---|---|
 | `make ci` | the CI steps above |
-| `make bench` | the testbench runs through the sign-off command |
+| `make bench` | the testbench runs and the mutant check through the sign-off command |
 | `make model` | the two protocol models (needs the Debian package `rumur`; outside CI) |
 | `make synth`, `make place`, `make views` | synthesis, placement and partition views of every level |
 | `make targets TARGET_LEVEL=.. TARGET_DEF=..` | the project's floorplan, scan and spare checks |
