@@ -31,7 +31,7 @@ only, so their cells are derated by 10% each way.
 
 Every input is driven by BUFx4_ASAP7_75t_R and every output is loaded with
 10 fF. Port delays count from the mean clock arrival at the registers,
-which the sign-off helper ``at_mean_arrival`` gives once the clock tree is
+which the sign-off procedure ``at_mean_arrival`` gives once the clock tree is
 built. Minimum port delays are 0 throughout.
 
 2 Top-level ports

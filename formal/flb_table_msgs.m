@@ -168,7 +168,7 @@ begin
 end;
 
 -- ----------------------------------------------------------------
--- Tracker helpers
+-- Tracker functions
 -- ----------------------------------------------------------------
 function reserved(b: bank_t; r: row_t; s: slot_t): boolean;
 begin

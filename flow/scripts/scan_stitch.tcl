@@ -17,7 +17,7 @@ if {[info exists ::env(FLB_ASYNC_PORTS)]} {
 }
 
 # ----------------------------------------------------------------
-# Tracing helpers
+# Tracing procedures
 # ----------------------------------------------------------------
 
 proc ::flb_driver {net} {
