@@ -170,7 +170,13 @@ The table holds 4 x 256 x SLOTS flows (7,168 at SLOTS = 7). A flow is aged out
 when AGE_LIMIT sweeps of its row have passed without a refresh. A sweep visits
 one row every ``AGE_PERIOD`` cycles, so an idle flow leaves the table between
 (AGE_LIMIT - 1) x 256 x AGE_PERIOD and AGE_LIMIT x 256 x AGE_PERIOD cycles after
-its last refresh (1.82 ms to 1.84 ms at the reset values). A hit on a binding
+its last refresh (1.82 ms to 1.84 ms at the reset values). Each row starts
+``AGE_PERIOD`` cycles after the previous row started, or in the cycle after
+the previous row's write if that comes later. An idle bank sweeps a row in
+4 cycles, one more for each extra aged slot, so at an ``AGE_PERIOD`` below 4
+the rate is one row every 4 cycles. Lookups and commands can delay a start,
+but the next period is counted from the delayed start, so the delay does
+not add up over many rows. A hit on a binding
 whose age is not 0 requests a refresh. Refreshes are dropped when the command
 queue is full and retried by the next hit. A flow that is aged out is a new flow
 at its next descriptor.

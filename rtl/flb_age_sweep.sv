@@ -28,11 +28,19 @@ module flb_age_sweep
   // Period and row pointer
   // ----------------------------------------------------------------
 
-  // The timer counts down the idle cycles left before the next row is due
-  // and is reloaded from the period, so no subtraction or magnitude compare
-  // sits in front of its flops. A changed period takes effect at the next
-  // reload.
+  // The timer is loaded with the period when a row starts and runs while
+  // that row is read and written, so the row's own cycles do not add to the
+  // period. A row that is still open at the end of the period delays the
+  // next start to the cycle after its write, and the count goes on from
+  // that start.
   logic [15:0] left;
+  logic        running;
+  logic        due;
+  logic        start;
+
+  assign running = enable && age_period != 16'd0;
+  assign due     = left[15:1] == 15'd0;
+  assign start   = running && due && (!pending || done);
 
   // The row after the current one is kept in its own flops, because it
   // is compared with the row-buffer tags in the cycle the sweep ends
@@ -43,19 +51,21 @@ module flb_age_sweep
       row       <= '0;
       row_after <= 8'd1;
     end else begin
+      if (start || !running) begin
+        left <= age_period;
+      end else if (!due) begin
+        left <= left - 16'd1;
+      end
+
+      if (start) begin
+        pending <= 1'b1;
+      end else if (done) begin
+        pending <= 1'b0;
+      end
+
       if (done) begin
-        pending   <= 1'b0;
         row       <= row_after;
         row_after <= row_after + 8'd1;
-      end else if (!enable || age_period == 16'd0) begin
-        left <= age_period;
-      end else if (!pending) begin
-        if (left[15:1] == 15'd0) begin
-          left    <= age_period;
-          pending <= 1'b1;
-        end else begin
-          left <= left - 16'd1;
-        end
       end
     end
   end

@@ -70,24 +70,6 @@ module flb_bank
   localparam int HOLD_TIME_BITS = 4;
   localparam int HOLD_LIMIT     = 2 * HOLD_TIME / 3;
 
-  function automatic row_t select_row(input rows_t rows, input logic [RB_DEPTH-1:0] pick);
-    row_t result;
-    result = '0;
-    for (int e = 0; e < RB_DEPTH; e++) begin
-      result = result | ({SLOTS*80{pick[e]}} & rows[e]);
-    end
-    return result;
-  endfunction
-
-  function automatic logic [SLOTS-1:0] select_flags(input flags_t flags, input logic [RB_DEPTH-1:0] pick);
-    logic [SLOTS-1:0] result;
-    result = '0;
-    for (int e = 0; e < RB_DEPTH; e++) begin
-      result = result | ({SLOTS{pick[e]}} & flags[e]);
-    end
-    return result;
-  endfunction
-
   function automatic logic [2:0] lowest(input logic [SLOTS-1:0] bits);
     logic [2:0] index;
     index = '0;
@@ -536,7 +518,8 @@ module flb_bank
   // Under lookup misses the cycle after a free one is the only cycle
   // without a fill landing, so a sweep fill there stalls a waiting command
   // edit. The sweep read yields once to that edit and is delayed by at
-  // most one free cycle.
+  // most one free cycle. The flag is also cleared by the sweep's write,
+  // because the next row can start in the following cycle without a gap.
   logic sweep_yield;
   logic sweep_yielded;
 
@@ -545,7 +528,7 @@ module flb_bank
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       sweep_yielded <= 1'b0;
-    end else if (!sweep_pending || access_sweep_fill) begin
+    end else if (!sweep_pending || access_sweep_fill || sweep_done) begin
       sweep_yielded <= 1'b0;
     end else if (!access_lookup && !access_wb && !access_head_fill && !sweep_buffered && victim_valid && sweep_yield) begin
       sweep_yielded <= 1'b1;

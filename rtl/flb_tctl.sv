@@ -596,7 +596,7 @@ module flb_tctl
       report     = rm_valid_q[b] && rm_kind_q[2*b +: 2] != RM_DONE;
       lookup_err = rs_perr_q[b];
       if (rm_kind_q[2*b +: 2] == RM_AGED) begin
-        report_rec = {REC_AGE, 2'(b), rm_row_q[8*b +: 8], rm_slot_q[3*b +: 3], 6'd0, rm_bind_q[16*b+8 +: 6], 3'd0, rm_sig_q[64*b +: 32]};
+        report_rec = {REC_AGE, 2'(b), rm_row_q[8*b +: 8], rm_slot_q[3*b +: 3], rm_bind_q[16*b+8 +: 6], 6'd0, 3'd0, rm_sig_q[64*b +: 32]};
       end else begin
         report_rec = {REC_PARITY, 2'(b), rm_row_q[8*b +: 8], rm_slot_q[3*b +: 3], 6'd0, 6'd0, 3'd0, rm_sig_q[64*b +: 32]};
       end
