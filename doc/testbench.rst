@@ -86,8 +86,8 @@ The checks below hold in every run and do not depend on internal timing.
 - learn_pending, not_learned and a learned decision of a flow in the model's
   filter give exactly the rendezvous port.
 - A flow that was learned is never learned again and never decided by the hash
-  (aging is kept out of reach, except in the last phases of all_miss and
-  table_race).
+  (aging is kept out of reach, except in the aging phases of all_miss and the
+  last phase of table_race).
 - A learned flow that is not in the filter gets a least-loaded port within the
   tolerance of section 5.
 - A decision whose port the bench can predict carries exactly that port: the
@@ -150,18 +150,20 @@ default seed the twelve runs simulate 245,725 core cycles in all, and they
 took 34.5 s of Verilator time on the build machine (the sum of the runs' own
 wall times, run one after another, build excluded). The simulator's time goes
 mostly into the banks on every core cycle, so the cycle count is the figure to
-keep down. The
-directed runs spend most of their cycles waiting for register accesses over
-the ring, which is why the fill phases read the log while they learn.
+keep down. These totals do not include the two aging phases of all_miss
+(section 6), which add about 17,000 cycles. The directed runs spend most of
+their cycles waiting for register accesses over the ring, which is why the
+fill phases read the log while they learn.
 
 =============  ==============================================================  ==========
 Run            Stimulus and run-specific checks                                Covers
 =============  ==============================================================  ==========
 workload       200 flows learned, then 4,000 descriptors with 20% new flows    R5
                at full rate, DECAY at its reset value of 4
-all_miss       3,000 new flows at full rate, each must be learned on first     R5, R6
-               sight; CSTATUS polled for the tracker peak; CNT_DESC,
-               CNT_LEARNED, CNT_NOT_LEARNED, records held (64) and
+all_miss       the aging window of section 6 at AGE_PERIOD = 16 and 8 on the   R5, R6
+               empty table; then 3,000 new flows at full rate, each must be
+               learned on first sight; CSTATUS polled for the tracker peak;
+               CNT_DESC, CNT_LEARNED, CNT_NOT_LEARNED, records held (64) and
                CNT_LOG_DROP compared with the model; every LOAD read back;
                then AGE_LIMIT = 1 and AGE_PERIOD = 1 for 3,272 cycles, after
                which CNT_AGED must equal the flows learned
@@ -309,7 +311,77 @@ before A. The run prints the least margin that any pick kept to this bound.
 The exact counters are also read over the ring at the end of all_miss, mixed,
 all_hit, backpressure, port_down and table_full and compared with the model.
 
-6 Not checked
+6 Aging window
+--------------
+
+The sweep visits one row every ``AGE_PERIOD`` cycles, so a flow left idle
+must leave the table between (AGE_LIMIT - 1) x 256 x AGE_PERIOD and
+AGE_LIMIT x 256 x AGE_PERIOD cycles after its last refresh (interface
+specification, section 5). An insert sets the age to 0 as a refresh does, so
+the bench times each flow from its insert.
+
+all_miss checks this window on the empty table before its traffic starts,
+once with AGE_PERIOD = 16 and once with AGE_PERIOD = 8, each with
+AGE_LIMIT = 2 and 12 flows. The windows are 4,096 to 8,192 cycles and 2,048 to
+4,096 cycles. A swept row costs at most a read and a write-back, so on an idle
+bank one row every 8 or 16 cycles can be kept exactly, which cannot hold at
+AGE_PERIOD = 1. Two periods are used because a sweep that runs at one
+fixed rate fails one of them, and AGE_LIMIT = 2 gives each window a lower
+bound as well as an upper one. The bench waits 64 cycles after writing the
+settings, the longest that the row under way can keep the old period.
+
+Each flow is learned alone, at a random point of the sweep. It is aimed at a
+row of its own, about 21 rows from the next, in the bank after that of the last
+LEARN record, so that its AGE record normally finds the log empty. With
+``IRQ_EN`` set, each record is stamped with the core cycle at which ``irq`` is
+first sampled high, and the bench then reads it. The four times of a flow are
+bounded as listed below.
+
+=====================  =========================================================
+Time                   Bound
+=====================  =========================================================
+Insert, earliest       the cycle at which the descriptor was accepted
+Insert, latest         the rise of ``irq`` for the flow's LEARN record
+Eviction, latest       the rise of ``irq`` for the flow's AGE record
+Eviction, earliest     the last cycle with ``irq`` low before that rise, less
+                       the reach of a record
+=====================  =========================================================
+
+A flow fails when its latest eviction less its earliest insert is below the
+lower bound of the window, or its earliest eviction less its latest insert is
+above the upper bound. A record cannot be seen before it is made, so the
+lower bound is held with no tolerance. The reach of a record is the only
+tolerance, and it is derived below for the core period of 1.12 ns.
+
+=================================================  ============
+Stage from the sweep's invalidation to the bench   Core cycles
+=================================================  ============
+Report queue of the sweep                          1
+``rs_m`` registers on both sides of the partition  2
+Record queue, in and out                           2
+Log write and write pointer                        2
+One record of another source ahead                 1
+Ring side sees the record (3 ring cycles)          27
+``irq`` flop (1 ring cycle)                        9
+``irq`` sampled by the bench (1 ring cycle)        9
+Rounding of the cycle count                        1
+Total                                              54
+=================================================  ============
+
+The five ring cycles are taken as 45 core cycles (50 ns at 1.12 ns, rounded
+up), and the bench computes them from ``+period_ns``. A record that arrives
+while an earlier one is being read has no rise of its own. Its latest
+eviction is then the end of its read, which widens the flow's bounds and
+never tightens them. A flow whose AGE record has not been seen by the phase's
+deadline, its last LEARN plus AGE_LIMIT x 256 x AGE_PERIOD plus the reach,
+fails. The AGE record must name the bank, row and slot of the flow's LEARN
+record, with ``old_port`` 0 and ``port`` either 0 or the flow's port.
+
+Each phase prints the shortest and the longest stay that its bounds allow and
+the sweep's cycles per row between AGE records of one bank. The rate figure
+is not checked.
+
+7 Not checked
 -------------
 
 - Which kind a miss gets when the table has room is only checked where the
@@ -317,10 +389,11 @@ all_hit, backpressure, port_down and table_full and compared with the model.
   table_move). Elsewhere learned, learn_pending and not_learned are accepted
   with their port rules.
 - The least-loaded pick with DECAY on (workload) and the exact decay phase.
-- The sweep rate of one row every ``AGE_PERIOD`` cycles. The sweep was seen to
-  take about AGE_PERIOD + 6 cycles per row (about 10.5 at AGE_PERIOD = 4), so
-  the aging phase of all_miss allows 12 cycles per row and checks only that
-  every row is reached.
+- The sweep rate at an ``AGE_PERIOD`` below 8, and under traffic. The aging
+  phase of all_miss at AGE_PERIOD = 1 allows 12 cycles per row and checks only
+  that every row is reached, because one row per cycle is out of reach for a
+  read and a write-back.
+- The cycle from which a new ``AGE_PERIOD`` or ``AGE_LIMIT`` is used.
 - ``dec_data`` while ``dec_valid`` is low and ``ring_out_data`` while
   ``ring_out_valid`` is low, whose values the specification leaves open.
 - C4 (no move of a flow with a tracker entry) is covered only where a link

@@ -1114,6 +1114,277 @@ module flb_tb;
   endfunction
 
   // ----------------------------------------------------------------
+  // Aging window
+  // ----------------------------------------------------------------
+
+  // Reach of a record from the sweep to the bench's sample of irq. It bounds only how early a
+  // slot can have been invalidated: 8 core cycles through the report queue, the partition
+  // registers, the record queue and the log write, then 3 ring cycles to the ring side, one for
+  // the irq flop and one because the bench samples irq at the edge that updates it.
+  localparam int RECORD_CORE_REACH = 8;
+  localparam int RECORD_RING_REACH = 5;
+
+  typedef struct {
+    bit [63:0] record;
+    longint    earliest;
+    longint    latest;
+    bit        exact;
+  } timed_record_t;
+
+  timed_record_t timed_records [$];
+  bit            log_watch;
+  longint        irq_low_at;
+  longint        irq_rise_at;
+  bit            irq_high;
+
+  always @(posedge ring_clk) begin
+    if (irq === 1'b1 && !irq_high) irq_rise_at = cycle;
+    if (irq !== 1'b1) irq_low_at = cycle;
+    irq_high = (irq === 1'b1);
+  end
+
+  // Each record is stamped with the cycles between which it was made. The record that raises irq
+  // from an empty log is bounded by that rise, any record behind it only by its own read.
+  task automatic watch_log(longint reach);
+    bit [31:0] status;
+    bit [63:0] record;
+    timed_record_t entry;
+    longint drained_at;
+    longint rise;
+    bit fresh;
+    int found;
+    int lag;
+    drained_at = cycle;
+    forever begin
+      while (!irq_high && log_watch) @(posedge ring_clk);
+      if (!irq_high) break;
+      rise = irq_rise_at;
+      fresh = (rise > drained_at);
+      entry.earliest = irq_low_at - reach;
+      found = 0;
+      status = 32'(fresh) << 4;
+      if (!fresh) reg_read(REG_STATUS, status);
+      while (status[10:4] != 0) begin
+        for (int i = 0; i < int'(status[10:4]); i++) begin
+          read_record(record);
+          entry.record = record;
+          entry.latest = fresh ? rise : cycle;
+          entry.exact = fresh;
+          fresh = 0;
+          timed_records.push_back(entry);
+          found++;
+        end
+        reg_read(REG_STATUS, status);
+      end
+      drained_at = cycle;
+      if (!log_watch && found == 0) break;
+
+      // irq falls a few ring cycles after the last LOG_HI read
+      lag = 0;
+      while (irq_high && lag < 8) begin
+        @(posedge ring_clk);
+        lag++;
+      end
+    end
+  endtask
+
+  // Flows learned one at a time and left idle until the sweep takes them out. The insert sets the
+  // age to 0 as a refresh does, so each must leave between (limit - 1) and limit sweeps after it.
+  task automatic aging_window(int period, int limit, int count);
+    flow_t f;
+    flow_t by_key [bit [31:0]];
+    bit [63:0] sig;
+    bit [31:0] keys [$];
+    int targets [$];
+    int first_row;
+    longint accepted [bit [31:0]];
+    longint learned_by [bit [31:0]];
+    bit [63:0] learn_record [bit [31:0]];
+    timed_record_t aged [bit [31:0]];
+    timed_record_t exact_aged [$];
+    timed_record_t entry;
+    bit [63:0] record;
+    bit [31:0] key;
+    longint reach;
+    longint sweep;
+    longint deadline;
+    longint at;
+    longint stay_low;
+    longint stay_high;
+    longint shortest;
+    longint longest;
+    longint worst_excess;
+    longint excess;
+    longint span_cycles;
+    int span_rows;
+    int rows;
+    int wraps;
+    int bank;
+    int waited;
+    int held;
+    string worst;
+
+    phase = $sformatf("aging at AGE_PERIOD %0d", period);
+    sweep = 256 * longint'(period);
+    reach = longint'($ceil(RECORD_RING_REACH * 2.0 * RING_HALF / period_ns)) + 1 + RECORD_CORE_REACH;
+    reg_write(REG_AGE_LIMIT, 32'(limit));
+    reg_write(REG_AGE_PERIOD, 32'(period));
+    // The row under way when the write lands may still take the old period of up to 64
+    wait_cycles(64);
+
+    // Rows spread over the sweep, so that each AGE record finds the log empty. Each flow is aimed
+    // at the bank after that of the last LEARN record, and a wrong guess only widens its bounds.
+    first_row = $urandom_range(0, 255);
+    for (int i = 0; i < count; i++) targets.push_back((first_row + i * 256 / count) % 256);
+    targets.shuffle();
+
+    // Learn and watch
+    timed_records.delete();
+    log_watch = 1;
+    fork
+      watch_log(reach);
+      begin
+        for (int i = 0; i < count; i++) begin
+          do begin
+            f = flow_maker::flow_at((last_learn_bank + 1) & 3, targets[i], $urandom_range(3));
+            sig = flow_maker::flow_sig(f);
+          end while (by_key.exists(sig[31:0]));
+          key = sig[31:0];
+          by_key[key] = f;
+          keys.push_back(key);
+          send(f, 0, EXPECT_LEARNED);
+          wait_accepted(last_tag, at);
+          accepted[key] = at;
+          waited = 0;
+          while (!learned_by.exists(key)) begin
+            @(posedge clk);
+            while (timed_records.size() > 0) begin
+              entry = timed_records.pop_front();
+              record = entry.record;
+              if (!by_key.exists(record[31:0]))
+                fail($sformatf("record %h names no flow of the aging phase", record));
+              if (record[63:60] == 4'd1 && !learned_by.exists(record[31:0])) begin
+                learned_by[record[31:0]] = entry.latest;
+                learn_record[record[31:0]] = record;
+                last_learn_bank = int'(record[59:58]);
+              end else if (record[63:60] == 4'd2 && learned_by.exists(record[31:0]) && !aged.exists(record[31:0]))
+                aged[record[31:0]] = entry;
+              else fail($sformatf("record %h: type %0d out of turn in the aging phase", record, record[63:60]));
+            end
+            waited++;
+            if (waited > 2000) fail($sformatf("no LEARN record for flow %h within 2000 cycles", key));
+          end
+          wait_cycles($urandom_range(0, 63));
+        end
+
+        // Deadline of the phase
+        deadline = 0;
+        foreach (learned_by[k]) if (learned_by[k] > deadline) deadline = learned_by[k];
+        deadline += limit * sweep + reach + 1;
+        while (cycle <= deadline) @(posedge clk);
+        log_watch = 0;
+      end
+    join
+    while (timed_records.size() > 0) begin
+      entry = timed_records.pop_front();
+      record = entry.record;
+      if (record[63:60] != 4'd2 || !learned_by.exists(record[31:0]) || aged.exists(record[31:0]))
+        fail($sformatf("record %h: type %0d out of turn in the aging phase", record, record[63:60]));
+      aged[record[31:0]] = entry;
+    end
+
+    // Stay of each flow against the window
+    shortest = -1;
+    longest = 0;
+    held = 0;
+    worst_excess = 0;
+    foreach (keys[i]) begin
+      key = keys[i];
+      excess = 0;
+
+      // A record not seen by the deadline was made after deadline - reach
+      if (!aged.exists(key)) begin
+        held++;
+        stay_low = deadline - reach - learned_by[key];
+        if (stay_low > longest) longest = stay_low;
+        excess = stay_low - limit * sweep;
+        if (excess > worst_excess) begin
+          worst_excess = excess;
+          worst = $sformatf("flow %h (bank %0d row %0d) learned at cycle %0d to %0d still held at cycle %0d, over %0d cycles later, window %0d to %0d",
+                            key, learn_record[key][59:58], learn_record[key][57:50], accepted[key], learned_by[key],
+                            deadline, stay_low, (limit - 1) * sweep, limit * sweep);
+        end
+        continue;
+      end
+
+      stay_high = aged[key].latest - accepted[key];
+      stay_low = aged[key].earliest - learned_by[key];
+      if (shortest < 0 || stay_high < shortest) shortest = stay_high;
+      if (stay_low > longest) longest = stay_low;
+      if (trace_output)
+        $display("TRACE aging %h bank %0d row %0d accepted %0d learned by %0d aged %0d to %0d exact %0b", key,
+                 learn_record[key][59:58], learn_record[key][57:50], accepted[key], learned_by[key], aged[key].earliest,
+                 aged[key].latest, aged[key].exact);
+      if (stay_high < (limit - 1) * sweep) excess = (limit - 1) * sweep - stay_high;
+      if (stay_low > limit * sweep) excess = stay_low - limit * sweep;
+      if (excess > worst_excess) begin
+        worst_excess = excess;
+        worst = $sformatf("flow %h (bank %0d row %0d) learned at cycle %0d to %0d aged out %0d to %0d cycles later, window %0d to %0d",
+                          key, learn_record[key][59:58], learn_record[key][57:50], accepted[key], learned_by[key],
+                          stay_low < 0 ? 0 : stay_low, stay_high, (limit - 1) * sweep, limit * sweep);
+      end
+      if (aged[key].exact) exact_aged.push_back(aged[key]);
+    end
+
+    // Sweep rate between AGE records of one bank
+    // The row distance is known only modulo 256, so whole sweeps are added as the nominal
+    // period suggests. The figure is printed and not checked.
+    exact_aged.sort with (item.latest);
+    span_cycles = 0;
+    span_rows = 0;
+    for (int i = 0; i < exact_aged.size(); i++)
+      for (int j = i + 1; j < exact_aged.size(); j++)
+        if (exact_aged[j].record[59:58] == exact_aged[i].record[59:58]) begin
+          rows = (int'(exact_aged[j].record[57:50]) - int'(exact_aged[i].record[57:50]) + 256) % 256;
+          wraps = int'((real'(exact_aged[j].latest - exact_aged[i].latest) / real'(period) - real'(rows)) / 256.0);
+          if (wraps > 0) rows += 256 * wraps;
+          if (rows > 0) begin
+            span_cycles += exact_aged[j].latest - exact_aged[i].latest;
+            span_rows += rows;
+          end
+          break;
+        end
+    $display("NOTE %s: AGE_PERIOD %0d AGE_LIMIT %0d: %0d of %0d flows aged out by the deadline, shortest stay at most %0d cycles, longest at least %0d, window %0d to %0d",
+             test_name, period, limit, count - held, count, shortest, longest, (limit - 1) * sweep, limit * sweep);
+    if (span_rows > 0)
+      $display("NOTE %s: AGE_PERIOD %0d: sweep took %0.2f cycles per row between AGE records of one bank (%0d rows)",
+               test_name, period, real'(span_cycles) / real'(span_rows), span_rows);
+    if (worst_excess > 0) begin
+      fail(worst);
+      return;
+    end
+
+    // Records against the LEARN records and the index hash
+    foreach (keys[i]) begin
+      key = keys[i];
+      record = learn_record[key];
+      bank = int'(record[59:58]);
+      sig = flow_maker::flow_sig(by_key[key]);
+      if (record[40:32] != 0 || record[46:41] != ref_model::flow_last[sig])
+        fail($sformatf("LEARN record %h: port %0d, decided port %0d", record, record[46:41], ref_model::flow_last[sig]));
+      if (int'(record[57:50]) != flow_maker::row_in(by_key[key], ref_model::default_seed[bank]))
+        fail($sformatf("LEARN record %h: row %0d in bank %0d, index hash gives %0d", record, record[57:50], bank,
+                       flow_maker::row_in(by_key[key], ref_model::default_seed[bank])));
+      if (!aged.exists(key)) continue;
+      if (aged[key].record[59:47] != record[59:47])
+        fail($sformatf("AGE record %h: slot differs from LEARN record %h", aged[key].record, record));
+      if (aged[key].record[40:32] != 0 || (aged[key].record[46:41] != 0 && aged[key].record[46:41] != record[46:41]))
+        fail($sformatf("AGE record %h: port %0d old_port %0d, expected port %0d or 0 and old_port 0",
+                       aged[key].record, aged[key].record[46:41], aged[key].record[40:35], record[46:41]));
+    end
+  endtask
+
+  // ----------------------------------------------------------------
   // workload
   // ----------------------------------------------------------------
 
@@ -1136,8 +1407,22 @@ module flb_tb;
     bit polling;
     int peak;
     int count;
+    int learned_before;
     count = short_run ? 300 : 3000;
     core_setup(1);
+
+    // Sweep rate on an empty table
+    aging_used = 1;
+    reg_write(REG_STATUS, 32'd1);
+    set_irq_en(1);
+    aging_window(16, 2, 12);
+    aging_window(8, 2, 12);
+    set_irq_en(0);
+    reg_write(REG_AGE_LIMIT, 32'd100);
+    reg_write(REG_AGE_PERIOD, 32'd64);
+    learned_before = ref_model::count_kind[1];
+
+    phase = "all miss";
     phase_expect = EXPECT_LEARNED;
     polling = 1;
     peak = 0;
@@ -1163,13 +1448,12 @@ module flb_tb;
     reg_expect(REG_CNT_LEARNED, '1, 32'(ref_model::count_kind[1]), "CNT_LEARNED");
     reg_expect(REG_CNT_NOT_LEARNED, '1, 32'(ref_model::count_kind[3]), "CNT_NOT_LEARNED");
     reg_expect(REG_STATUS, 32'h7F0, 32'(64) << 4, "STATUS records");
-    reg_expect(REG_CNT_LOG_DROP, '1, 32'(ref_model::count_kind[1] - 64), "CNT_LOG_DROP");
+    reg_expect(REG_CNT_LOG_DROP, '1, 32'(ref_model::count_kind[1] - learned_before - 64), "CNT_LOG_DROP");
 
     // Every idle flow ages out
-    // The wait allows 12 cycles per row, not AGE_PERIOD, because the sweep was seen to spend
-    // several cycles on each row before its period starts again.
+    // One row per cycle is out of reach for a read and a write-back, so the wait allows 12 cycles
+    // per row and holds the sweep only to reaching every row. The rate is held in the phases above.
     phase = "aging";
-    aging_used = 1;
     reg_write(REG_AGE_LIMIT, 32'd1);
     reg_write(REG_AGE_PERIOD, 32'd1);
     wait_cycles(256 * 12 + 200);
