@@ -39,6 +39,17 @@ LAYOUT_RUN = $(OPENROAD_EXE) -no_init -no_splash -threads $(THREADS) -exit
 CHECK_PLACED = $(OPENROAD_EXE) -no_init -no_splash -threads $(THREADS) -exit $(TOOLS_DIR)/check_placed.tcl
 
 # --------------------------------------------------------------------
+# Simulation
+# --------------------------------------------------------------------
+
+# Shift through every scan chain:
+# $(SCAN_SHIFT) LEVEL NETLIST CHAINS [BLOCK_NETLIST BLOCK_CHAINS]...
+SCAN_SHIFT = THREADS=$(THREADS) $(TOOLS_DIR)/sim_scan_shift.sh
+
+# Four-state run from reset, control outputs known
+SIM_RESET_XCHECK = $(TOOLS_DIR)/sim_reset_xcheck.sh
+
+# --------------------------------------------------------------------
 # Equivalence
 # --------------------------------------------------------------------
 
