@@ -129,12 +129,73 @@ $(BUILD)/%/place.odb: $(BUILD)/%/place.hash
 	cp $(FLOW_RESULT)/3_6_place_repair_timing.odb $@
 
 # --------------------------------------------------------------------
+# Clock tree, routing and finishing
+# --------------------------------------------------------------------
+
+# The stages after placement have inputs of their own (flow/route.mk and
+# flow/late/), so a change there redoes no placement. Each stage clears
+# the flow's results from itself on, since the flow judges by date.
+LATE_INPUTS = flow/route.mk $(wildcard flow/late/*) constraints/$*.func.sdc tools/tools.mk
+
+.PHONY: cts grt route final $(foreach level,$(LEVELS),cts-$(level) grt-$(level) route-$(level) final-$(level))
+cts:   $(addprefix cts-,$(LEVELS))
+route: $(addprefix route-,$(LEVELS))
+final: $(addprefix final-,$(LEVELS))
+$(addprefix cts-,$(LEVELS)):   cts-%:   $(BUILD)/%/cts.odb
+$(addprefix grt-,$(LEVELS)):   grt-%:   $(BUILD)/%/grt.odb
+$(addprefix route-,$(LEVELS)): route-%: $(BUILD)/%/route.odb
+$(addprefix final-,$(LEVELS)): final-%: $(BUILD)/%/final/written
+
+$(BUILD)/%/cts.hash: $(BUILD)/%/place.odb FORCE
+	$(call content_hash,$< $(LATE_INPUTS),cts)
+
+$(BUILD)/%/cts.odb: $(BUILD)/%/cts.hash
+	rm -f $(FLOW_RESULT)/4_* $(FLOW_RESULT)/5_* $(FLOW_RESULT)/6_*
+	$(FLOW_MAKE_ON) cts > $(@D)/cts.log 2>&1 || { tail -30 $(@D)/cts.log; exit 1; }
+	cp $(FLOW_RESULT)/4_cts.odb $@
+
+$(BUILD)/%/grt.hash: $(BUILD)/%/cts.odb FORCE
+	$(call content_hash,$< $(LATE_INPUTS),grt)
+
+$(BUILD)/%/grt.odb: $(BUILD)/%/grt.hash
+	rm -f $(FLOW_RESULT)/5_* $(FLOW_RESULT)/6_*
+	$(FLOW_MAKE_ON) grt > $(@D)/grt.log 2>&1 || { tail -30 $(@D)/grt.log; exit 1; }
+	cp $(FLOW_RESULT)/5_1_grt.odb $@
+
+$(BUILD)/%/route.hash: $(BUILD)/%/grt.odb FORCE
+	$(call content_hash,$< $(LATE_INPUTS),route)
+
+$(BUILD)/%/route.odb: $(BUILD)/%/route.hash
+	rm -f $(FLOW_RESULT)/5_2_* $(FLOW_RESULT)/5_3_* $(FLOW_RESULT)/5_route* $(FLOW_RESULT)/6_*
+	$(FLOW_MAKE_ON) route > $(@D)/route.log 2>&1 || { tail -30 $(@D)/route.log; exit 1; }
+	cp $(FLOW_RESULT)/5_route.odb $@
+
+# Fill, extraction, the final netlist and GDS, and the files that
+# sign-off reads, under the names of signoff/LEVEL.toml
+$(BUILD)/%/final.hash: $(BUILD)/%/route.odb $$(FINAL_GDS_OF_$$*) FORCE
+	$(call content_hash,$< $(LATE_INPUTS) $(FINAL_GDS_OF_$*),final)
+
+$(BUILD)/%/final/written: $(BUILD)/%/final.hash
+	rm -f $(FLOW_RESULT)/6_*
+	$(FLOW_MAKE_ON) finish > $(BUILD)/$*/final.log 2>&1 || { tail -30 $(BUILD)/$*/final.log; exit 1; }
+	$(FLOW_MAKE_ON) gds >> $(BUILD)/$*/final.log 2>&1 || { tail -30 $(BUILD)/$*/final.log; exit 1; }
+	mkdir -p $(@D) $(BUILD)/$*/synth
+	cp $(BUILD)/$*/synth.v $(BUILD)/$*/synth/$*.v
+	for ext in def gds v spef odb; do cp $(FLOW_RESULT)/6_final.$$ext $(@D)/$*.$$ext; done
+	cp $(FLOW_WORK)/results/asap7/$*/base/scan_chains.txt $(@D)/scan_chains.txt
+	touch $@
+
+# The top merges the routed partitions' GDS
+FINAL_GDS_OF_flb_top := $(BUILD)/flb_bank/final/flb_bank.gds $(BUILD)/flb_load/final/flb_load.gds
+$(FINAL_GDS_OF_flb_top): $$(@D)/written ;
+
+# --------------------------------------------------------------------
 # Partition views
 # --------------------------------------------------------------------
 
-# LEF and one Liberty file a corner, from the placed and unrouted
-# partition, so they are estimates. Each corner is written in a session
-# of its own, because a session with several corners mixes their delays.
+# LEF and one Liberty file a corner, from the routed partition and its
+# extracted parasitics. Each corner is written in a session of its own,
+# because a session with several corners mixes their delays.
 PARTITIONS   := flb_bank flb_load
 VIEW_CORNERS := slow typical fast
 VIEWS_OF_flb_top := $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views/$(level).lef \
@@ -145,10 +206,11 @@ views: $(addprefix views-,$(PARTITIONS))
 $(addprefix views-,$(PARTITIONS)): views-%: $(BUILD)/%/views/written
 $(VIEWS_OF_flb_top): $$(@D)/written ;
 
-$(BUILD)/%/views/written: $(BUILD)/%/place.odb flow/scripts/write_views.tcl flow/scripts/corner_libraries.tcl constraints/%.func.sdc
+$(BUILD)/%/views/written: $(BUILD)/%/final/written flow/scripts/write_views.tcl flow/scripts/corner_libraries.tcl constraints/%.func.sdc
 	@mkdir -p $(@D)
 	for corner in $(VIEW_CORNERS); do \
-	    FLB_CORNER=$$corner FLB_DB=$< FLB_SDC=constraints/$*.func.sdc FLB_VIEWS=$(@D) \
+	    FLB_CORNER=$$corner FLB_DB=$(BUILD)/$*/final/$*.odb FLB_SPEF=$(BUILD)/$*/final/$*.spef \
+	    FLB_SDC=constraints/$*.func.sdc FLB_VIEWS=$(@D) \
 	        $(LAYOUT_RUN) flow/scripts/write_views.tcl > $(@D)/$$corner.log 2>&1 \
 	        || { tail -20 $(@D)/$$corner.log; exit 1; }; \
 	done
@@ -236,6 +298,60 @@ targets: $(TARGET_DEF)
 	exit $$failed
 
 # --------------------------------------------------------------------
+# The project's own sign-off scripts
+# --------------------------------------------------------------------
+
+final_of = $(BUILD)/$1/final/$1
+
+# Floorplan, scan and spare targets on each level's final DEF, then clock
+# insertion and port-register skew at the slow corner on its final
+# database and extracted parasitics
+.PHONY: routed-targets $(addprefix routed-targets-,$(LEVELS))
+routed-targets: $(addprefix routed-targets-,$(LEVELS))
+$(addprefix routed-targets-,$(LEVELS)): routed-targets-%: $(BUILD)/%/final/written
+	@failed=0; \
+	$(MAKE) --no-print-directory targets TARGET_LEVEL=$* TARGET_DEF=$(call final_of,$*).def || failed=1; \
+	FLB_CORNER=slow FLB_DB=$(call final_of,$*).odb FLB_SPEF=$(call final_of,$*).spef \
+	    FLB_SDC=constraints/$*.func.sdc FLB_EXTRA_LIBS="$(call extra_libs_$*,slow)" \
+	    $(LAYOUT_RUN) scripts/port_skew.tcl > $(BUILD)/$*/port_skew.log 2>&1 || failed=1; \
+	awk '/^Port-register/ { shown = 1 } shown || /^FAIL: /' $(BUILD)/$*/port_skew.log; \
+	echo "routed targets of $*: $$([ $$failed -eq 0 ] && echo pass || echo FAIL)"; \
+	exit $$failed
+
+# Shift through every chain of each level's final netlist; the top's
+# chains run through the partitions' final netlists
+SCAN_BLOCKS_flb_top := $(foreach level,$(PARTITIONS),$(call final_of,$(level)).v $(BUILD)/$(level)/final/scan_chains.txt)
+
+.PHONY: scan-shift $(addprefix scan-shift-,$(LEVELS))
+scan-shift: $(addprefix scan-shift-,$(LEVELS))
+$(addprefix scan-shift-,$(LEVELS)): scan-shift-%: $(BUILD)/%/final/written
+	SCAN_WORK=$(abspath $(BUILD))/scan/$* $(SCAN_SHIFT) $* $(call final_of,$*).v $(BUILD)/$*/final/scan_chains.txt \
+	    $(SCAN_BLOCKS_$*)
+
+# The top with the partitions' netlists and parasitics in place of
+# their views, both modes, in one session a corner
+FLAT_CORNERS ?= slow fast
+FLAT_DIR     ?= $(BUILD)/flat
+
+.PHONY: flat-timing
+flat-timing:
+	@mkdir -p $(FLAT_DIR)
+	@failed=0; \
+	for corner in $(FLAT_CORNERS); do \
+	    log=$(FLAT_DIR)/timing_$$corner.rpt; \
+	    FLB_CORNER=$$corner $(LAYOUT_RUN) scripts/flat_timing.tcl > $$log 2>&1 || failed=1; \
+	    grep -E '^(FAIL: |NOTE: |\*  )' $$log; \
+	    sed -n '/^---- summary/,/^$$/p' $$log; \
+	    tail -1 $$log; \
+	done; \
+	exit $$failed
+
+# Four-state run from reset: no control output unknown
+.PHONY: xcheck
+xcheck:
+	FLB_BUILD=$(abspath $(BUILD))/tb/xcheck $(SIM_RESET_XCHECK)
+
+# --------------------------------------------------------------------
 # Sign-off
 # --------------------------------------------------------------------
 
@@ -253,22 +369,41 @@ early: $(addprefix early-,$(LEVELS))
 $(addprefix early-,$(LEVELS)): early-%: $$(EARLY_INPUT_$$*)
 	signoff run signoff/$*.toml --early $<
 
-# Partitions first, because the top reads their reports
-signoff: $(addprefix signoff-,$(LEVELS))
-signoff-flb_top: signoff-flb_bank signoff-flb_load
-$(addprefix signoff-,$(LEVELS)): signoff-%:
-	signoff run signoff/$*.toml
+# Every level is built to GDS first, then judged whole, the partitions
+# first because the top reads their reports. A level that fails does not
+# stop the others or the project's own scripts, which come last because
+# flat timing reads the sign-off runs' netlists and parasitics.
+SIGNOFF_LEVELS := flb_bank flb_load flb_top
+SIGNOFF_JOBS   ?= 4
+OWN_CHECKS     := routed-targets scan-shift flat-timing xcheck coverage
+
+signoff: $(addprefix final-,$(SIGNOFF_LEVELS)) views
+	@rm -f $(BUILD)/signoff.summary; failed=0; \
+	for level in $(SIGNOFF_LEVELS); do \
+	    if signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS); then status=pass; else status=FAIL; failed=1; fi; \
+	    echo "signoff $$level: $$status" >> $(BUILD)/signoff.summary; \
+	done; \
+	for check in $(OWN_CHECKS); do \
+	    if $(MAKE) --no-print-directory $$check; then status=pass; else status=FAIL; failed=1; fi; \
+	    echo "$$check: $$status" >> $(BUILD)/signoff.summary; \
+	done; \
+	cat $(BUILD)/signoff.summary; \
+	exit $$failed
+
+$(addprefix signoff-,$(LEVELS)): signoff-%: final-%
+	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS)
 
 # --------------------------------------------------------------------
 # Models and CI
 # --------------------------------------------------------------------
 
 -include formal/model.mk
+include tb/coverage.mk
 
 # Every step runs, and a failed one does not stop the rest. A step that
 # hangs is stopped, so the whole stays within three hours. The bench gets
 # the longest time, because its simulator build alone takes minutes.
-CI_STEPS := bench \
+CI_STEPS := bench coverage \
             synth-flb_load synth-flb_bank synth-flb_top \
             gpl-flb_bank check-gpl-flb_bank equiv-flb_bank \
             early-flb_bank early-flb_load early-flb_top \
@@ -296,7 +431,9 @@ help:
 	@echo "make synth | floorplan | place          every level (or synth-LEVEL and so on)"
 	@echo "make check-gpl-LEVEL | equiv-LEVEL      gates after global placement"
 	@echo "make timing-LEVEL | picture-LEVEL       slack and a picture after placement"
-	@echo "make views                              partition LEF and Liberty, placed estimates"
+	@echo "make cts | route | final                clock tree, routing, fill and GDS (or cts-LEVEL and so on)"
+	@echo "make views                              partition LEF and Liberty from the routed partitions"
+	@echo "make routed-targets | scan-shift | flat-timing | xcheck | coverage   the project's own checks"
 	@echo "make targets TARGET_LEVEL=.. TARGET_DEF=..   floorplan, scan and spare targets"
 	@echo "make bench | early | signoff | model | ci"
 	@echo "levels: $(LEVELS)"

@@ -46,14 +46,14 @@ if {![info exists timing_views] || !$timing_views} {
 set_load 10 [all_outputs]
 
 # --------------------------------------------------------------------
-# Boundary ports (clk, 15% of the period inside the bank)
+# Boundary ports (clk, 25% of the period inside the bank)
 # --------------------------------------------------------------------
 
 set core    [at_mean_arrival clk]
 set inputs  [all_inputs -no_clocks]
 set outputs [all_outputs]
 
-set_input_delay  {*}$core -max 952 $inputs
+set_input_delay  {*}$core -max 840 $inputs
 set_input_delay  {*}$core -min 0   $inputs
-set_output_delay {*}$core -max 952 $outputs
+set_output_delay {*}$core -max 840 $outputs
 set_output_delay {*}$core -min 0   $outputs

@@ -42,14 +42,14 @@ if {![info exists timing_views] || !$timing_views} {
 set_load 10 [all_outputs]
 
 # --------------------------------------------------------------------
-# Boundary ports (clk, 15% of the period inside the load unit)
+# Boundary ports (clk, 25% of the period inside the load unit)
 # --------------------------------------------------------------------
 
 set core    [at_mean_arrival clk]
 set inputs  [all_inputs -no_clocks]
 set outputs [all_outputs]
 
-set_input_delay  {*}$core -max 8500 $inputs
+set_input_delay  {*}$core -max 7500 $inputs
 set_input_delay  {*}$core -min 0    $inputs
-set_output_delay {*}$core -max 8500 $outputs
+set_output_delay {*}$core -max 7500 $outputs
 set_output_delay {*}$core -min 0    $outputs

@@ -65,29 +65,43 @@ pin and its own register, and the rest of the period is given to the top.
 
 Each level's own timing subtracts the setup uncertainty and the skew of its
 port registers from the mean clock arrival, so both belong to the
-partition's share. The share is derived below for the slow corner. The cell
-delays were read from the load unit's first synthesized netlist (ideal
-clocks, no wires).
+partition's share. The share is derived below for the slow corner from the
+bank's and the load unit's clock-tree and routed databases. Every register
+of a partition is a scan flop (SDFHx1). The port budgets are timed against a
+reference register at the mean arrival, and the 5% derates apply to the
+whole latency of both that register and the port register with no
+reconvergence credit between them. At the bank's 360 ps of latency at SS
+this costs 36 ps on every port path. An input must also be held against a
+zero minimum input delay at the fast corner, where the same variation, the
+hold uncertainty and the hold time need about 42 ps of delay, which takes
+about 90 ps at SS.
 
 =====================================================  ============  =============
 Inside the partition                                   Input (ps)    Output (ps)
 =====================================================  ============  =============
-Register clock-to-output (DFFHQNx1)                                  50
-Port buffer or output inverter at 10 fF, repaired      30            25
+Register clock-to-output (SDFHx1, SS)                                85
+Port buffer or output inverter at 10 fF, repaired      30            30
 Setup of the input register                            28
-5% late derate on the above                            3             4
+Hold padding at the input register                     90
+5% late derate on the above                            7             6
+Clock variation against the reference register         36            36
 Setup uncertainty                                      35            35
 Skew of a port register from the mean arrival          30            30
-Margin for wire and repair                             42            24
-**Partition share**                                    **168**       **168**
+Margin for wire and repair                             24            58
+**Partition share**                                    **280**       **280**
 =====================================================  ============  =============
 
-The share is 168 ps of the 1120 ps period, which is 15%, so each boundary
-port has an input or output delay of 85% of the period: 952 ps in ``func``
-and 8500 ps in ``shift``. The same share holds in ``shift`` because the
-scan chains cross the boundary in the same way. Before repair, the output
-inverter of the load unit's first netlist took 64 ps at 10 fF, which a
-larger inverter brings under the 25 ps above.
+The share is 280 ps of the 1120 ps period, which is 25%, so each boundary
+port has an input or output delay of 75% of the period: 840 ps in ``func``
+and 7500 ps in ``shift``. The same share holds in ``shift`` because the
+scan chains cross the boundary in the same way.
+
+The share was first set at 15%, with 50 ps for the clock-to-output of a
+plain flop and no clock variation. With the clock tree built, the load
+unit's output ports missed by up to 13 ps and the bank's input ports, behind
+four hold buffers, by 45 ps. At 20% the bank's input ports met setup by
+30 ps at SS but still missed hold at FF by 8 ps (``lk_sig_q[55]``), and
+each further hold buffer took 25 ps of setup at SS.
 
 The top is left the remainder of the cycle for the crossing itself, as shown
 below.
@@ -97,11 +111,11 @@ Top side of a 300 um crossing                           Time (ps)
 =====================================================  ===========
 Period                                                  1120
 Setup uncertainty                                       -35
-Partition share                                         -168
-**Left to the top**                                     **917**
-Clock-to-output or setup of the top's register          50
+Partition share                                         -280
+**Left to the top**                                     **805**
+Clock-to-output or setup of the top's register          85
 300 um of buffered M4 and M5 wire (estimate)           300
-Slack left on the longest crossing                      567
+Slack left on the longest crossing                      420
 =====================================================  ===========
 
 These budgets are held by the ``[[timing.port]]`` entries of each

@@ -30,7 +30,7 @@ Level        Die (um)            Core (um)           Target use
 ===========  ==================  ==================  ===========
 flb_bank     144.18 x 109.35     143.10 x 108.27     52%
 flb_load     60.156 x 109.35     59.076 x 108.27     57%
-flb_top      642.276 x 148.23    641.196 x 147.15    none
+flb_top      644.436 x 148.23    643.356 x 147.15    none
 ===========  ==================  ==================  ===========
 
 Utilization is the standard-cell area, taps and spare cells included and fill
@@ -161,9 +161,11 @@ The partitions stand 20 sites (1.08 um) apart, flush with the west edge of
 the core and with the bottom of the north strip. Each strip is 70 rows
 (18.90 um) high, and the partitions' die is 109.35 um, so the core is
 18.90 + 109.35 + 18.90 = 147.15 um high. The core width is
-4 x 144.18 + 60.156 + 4 x 1.08 = 641.196 um. The die is 642.276 x 148.23 um.
+4 x 144.18 + 60.156 + 4 x 1.08 = 641.196 um, and 2.16 um more are left at
+the east end, because each partition is moved east onto the top's routing
+tracks when it is placed. The die is 644.436 x 148.23 um.
 
-The outline is 4.33 to 1, against the requirements' 5 to 1. The cause is the
+The outline is 4.35 to 1, against the requirements' 5 to 1. The cause is the
 bank's height. Its width is held at 144 um by the channel rule, so the growth
 of its netlist from the planned 19,000 cells to 20,106 (at SLOTS = 7) adds
 about 13 um to every partition, and the top grows from about 134 to

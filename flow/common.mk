@@ -73,3 +73,4 @@ export FLB_ASYNC_PORTS ?=
 
 export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4
+include $(FLB_FLOW_DIR)/route.mk

@@ -28,12 +28,12 @@ sdc  = ["constraints/flb_bank.shift.sdc"]
 # --------------------------------------------------------------------
 
 # Every port is registered on both sides of the boundary. The bank keeps
-# 15% of the period (Sealane-FLB constraints, section 3).
+# 25% of the period (Sealane-FLB constraints, section 3).
 [[timing.port]]
 name       = ["*"]
 modes      = ["func", "shift"]
-input_pct  = [0.0, 85.0]
-output_pct = [0.0, 85.0]
+input_pct  = [0.0, 75.0]
+output_pct = [0.0, 75.0]
 driver     = "BUFx4_ASAP7_75t_R"
 load_ff    = 10.0
 
@@ -58,3 +58,8 @@ model = ["tb/models/fakeram_256x128.sv"]
 [[macro]]
 name  = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
+
+# The event SRAM stands in the top, and the bank is tested there
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.sv"]

@@ -12,7 +12,7 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
 # Partitions and the event SRAM
 # ----------------------------------------------------------------
 
-# Views of the placed partitions, one Liberty file a corner
+# Views of the routed partitions, one Liberty file a corner
 FLB_BANK_VIEWS ?= $(FLB_BUILD)/flb_bank/views
 FLB_LOAD_VIEWS ?= $(FLB_BUILD)/flb_load/views
 
@@ -21,16 +21,17 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef \
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
 export FLB_SLOW_LIBS   = $(FLB_BANK_VIEWS)/flb_bank_slow.lib $(FLB_LOAD_VIEWS)/flb_load_slow.lib
 export FLB_FAST_LIBS   = $(FLB_BANK_VIEWS)/flb_bank_fast.lib $(FLB_LOAD_VIEWS)/flb_load_fast.lib
-export GDS_ALLOW_EMPTY = fake.*
+export ADDITIONAL_GDS  = $(FLB_BUILD)/flb_bank/final/flb_bank.gds $(FLB_BUILD)/flb_load/final/flb_load.gds
 
 # ----------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------
 
 # Four banks and the load unit in one row between two strips of
-# 70 rows, with 20 sites between partitions
-export DIE_AREA  = 0 0 642.276 148.23
-export CORE_AREA = 0.54 0.54 641.736 147.69
+# 70 rows, with 20 sites between partitions and 40 sites spare, since
+# each partition is moved onto the routing tracks, which shifts it east
+export DIE_AREA  = 0 0 644.436 148.23
+export CORE_AREA = 0.54 0.54 643.896 147.69
 
 export FLB_STRIP_HEIGHT  = 18.90
 export FLB_PARTITION_GAP = 1.08

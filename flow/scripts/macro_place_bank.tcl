@@ -89,9 +89,10 @@ foreach stack $columns {
   set x [expr {$core_x + $channel + $column * $pitch}]
   set y $y_base
   foreach inst $stack {
-    $inst setOrient R0
-    $inst setLocation $x $y
+    place_macro -macro_name [$inst getName] -orientation R0 \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
     $inst setPlacementStatus FIRM
+    lassign [$inst getLocation] x y
     puts [format "  %-40s %-18s x %8.3f y %8.3f R0" [$inst getName] \
       [[$inst getMaster] getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
     set y [expr {$y + [[$inst getMaster] getHeight]}]

@@ -34,10 +34,10 @@ set gap   [expr {round($::env(FLB_PARTITION_GAP) * $dbu)}]
 set x [$core xMin]
 set y [expr {[$core yMin] + $strip}]
 foreach inst $row {
-  $inst setOrient R0
-  $inst setLocation $x $y
+  place_macro -macro_name [$inst getName] -orientation R0 \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
   $inst setPlacementStatus FIRM
-  set x [expr {$x + [[$inst getMaster] getWidth] + $gap}]
+  set x [expr {[[$inst getBBox] xMax] + $gap}]
 }
 
 # The gaps between partitions are narrower than a spare group and
@@ -67,8 +67,8 @@ if {[llength $event_srams] != 1} {
   utl::error FLW 953 "expected one event SRAM, found [llength $event_srams]"
 }
 set event_sram [lindex $event_srams 0]
-$event_sram setOrient R270
-$event_sram setLocation [expr {[$core xMin] + round(21.6 * $dbu)}] [$core yMin]
+place_macro -macro_name [$event_sram getName] -orientation R270 \
+  -location [list [expr {[$core xMin] / double($dbu) + 21.6}] [expr {[$core yMin] / double($dbu)}]]
 $event_sram setPlacementStatus FIRM
 
 set box [$event_sram getBBox]

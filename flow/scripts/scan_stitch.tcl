@@ -171,6 +171,61 @@ proc ::flb_by_x {insts} {
 # Stitching
 # ----------------------------------------------------------------
 
+# A flop whose output reaches an output port, directly or through a
+# chain of up to three single-load buffers or inverters (the synthesized
+# output inverter and the port buffer)
+proc ::flb_drives_output {inst} {
+  set net [[$inst findITerm QN] getNet]
+  for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        return 1
+      }
+    }
+    if {[llength [$net getITerms]] != 2} {
+      return 0
+    }
+    set next NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set next [$iterm getInst]
+      }
+    }
+    if {$next eq "NULL" || ![regexp {^(BUF|INV)} [[$next getMaster] getName]]} {
+      return 0
+    }
+    set net [flb_output_of $next]
+  }
+  return 0
+}
+
+proc ::flb_output_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+# Flop of a list nearest a port's pin
+proc ::flb_nearest {insts bterm} {
+  set box [$bterm getBBox]
+  set px [expr {([$box xMin] + [$box xMax]) / 2}]
+  set py [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best {}
+  set best_distance -1
+  foreach inst $insts {
+    lassign [flb_center $inst] x y
+    set distance [expr {abs($x - $px) + abs($y - $py)}]
+    if {$best_distance < 0 || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
 proc ::flb_connect {iterm net} {
   if {[$iterm getNet] ne "NULL"} {
     $iterm disconnect
@@ -200,6 +255,30 @@ foreach domain $domains {
     }
   }
 
+  # In a partition the last flop drives its scan port within the port's
+  # share of the period, so each chain ends on the output-port register
+  # nearest its scan_out pin, whose path to its own port already fits
+  # the share. These leave the flops that are sliced below.
+  set chain_ends [dict create]
+  if {[llength $clock_partitions] == 0} {
+    set drivers {}
+    foreach inst $flops {
+      if {[flb_drives_output $inst]} {
+        lappend drivers $inst
+      }
+    }
+    foreach chain $chains {
+      set scan_out [$block findBTerm scan_out\[$chain\]]
+      if {$scan_out eq "NULL" || [llength $drivers] == 0} {
+        continue
+      }
+      set end [flb_nearest $drivers $scan_out]
+      dict set chain_ends $chain $end
+      set drivers [lsearch -all -inline -exact -not $drivers $end]
+      set flops [lsearch -all -inline -exact -not $flops $end]
+    }
+  }
+
   for {set k 0} {$k < $count} {incr k} {
     set chain [lindex $chains $k]
     if {[llength $clock_partitions] > 0} {
@@ -220,15 +299,24 @@ foreach domain $domains {
         [flb_serpentine [lrange $slice $half end] $band 0]]
     }
 
-    if {[llength $elements] > 1 && [lsearch -exact $partitions [lindex $elements end]] < 0 \
-        && [flb_first_stage [lindex $elements end] $clock $async_ports]} {
-      set elements [lreplace $elements end-1 end [lindex $elements end] [lindex $elements end-1]]
-    }
-
     set scan_in  [$block findBTerm scan_in\[$chain\]]
     set scan_out [$block findBTerm scan_out\[$chain\]]
     if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
       utl::error FLW 930 "chain $chain has no scan_in/scan_out port"
+    }
+
+    # A partition's chain starts on the flop nearest its scan_in pin
+    if {[llength $clock_partitions] == 0 && [llength $elements] > 1} {
+      set first [flb_nearest $elements $scan_in]
+      set elements [concat [list $first] [lsearch -all -inline -exact -not $elements $first]]
+    }
+    if {[dict exists $chain_ends $chain]} {
+      lappend elements [dict get $chain_ends $chain]
+    }
+
+    if {[llength $elements] > 1 && [lsearch -exact $partitions [lindex $elements end]] < 0 \
+        && [flb_first_stage [lindex $elements end] $clock $async_ports]} {
+      set elements [lreplace $elements end-1 end [lindex $elements end] [lindex $elements end-1]]
     }
 
     set net [$scan_in getNet]
@@ -270,7 +358,7 @@ foreach domain $domains {
       }
       odb::dbNet_destroy $out_net
     }
-    utl::info FLW 931 "chain $chain on $clock: [llength $elements] elements"
+    utl::info FLW 931 "chain $chain on $clock: [llength $elements] elements, [[lindex $elements 0] getName] to [[lindex $elements end] getName]"
   }
 }
 close $out

@@ -10,20 +10,25 @@ set design [[ord::get_db_block] getName]
 # The driving cells of the inputs would be counted into every arc of
 # the view, so the constraints are read without them.
 set ::timing_views 1
+set ::clock_tree_built 1
 read_sdc $::env(FLB_SDC)
+set_propagated_clock [all_clocks]
 
-source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-estimate_parasitics -placement
+# ----------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------
+
+read_spef $::env(FLB_SPEF)
 
 # ----------------------------------------------------------------
 # Views
 # ----------------------------------------------------------------
 
-# The database is placed and unrouted, so the view is an estimate
-# with ideal clocks. Its library name says so.
+# The clock's insertion delay inside the partition stays in the view,
+# so the top's tree can balance against it.
 set_clock_latency -source 0 [all_clocks]
 file mkdir $::env(FLB_VIEWS)
-write_timing_model -library_name ${design}_$::env(FLB_CORNER)_placed_estimate \
+write_timing_model -library_name ${design}_$::env(FLB_CORNER) \
   $::env(FLB_VIEWS)/${design}_$::env(FLB_CORNER).lib
 
 if {$::env(FLB_CORNER) eq "slow"} {

@@ -1,0 +1,119 @@
+# ----------------------------------------------------------------
+# cts_post.tcl
+# SRAM clock pins onto the tree, then timing repair
+# ----------------------------------------------------------------
+
+set block [ord::get_db_block]
+
+# Cells that pass a clock unchanged or inverted, by master name
+proc ::flb_clock_cell_kind {inst} {
+  set name [[$inst getMaster] getName]
+  if {[regexp {^(BUF|HB|CKBUF)} $name]} { return buffer }
+  if {[regexp {^(INV|CKINV)} $name]} { return inverter }
+  return other
+}
+
+proc ::flb_output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+# Nets of the tree below a root net, with the count of inversions from
+# the root, through buffers and inverters only
+proc ::flb_tree_nets {root} {
+  set result {}
+  set queue [list [list $root 0]]
+  set seen [dict create]
+  while {[llength $queue] > 0} {
+    lassign [lindex $queue 0] net parity
+    set queue [lrange $queue 1 end]
+    if {[dict exists $seen [$net getName]]} { continue }
+    dict set seen [$net getName] 1
+    lappend result [list $net $parity]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} { continue }
+      set inst [$iterm getInst]
+      set kind [flb_clock_cell_kind $inst]
+      if {$kind eq "other"} { continue }
+      set out [flb_output_net $inst]
+      if {$out eq "NULL"} { continue }
+      lappend queue [list $out [expr {$kind eq "inverter" ? 1 - $parity : $parity}]]
+    }
+  }
+  return $result
+}
+
+# A leaf net drives register clock pins
+proc ::flb_is_leaf {net} {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} { continue }
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK" && [$iterm isInputSignal]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc ::flb_driver_location {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] getLocation]
+    }
+  }
+  return {}
+}
+
+# Each SRAM clock pin joins the nearest leaf net of its own clock that
+# keeps the clock's polarity.
+foreach entry $::flb_sram_clock_pins {
+  lassign $entry inst_name pin_name root_name
+  set inst  [$block findInst $inst_name]
+  set iterm [$inst findITerm $pin_name]
+  set root  [$block findNet $root_name]
+  set bbox  [$inst getBBox]
+  set px [expr {[$bbox xMin]}]
+  set py [expr {([$bbox yMin] + [$bbox yMax]) / 2}]
+  set best NULL
+  set best_distance -1
+  foreach item [flb_tree_nets $root] {
+    lassign $item net parity
+    if {$parity != 0 || ![flb_is_leaf $net]} { continue }
+    set location [flb_driver_location $net]
+    if {$location eq {}} { continue }
+    lassign $location x y
+    set distance [expr {abs($x - $px) + abs($y - $py)}]
+    if {$best_distance < 0 || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq "NULL"} {
+    error "flb: no leaf net of $root_name for $inst_name/$pin_name"
+  }
+  $iterm connect $best
+  puts [format "flb: %s/%s on %s, %.1f um from its driver" $inst_name $pin_name \
+          [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+}
+
+# ----------------------------------------------------------------
+# Timing repair with the tree built
+# ----------------------------------------------------------------
+
+# The port budgets follow the tree's mean arrival, so the constraints
+# are read again once the tree stands.
+set ::clock_tree_built 1
+read_sdc $::env(FLB_LAYOUT_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
