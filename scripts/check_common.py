@@ -55,7 +55,7 @@ def fail(message):
 def arguments(description):
     parser = argparse.ArgumentParser(description=description)
     parser.add_argument("--level", required=True, help="flb_bank, flb_load or flb_top")
-    parser.add_argument("--def", dest="def_path", required=True, help="placed DEF of the level")
+    parser.add_argument("--def", dest="def_path", required=True, help="placed or routed DEF of the level")
     parser.add_argument("--config", help="flow settings (default flow/LEVEL/config.mk)")
     parser.add_argument("--set", action="append", default=[], metavar="NAME=VALUE",
                         help="override a flow setting, such as FLB_BANK_VIEWS")
@@ -124,3 +124,28 @@ def is_tap(master):
 def is_fill(master):
     name = master.getName()
     return master.isFiller() or name.startswith("FILLER") or name.startswith("DECAP")
+
+
+# Standard cells of a level. The area holds taps and spare cells but no
+# fill or decap, and the count leaves out the taps as well.
+class Census:
+    def __init__(self, block):
+        self.area = 0.0
+        self.cells = 0
+        self.slvt = 0
+        self.taps = 0
+        self.fill = 0
+        for inst in block.getInsts():
+            master = inst.getMaster()
+            if master.isBlock():
+                continue
+            if is_fill(master):
+                self.fill += 1
+                continue
+            self.area += microns(block, master.getWidth()) * microns(block, master.getHeight())
+            if is_tap(master):
+                self.taps += 1
+                continue
+            self.cells += 1
+            if master.getName().endswith("_SL"):
+                self.slvt += 1

@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------
 # check_floorplan.py
-# Floorplan targets of a placed level
+# Floorplan targets of a placed or routed level
 # ----------------------------------------------------------------
 
 import fnmatch
@@ -107,7 +107,7 @@ def channel_from(block, inst, side, macros):
 
 
 def main():
-    args = common.arguments("Floorplan targets of a placed level")
+    args = common.arguments("Floorplan targets of a placed or routed level")
     names = ["DESIGN_NAME", "MAX_ROUTING_LAYER", "ADDITIONAL_LEFS", "FLB_UTILIZATION_TARGET",
              "MACRO_ROWS_HALO_X", "MACRO_ROWS_HALO_Y"]
     values = common.settings(common.config_path(args), names)
@@ -126,33 +126,22 @@ def main():
     core = block.getCoreArea()
     macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
     macro_area = sum(um(inst.getBBox().getDX()) * um(inst.getBBox().getDY()) for inst in macros)
-    cell_area = 0.0
-    cells = 0
-    slvt = 0
-    for inst in block.getInsts():
-        master = inst.getMaster()
-        if master.isBlock() or common.is_fill(master):
-            continue
-        cell_area += um(master.getWidth()) * um(master.getHeight())
-        if common.is_tap(master):
-            continue
-        cells += 1
-        if master.getName().endswith("_SL"):
-            slvt += 1
+    census = common.Census(block)
     free_area = um(core.dx()) * um(core.dy()) - macro_area
-    if free_area <= 0 or cells == 0:
+    if free_area <= 0 or census.cells == 0:
         common.fail("no free core area or no cells")
 
     if values["FLB_UTILIZATION_TARGET"]:
         target = float(values["FLB_UTILIZATION_TARGET"])
-        utilization = cell_area / free_area
-        table.add("utilization", f"{100 * utilization:.1f}%",
+        utilization = census.area / free_area
+        table.add("utilization", f"{100 * utilization:.1f}% ({census.fill} fill left out)",
                   f"{100 * target:.0f}% +-{100 * UTILIZATION_TOLERANCE:.0f}",
                   abs(utilization - target) <= UTILIZATION_TOLERANCE)
     elif args.level != "flb_top":
         common.fail("FLB_UTILIZATION_TARGET is not set")
-    table.add("slvt_share", f"{100 * slvt / cells:.1f}%", f"<= {100 * SLVT_LIMIT:.0f}%",
-              slvt / cells <= SLVT_LIMIT)
+    share = census.slvt / census.cells
+    table.add("slvt_share", f"{100 * share:.1f}% ({census.slvt} of {census.cells})", f"<= {100 * SLVT_LIMIT:.0f}%",
+              share <= SLVT_LIMIT)
 
     # ----------------------------------------------------------------
     # Outline

@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------
 # check_spares.py
-# Spare group share and coverage of a placed level
+# Spare group share and coverage of a placed or routed level
 # ----------------------------------------------------------------
 
 import math
@@ -25,7 +25,7 @@ GROUP = [
 
 
 def main():
-    args = common.arguments("Spare groups of a placed level")
+    args = common.arguments("Spare groups of a placed or routed level")
     values = common.settings(common.config_path(args), ["ADDITIONAL_LEFS"])
     block = common.load(args, values["ADDITIONAL_LEFS"].split())
     table = common.Table(f"Spare groups of {args.level} ({args.def_path})")
@@ -36,15 +36,11 @@ def main():
     # ----------------------------------------------------------------
 
     groups = {}
-    cell_area = 0.0
     for inst in block.getInsts():
-        master = inst.getMaster()
-        if master.isBlock() or common.is_fill(master) or common.is_tap(master):
-            continue
-        cell_area += um(master.getWidth()) * um(master.getHeight())
         match = re.match(r"^spare_g(\d+)_", inst.getName())
-        if match:
+        if match and not inst.getMaster().isBlock():
             groups.setdefault(int(match.group(1)), []).append(inst)
+    cell_area = common.Census(block).area
     if cell_area == 0:
         common.fail("no cells")
 
