@@ -82,8 +82,16 @@ FLOW_CONFIG = $(abspath flow/$*/config.mk)
 FLOW_SDC    = $(abspath constraints/$*.func.sdc)
 FLOW_WORK   = $(abspath $(BUILD)/$*/flow)
 FLOW_RESULT = $(FLOW_WORK)/results/asap7/$*/base
-FLOW_INPUTS = $(wildcard flow/common.mk flow/$*/* flow/scripts/*) constraints/$*.func.sdc constraints/$*.shift.sdc tools/tools.mk \
-              $(VIEWS_OF_$*)
+FLOW_INPUTS = $(wildcard flow/common.mk flow/$*/*) $(filter-out $(NOT_SCRIPTS_OF_$*),$(wildcard flow/scripts/*)) \
+              constraints/$*.func.sdc constraints/$*.shift.sdc tools/tools.mk $(VIEWS_OF_$*)
+
+# Scripts that only the top or only the partitions read
+TOP_SCRIPTS       := flow/scripts/macro_place_top.tcl flow/scripts/pdn_top.tcl flow/scripts/strip_fences.tcl \
+                     flow/scripts/post_global_place_top.tcl
+PARTITION_SCRIPTS := flow/scripts/macro_place_bank.tcl flow/scripts/pdn_partition.tcl
+NOT_SCRIPTS_OF_flb_bank := $(TOP_SCRIPTS)
+NOT_SCRIPTS_OF_flb_load := $(TOP_SCRIPTS)
+NOT_SCRIPTS_OF_flb_top  := $(PARTITION_SCRIPTS)
 
 FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) FLB_ROOT=$(CURDIR) FLB_BUILD=$(abspath $(BUILD)) \

@@ -15,8 +15,9 @@ Sealane-FLB is laid out in three levels. The top (``flb_top``) holds four
 flow-table banks (``flb_bank``, ``u_bank0`` to ``u_bank3``) and the load unit
 (``flb_load``, ``u_load``) as hardened partitions, in one row from west to east
 in the order ``u_bank0``, ``u_bank1``, ``u_load``, ``u_bank2``, ``u_bank3``.
-A strip of top-level logic runs along the whole north edge and another along
-the whole south edge. The partitions route on M1 to M6, and the top adds M7,
+A strip of top-level logic runs along the whole north edge (18.90 um, the key
+unit) and a wider one along the whole south edge (35.10 um, the rest of the
+top). The partitions route on M1 to M6, and the top adds M7,
 which is vertical, so every east-west top-level bus runs in a strip.
 
 Every size below is a whole number of placement sites (0.054 um) and rows
@@ -30,14 +31,14 @@ Level        Die (um)            Core (um)           Target use
 ===========  ==================  ==================  ===========
 flb_bank     144.18 x 109.35     143.10 x 108.27     52%
 flb_load     60.156 x 109.35     59.076 x 108.27     57%
-flb_top      644.436 x 148.23    643.356 x 147.15    none
+flb_top      644.436 x 164.43    643.356 x 163.35    none
 ===========  ==================  ==================  ===========
 
 Utilization is the standard-cell area, taps and spare cells included and fill
 excluded, over the core area less the macro area. It is measured on the placed
 design and must lie within 2 points of the target.
 
-The top's outline is 4.33 to 1. The requirements ask for about 5 to 1, and
+The top's outline is 3.92 to 1. The requirements ask for about 5 to 1, and
 the floorplan check holds the top to 4.5 to 5.5, so this outline misses the
 requirement. Section 4 gives the cause.
 
@@ -158,19 +159,33 @@ and scan) is placed on its south edge, facing the top's south strip.
 -----
 
 The partitions stand 20 sites (1.08 um) apart, flush with the west edge of
-the core and with the bottom of the north strip. Each strip is 70 rows
-(18.90 um) high, and the partitions' die is 109.35 um, so the core is
-18.90 + 109.35 + 18.90 = 147.15 um high. The core width is
-4 x 144.18 + 60.156 + 4 x 1.08 = 641.196 um, and 2.16 um more are left at
-the east end, because each partition is moved east onto the top's routing
-tracks when it is placed. The die is 644.436 x 148.23 um.
+the core and with the top of the south strip. The north strip is 70 rows
+(18.90 um) high and the south strip 130 rows (35.10 um), and the partitions'
+die is 109.35 um, so the core is 18.90 + 109.35 + 35.10 = 163.35 um high. The
+core width is 4 x 144.18 + 60.156 + 4 x 1.08 = 641.196 um, and 2.16 um more
+are left at the east end, because each partition is moved east onto the top's
+routing tracks when it is placed. The die is 644.436 x 164.43 um.
 
-The outline is 4.35 to 1, against the requirements' 5 to 1. The cause is the
-bank's height. Its width is held at 144 um by the channel rule, so the growth
-of its netlist from the planned 19,000 cells to 20,106 (at SLOTS = 7) adds
-about 13 um to every partition, and the top grows from about 134 to
-148.23 um. At that height a 5 to 1 outline would need a core about 740 um
-wide, which the one row of partitions does not fill. The miss stands until the bank's area falls or the plan's
+The strips were first planned at about 19 um each. With the key unit's
+registers and their input logic fenced into the north strip, every other
+cell of the top (about 7,000 um2) stands in the south strip, under all the
+east-west buses of the partitions (the lookup broadcast runs north, the
+maintenance commands, results, reports and settings of four banks and the
+pick and update buses of the load unit run south). At 18.90 um that strip
+was 60% full and global routing left 600,000 tracks of overflow; unfenced,
+the placer spread the south strip's logic into the north strip and 6,200
+nets crossed the partitions on M7, with 290,000 tracks of overflow. The
+south strip was therefore raised to 35.10 um, the descriptor pins spread
+over 600 um of the north edge, and the routing reserve lowered to 10% of
+each layer, which left 168 tracks of overflow, all in gcells of no capacity
+at the partitions' north-edge pins. The runs are recorded in the run book.
+
+The outline is 3.92 to 1, against the requirements' 5 to 1. Its height is
+set by the bank (109.35 um, held by the channel rule at 144 um wide and grown
+with its netlist from the planned 19,000 cells to over 20,000) and by the
+south strip's routing. At that height a 5 to 1 outline would need a core
+about 820 um wide, which the one row of partitions does not fill. The miss
+stands until the bank's area falls, the top's buses narrow or the plan's
 outline changes.
 
 The gaps between partitions are narrower than a spare group and carry

@@ -20,8 +20,12 @@ export POST_CTS_TCL = $(FLB_LATE)/cts_post.tcl
 
 # Without a bound the builder and the later repair spend skew on
 # timing, and the port registers drifted 36 ps ahead of the mean arrival
-# that the port budgets follow. Every flag replaces the flow's defaults.
-export CTS_ARGS = -max_skew 25
+# that the port budgets follow. LVT buffers took the bank's insertion
+# delay from 366-380 ps to 270-286 ps at the slow corner, which the top
+# must match and which the derates scale. Every flag replaces the flow's
+# defaults.
+export CTS_ARGS = -max_skew 25 -max_slew 50 \
+                  -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
 
 # The flow drops SDC_FILE before the tree's hooks run
 export FLB_LAYOUT_SDC := $(SDC_FILE)

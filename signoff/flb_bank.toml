@@ -48,6 +48,20 @@ stage  = "layout"
 reason = "flops are swapped for scan flops after the floorplan and stitched after global placement"
 
 # --------------------------------------------------------------------
+# Structure
+# --------------------------------------------------------------------
+
+# A written binding takes valid = 1, age = 0 and its parity from the bank
+# itself (Sealane-FLB plan, sections 3.1 and 4), so those bits of mt_bind
+# are never read. mt_mask has a bit for each of 8 slots, and the bank has
+# SLOTS = 7.
+[[allow]]
+what   = "unread_input"
+names  = ["mt_bind[0]", "mt_bind[1]", "mt_bind[2]", "mt_bind[3]", "mt_bind[4]", "mt_bind[5]",
+          "mt_bind[6]", "mt_bind[7]", "mt_bind[15]", "mt_mask[7]"]
+reason = "the bank sets valid, age and parity of every binding it writes, and slot 7 does not exist at SLOTS = 7"
+
+# --------------------------------------------------------------------
 # Memories
 # --------------------------------------------------------------------
 

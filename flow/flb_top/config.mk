@@ -27,24 +27,38 @@ export ADDITIONAL_GDS  = $(FLB_BUILD)/flb_bank/final/flb_bank.gds $(FLB_BUILD)/f
 # Floorplan
 # ----------------------------------------------------------------
 
-# Four banks and the load unit in one row between two strips of
-# 70 rows, with 20 sites between partitions and 40 sites spare, since
-# each partition is moved onto the routing tracks, which shifts it east
-export DIE_AREA  = 0 0 644.436 148.23
-export CORE_AREA = 0.54 0.54 643.896 147.69
+# Four banks and the load unit in one row between a north strip of 70
+# rows for the key unit and a south strip of 130 rows for the rest of
+# the top, with 20 sites between partitions and 40 sites spare, since
+# each partition is moved onto the routing tracks, which shifts it east.
+# With two strips of 70 rows the south strip held 60% of cells under the
+# east-west buses of the partitions and did not route.
+export DIE_AREA  = 0 0 644.436 164.43
+export CORE_AREA = 0.54 0.54 643.896 163.89
 
-export FLB_STRIP_HEIGHT  = 18.90
+export FLB_NORTH_STRIP = 18.90
+export FLB_SOUTH_STRIP = 35.10
 export FLB_PARTITION_GAP = 1.08
+export FLB_WEST_COLUMN   = 0
 
 export MACRO_PLACEMENT_TCL = $(FLB_SCRIPTS)/macro_place_top.tcl
 export IO_CONSTRAINTS      = $(FLB_FLOW_DIR)/flb_top/pins.tcl
+# The descriptor pins spread over 600 um, so the key unit's hash spreads
+# along the north strip instead of crowding its centre
+export FLB_NORTH_PIN_SPAN  = 600
 export PDN_TCL             = $(FLB_SCRIPTS)/pdn_top.tcl
 
 # ----------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------
 
-export PLACE_DENSITY = 0.40
+# The south strip holds all but the key unit, at about 35%
+export PLACE_DENSITY = 0.45
+
+# Registers of these modules and their input logic are fenced into the
+# north strip
+export FLB_NORTH_MODULES = u_admit u_key u_rst_core
+export POST_GLOBAL_PLACE_TCL = $(FLB_SCRIPTS)/post_global_place_top.tcl
 
 # Ring flops form chain 4 and never share a chain with core flops
 export FLB_SCAN_DOMAINS = clk:0,1,2,3 ring_clk:4
@@ -56,3 +70,10 @@ export FLB_ASYNC_PORTS  = rst_n ring_rst_n
 
 # M7 is vertical, so east-west top-level wires stay in the strips
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(FLB_FLOW_DIR)/flb_top/grt_pre.tcl
+
+# The partitions' abstracts cover their pins, and the gcells at their
+# north edges have no capacity, so 100 to 200 tracks of overflow stay
+# there whatever the strips hold. The route is accepted with that
+# overflow and judged by detailed routing's violations.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion

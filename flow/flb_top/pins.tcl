@@ -14,7 +14,7 @@ proc ::flb_span {centre width} {
 }
 
 # Queue manager on the north edge
-set_io_pin_constraint -region top:[flb_span $centre 150] -pin_names [flb_ports desc_* clk rst_n]
+set_io_pin_constraint -region top:[flb_span $centre $::env(FLB_NORTH_PIN_SPAN)] -pin_names [flb_ports desc_* clk rst_n]
 
 # Tool MACs on the south edge
 set_io_pin_constraint -region bottom:[flb_span $centre 300] -pin_names [flb_ports dec_* link_up*]

@@ -110,6 +110,15 @@ set ::clock_tree_built 1
 read_sdc $::env(FLB_LAYOUT_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# scan_en is held by case analysis in both modes, so repair saw no slew
+# on its tree, and sign-off found 0.358 ns at the scan flops' SE pins
+# against 0.32. Its tree is repaired with the hold released, which the
+# constraints then set again.
+unset_case_analysis [get_ports scan_en]
+repair_design
+read_sdc $::env(FLB_LAYOUT_SDC)
+estimate_parasitics -placement
 report_clock_skew
 repair_timing_helper
 detailed_placement

@@ -29,9 +29,10 @@ if {[llength $banks] != 4 || [llength $loads] != 1} {
 }
 set row [concat [lrange $banks 0 1] $loads [lrange $banks 2 3]]
 
-set strip [expr {round($::env(FLB_STRIP_HEIGHT) * $dbu)}]
+set strip       [expr {round($::env(FLB_SOUTH_STRIP) * $dbu)}]
+set north_strip [expr {round($::env(FLB_NORTH_STRIP) * $dbu)}]
 set gap   [expr {round($::env(FLB_PARTITION_GAP) * $dbu)}]
-set x [$core xMin]
+set x [expr {[$core xMin] + round($::env(FLB_WEST_COLUMN) * $dbu)}]
 set y [expr {[$core yMin] + $strip}]
 foreach inst $row {
   place_macro -macro_name [$inst getName] -orientation R0 \
@@ -51,16 +52,16 @@ if {$x - $gap > [$core xMax]} {
   utl::error FLW 951 "partition row needs [expr {($x - $gap - [$core xMin]) / double($dbu)}] um"
 }
 set row_top [expr {$y + [[[lindex $row 0] getMaster] getHeight]}]
-if {$row_top + $strip > [$core yMax]} {
-  utl::error FLW 952 "north strip is lower than $::env(FLB_STRIP_HEIGHT) um"
+if {$row_top + $north_strip > [$core yMax]} {
+  utl::error FLW 952 "north strip is lower than $::env(FLB_NORTH_STRIP) um"
 }
 
 # ----------------------------------------------------------------
 # Event SRAM in the south strip
 # ----------------------------------------------------------------
 
-# The SRAM is 28 um tall in R0 and the strip is lower, so it lies on
-# its side (R270) with its pins facing north into the strip's logic.
+# The SRAM lies on its side (R270) with its pins facing north into the
+# strip's logic.
 # It stands near the west end, beside the ring station.
 set event_srams [flb_instances_of $block fakeregfile_64x64]
 if {[llength $event_srams] != 1} {
@@ -75,3 +76,9 @@ set box [$event_sram getBBox]
 if {[$box yMax] > [$core yMin] + $strip} {
   utl::error FLW 954 "event SRAM reaches above the south strip"
 }
+
+# ----------------------------------------------------------------
+# Strip fences
+# ----------------------------------------------------------------
+
+source [file join [file dirname [info script]] strip_fences.tcl]

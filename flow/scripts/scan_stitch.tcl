@@ -338,11 +338,28 @@ foreach domain $domains {
       }
     }
 
-    # The scan output is tied low in the RTL. Its tie cell goes too
-    # when nothing else hangs on it.
+    # The scan output is tied low in the RTL. When the placer has put a
+    # buffer on the port, the chain takes the buffer's input and the port
+    # keeps its buffer; otherwise the port moves to the chain. The tie
+    # cell goes too when nothing else hangs on it.
     set out_net [$scan_out getNet]
-    $scan_out disconnect
-    $scan_out connect $net
+    set port_buffer NULL
+    foreach iterm [$out_net getITerms] {
+      if {[$iterm isOutputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+        set port_buffer [$iterm getInst]
+      }
+    }
+    if {$port_buffer ne "NULL"} {
+      foreach iterm [$port_buffer getITerms] {
+        if {[$iterm isInputSignal]} {
+          set out_net [$iterm getNet]
+          flb_connect $iterm $net
+        }
+      }
+    } else {
+      $scan_out disconnect
+      $scan_out connect $net
+    }
     set loads 0
     set ties {}
     foreach iterm [$out_net getITerms] {
@@ -357,6 +374,10 @@ foreach domain $domains {
         odb::dbInst_destroy $tie
       }
       odb::dbNet_destroy $out_net
+    } elseif {[$out_net getName] eq [$scan_out getName]} {
+      # A tie net that other constants share keeps the port's name, and a
+      # DEF reader then joins it to the port again, so it is renamed.
+      $out_net rename "scan${chain}_tie"
     }
     utl::info FLW 931 "chain $chain on $clock: [llength $elements] elements, [[lindex $elements 0] getName] to [[lindex $elements end] getName]"
   }
