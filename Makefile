@@ -93,7 +93,9 @@ NOT_SCRIPTS_OF_flb_bank := $(TOP_SCRIPTS)
 NOT_SCRIPTS_OF_flb_load := $(TOP_SCRIPTS)
 NOT_SCRIPTS_OF_flb_top  := $(PARTITION_SCRIPTS)
 
-FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The stock flow is not safe under parallel make, so it runs serially even
+# when levels are built side by side.
+FLOW_MAKE = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) FLB_ROOT=$(CURDIR) FLB_BUILD=$(abspath $(BUILD)) \
     SYNTH_NETLIST_FILES=$(abspath $(BUILD)/$*/synth.v) SDC_FILE=$(FLOW_SDC) \
     OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(THREADS)
