@@ -55,9 +55,12 @@ export PDN_TCL             = $(FLB_SCRIPTS)/pdn_top.tcl
 # The south strip holds all but the key unit, at about 35%
 export PLACE_DENSITY = 0.45
 
-# Registers of these modules and their input logic are fenced into the
-# north strip
-export FLB_NORTH_MODULES = u_admit u_key u_rst_core
+# Fences for global placement: the key unit in the north strip, and the
+# table control in the middle of the south strip, where every bank's
+# results reach it in one cycle and where the insert controller and hit
+# merge stay together
+export FLB_FENCES = north_strip:north:0:644:u_admit,u_key,u_rst_core \
+                    table_control:south:150:490:u_tctl
 export POST_GLOBAL_PLACE_TCL = $(FLB_SCRIPTS)/post_global_place_top.tcl
 
 # Ring flops form chain 4 and never share a chain with core flops
@@ -77,3 +80,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLB_FLOW_DIR)/flb_top/grt_pre.tcl
 # there whatever the strips hold. The route is accepted with that
 # overflow and judged by detailed routing's violations.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+
+# Detailed routing of the top stops after 24 iterations, and what it has
+# not cleared by then stands in the DRC count of its run.
+export DETAILED_ROUTE_END_ITERATION = 24

@@ -60,15 +60,16 @@ if {$row_top + $north_strip > [$core yMax]} {
 # Event SRAM in the south strip
 # ----------------------------------------------------------------
 
-# The SRAM lies on its side (R270) with its pins facing north into the
-# strip's logic.
-# It stands near the west end, beside the ring station.
+# The SRAM stands upright and mirrored (MY), so its M4 pins face east
+# into the strip's logic near the west end, beside the ring station. On
+# its side (R270) the pins ran across M4's direction, and detailed
+# routing left 400 M4 spacing violations at them.
 set event_srams [flb_instances_of $block fakeregfile_64x64]
 if {[llength $event_srams] != 1} {
   utl::error FLW 953 "expected one event SRAM, found [llength $event_srams]"
 }
 set event_sram [lindex $event_srams 0]
-place_macro -macro_name [$event_sram getName] -orientation R270 \
+place_macro -macro_name [$event_sram getName] -orientation MY \
   -location [list [expr {[$core xMin] / double($dbu) + 21.6}] [expr {[$core yMin] / double($dbu)}]]
 $event_sram setPlacementStatus FIRM
 

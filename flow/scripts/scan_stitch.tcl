@@ -208,6 +208,43 @@ proc ::flb_output_of {inst} {
   return NULL
 }
 
+# Top order: between two partitions the chain takes the north strip's
+# flops west to east, then the south strip's, then the next partition,
+# whose scan pins face south. Sorted by x alone, the chain crossed the
+# partitions on M7 at almost every flop, and detailed routing left 1,364
+# M7 shorts among those crossings.
+proc ::flb_strip_order {flops partitions} {
+  set core_middle [expr {([[[ord::get_db_block] getCoreArea] yMin] + [[[ord::get_db_block] getCoreArea] yMax]) / 2}]
+  set result {}
+  set rest $flops
+  foreach partition [concat [flb_by_x $partitions] [list {}]] {
+    set before {}
+    set after {}
+    foreach inst $rest {
+      if {$partition eq {} || [lindex [flb_center $inst] 0] < [lindex [flb_center $partition] 0]} {
+        lappend before $inst
+      } else {
+        lappend after $inst
+      }
+    }
+    set north {}
+    set south {}
+    foreach inst [flb_by_x $before] {
+      if {[lindex [flb_center $inst] 1] > $core_middle} {
+        lappend north $inst
+      } else {
+        lappend south $inst
+      }
+    }
+    set result [concat $result $north $south]
+    if {$partition ne {}} {
+      lappend result $partition
+    }
+    set rest $after
+  }
+  return $result
+}
+
 # Flop of a list nearest a port's pin
 proc ::flb_nearest {insts bterm} {
   set box [$bterm getBBox]
@@ -288,7 +325,7 @@ foreach domain $domains {
       for {set i $k} {$i < [llength $flops]} {incr i $count} {
         lappend slice [lindex $flops $i]
       }
-      set elements [flb_by_x [concat $slice $clock_partitions]]
+      set elements [flb_strip_order $slice $clock_partitions]
     } else {
       set first [expr {$k * [llength $flops] / $count}]
       set last  [expr {($k + 1) * [llength $flops] / $count - 1}]
