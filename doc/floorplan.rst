@@ -192,16 +192,18 @@ The gaps between partitions are narrower than a spare group and carry
 top-level wires only. A hard placement blockage over each gap keeps them free
 of cells.
 
-The event SRAM (``fakeregfile_64x64``, 8.36 x 28.0 um) is taller than a strip
-in R0. It is placed R270 at the south edge of the south strip, 21.6 um from
-the west core edge, with its pins facing north into the strip.
+The event SRAM (``fakeregfile_64x64``, 8.36 x 28.0 um) stands upright and
+mirrored (MY) at the south edge of the south strip, 21.6 um from the west
+core edge, with its pins facing east into the strip. Placed on its side
+(R270), its M4 pins ran across M4's direction and left 400 spacing faults
+after detailed routing.
 
 The top's pins are placed as given in the following table.
 
 ========================================================  =======  ==================
 Ports                                                     Edge     Span
 ========================================================  =======  ==================
-``desc_*``, ``clk``, ``rst_n``                            north    middle 150 um
+``desc_*``, ``clk``, ``rst_n``                            north    middle 600 um
 ``dec_*``, ``link_up``                                    south    middle 300 um
 ``ring_in_*``, ``ring_id``, ``ring_clk``, ``ring_rst_n``   west     whole edge
 ``irq``, ``scan_in``, ``scan_en``                         west     whole edge
@@ -226,9 +228,8 @@ run over them and connect to their M4 supply pins.
 The top has the same grid in its strips and adds M7 straps (0.544 um,
 8.64 um pitch) over the whole outline, which connect to the M6 pins of every
 partition. The M6 to M7 vias use a cut pitch of 0.34 x 0.08 um, because the
-default via arrays break the V6 spacing rule. The event SRAM on its side has
-its M4 supply pins running north-south, so they are connected from the M6
-straps.
+default via arrays break the V6 spacing rule. The event SRAM's M4 supply
+pins run east-west and are connected from the M5 straps, as in the banks.
 
 6 Scan
 ------

@@ -58,8 +58,8 @@ define_pdn_grid -name partitions -voltage_domains CORE -macro \
 add_pdn_stripe -grid partitions -layer M7 -width 0.544 -spacing 0.192 -pitch 8.64 -offset 1.0
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
 
-# On its side the event SRAM's M4 supply pins run north-south, along
-# the M5 straps, so they are reached from the M6 straps instead.
+# The event SRAM stands upright, so its M4 supply pins run east-west
+# and are reached from the M5 straps, as in the banks.
 define_pdn_grid -name event_sram -voltage_domains CORE -macro \
   -cells [lsort -unique $sram_masters] -halo {0.54 0.54 0.54 0.54}
-add_pdn_connect -grid event_sram -layers {M4 M6}
+add_pdn_connect -grid event_sram -layers {M4 M5}
