@@ -185,13 +185,25 @@ $(BUILD)/%/route.odb: $(BUILD)/%/route.hash
 $(BUILD)/%/final.hash: $(BUILD)/%/route.odb $$(FINAL_GDS_OF_$$*) FORCE
 	$(call content_hash,$< $(LATE_INPUTS) $(FINAL_GDS_OF_$*),final)
 
+# The flow's final report stops when its extraction finds shorts, after
+# the final database, DEF and netlist are written. The GDS is then
+# streamed all the same, so that sign-off, which extracts for itself,
+# judges the layout and its faults; the stop is kept in final/faults.txt
+# and the flow's SPEF is missing.
 $(BUILD)/%/final/written: $(BUILD)/%/final.hash
-	rm -f $(FLOW_RESULT)/6_*
-	$(FLOW_MAKE_ON) finish > $(BUILD)/$*/final.log 2>&1 || { tail -30 $(BUILD)/$*/final.log; exit 1; }
-	$(FLOW_MAKE_ON) gds >> $(BUILD)/$*/final.log 2>&1 || { tail -30 $(BUILD)/$*/final.log; exit 1; }
+	rm -f $(FLOW_RESULT)/6_* $(@D)/*
 	mkdir -p $(@D) $(BUILD)/$*/synth
+	if $(FLOW_MAKE_ON) finish > $(BUILD)/$*/final.log 2>&1; then \
+	    $(FLOW_MAKE_ON) gds >> $(BUILD)/$*/final.log 2>&1 || { tail -30 $(BUILD)/$*/final.log; exit 1; }; \
+	else \
+	    grep -E '^\[ERROR' $(BUILD)/$*/final.log | tee $(@D)/faults.txt; \
+	    echo "$*: the flow's final report stopped; GDS streamed for sign-off to judge"; \
+	    test -s $(FLOW_RESULT)/6_final.def || { tail -30 $(BUILD)/$*/final.log; exit 1; }; \
+	    $(FLOW_MAKE_ON) do-gds >> $(BUILD)/$*/final.log 2>&1 || { tail -30 $(BUILD)/$*/final.log; exit 1; }; \
+	fi
 	cp $(BUILD)/$*/synth.v $(BUILD)/$*/synth/$*.v
-	for ext in def gds v spef odb; do cp $(FLOW_RESULT)/6_final.$$ext $(@D)/$*.$$ext; done
+	for ext in def gds v odb; do cp $(FLOW_RESULT)/6_final.$$ext $(@D)/$*.$$ext; done
+	if [ -s $(FLOW_RESULT)/6_final.spef ]; then cp $(FLOW_RESULT)/6_final.spef $(@D)/$*.spef; fi
 	cp $(FLOW_WORK)/results/asap7/$*/base/scan_chains.txt $(@D)/scan_chains.txt
 	touch $@
 
@@ -250,12 +262,19 @@ extra_libs_flb_top = $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views/$(lev
 # Pictures
 # --------------------------------------------------------------------
 
-.PHONY: $(addprefix picture-,$(LEVELS))
+.PHONY: $(addprefix picture-,$(LEVELS)) $(addprefix picture-routed-,$(LEVELS))
 $(addprefix picture-,$(LEVELS)): picture-%: $(BUILD)/%/place.png
 
 PICTURE_LEFS_flb_bank := $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
 PICTURE_LEFS_flb_top  := $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef \
                          $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views/$(level).lef)
+
+# The routed picture reads the partitions' routed abstracts at the top
+$(addprefix picture-routed-,$(LEVELS)): picture-routed-%: $(BUILD)/%/final/written scripts/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen FLB_ROUTED=1 FLB_DEF=$(BUILD)/$*/final/$*.def FLB_PNG=$(BUILD)/$*/final.png \
+	    FLB_LEFS="$(PICTURE_LEFS_$*)" openroad -no_splash -threads 1 -exit scripts/layout_picture.tcl \
+	    > $(BUILD)/$*/picture_routed.log 2>&1 || { tail -20 $(BUILD)/$*/picture_routed.log; exit 1; }
+	@ls -l $(BUILD)/$*/final.png
 
 $(BUILD)/%/place.png: $(BUILD)/%/place.def scripts/layout_picture.tcl
 	QT_QPA_PLATFORM=offscreen FLB_DEF=$< FLB_PNG=$@ FLB_LEFS="$(PICTURE_LEFS_$*)" \
@@ -387,9 +406,15 @@ SIGNOFF_LEVELS := flb_bank flb_load flb_top
 SIGNOFF_JOBS   ?= 4
 OWN_CHECKS     := routed-targets scan-shift flat-timing xcheck coverage
 
-signoff: $(addprefix final-,$(SIGNOFF_LEVELS)) views
+signoff:
 	@rm -f $(BUILD)/signoff.summary; failed=0; \
 	for level in $(SIGNOFF_LEVELS); do \
+	    targets="final-$$level"; [ $$level = flb_top ] || targets="$$targets views-$$level"; \
+	    if $(MAKE) --no-print-directory $$targets; then \
+	        echo "layout $$level: pass" >> $(BUILD)/signoff.summary; \
+	    else \
+	        echo "layout $$level: FAIL" >> $(BUILD)/signoff.summary; failed=1; \
+	    fi; \
 	    if signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS); then status=pass; else status=FAIL; failed=1; fi; \
 	    echo "signoff $$level: $$status" >> $(BUILD)/signoff.summary; \
 	done; \

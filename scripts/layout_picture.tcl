@@ -41,6 +41,16 @@ proc flb_draw {} {
   gui::set_heatmap Placement rebuild
 
   gui::set_display_controls "Nets/*" visible false
+
+  # A routed layout also shows its signal and clock wires on M2 to M7
+  if {[info exists ::env(FLB_ROUTED)] && $::env(FLB_ROUTED)} {
+    gui::set_display_controls "Heat Maps/Placement Density" visible false
+    foreach layer {M2 M3 M4 M5 M6 M7} {
+      gui::set_display_controls "Layers/$layer" visible true
+    }
+    gui::set_display_controls "Nets/Signal" visible true
+    gui::set_display_controls "Nets/Clock" visible true
+  }
   gui::set_display_controls "Nets/Power" visible false
   gui::set_display_controls "Nets/Ground" visible false
   gui::set_display_controls "Shape Types/*" visible true
