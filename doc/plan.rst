@@ -374,7 +374,7 @@ strips, with its ports on its south edge. The partitions stand with gaps of at
 most 12 um, and no channel between two macros or partitions is wider than 12 um.
 
 The north strip holds the admission logic and the key unit under the descriptor
-pins, which spread over the middle 150 um of the north edge, and carries the
+pins, which spread over the middle 600 um of the north edge, and carries the
 lookup broadcast. The south strip holds the hit merge, tracker, filter, insert
 controller, decision stage, event SRAM, registers and ring station above the
 decision and link-status pins. It carries the bank results, the shared command
@@ -615,4 +615,37 @@ Destination row reserved while a COPY     the bank chooses the slot, which the
 is open                                   reservations could not name
 Entry freed 1 cycle after its reply       gives the drain of rule 4 of the
                                           reviewed plan a fixed length
+South strip 35.10 um, north strip         the south strip carries every bus
+18.90 um                                  of the partitions and all the
+                                          table control, and did not route
+                                          at 19 um
+Top clock tree built by the tree          the builder balances the top's
+builder, without a hand-placed trunk      registers against the partitions'
+                                          insertion delay from their views;
+                                          a trunk was not built
 ========================================  ====================================
+
+15 RTL freeze and routed outlines
+---------------------------------
+
+The RTL is frozen at commit 0aa8a90. From then on a change to the RTL is an
+ECO under the rules of the requirements, with its patch in ``eco/``.
+
+The outline of each level after routing is listed in the following table.
+Utilization is measured on the routed and filled layout as defined in section
+5.1 (standard cells, taps and spares over core area less macro area, fill
+left out), by the project's floorplan check.
+
+===========  ===================  ===================  ===========  ==========
+Level        Die (um)             Core (um)            Utilization  Target
+===========  ===================  ===================  ===========  ==========
+flb_bank     144.180 x 109.350    143.100 x 108.270    56.4%        52%
+flb_load     60.156 x 109.350     59.076 x 108.270     59.1%        57%
+flb_top      644.436 x 164.430    643.356 x 163.350    TOP_UTIL     none
+===========  ===================  ===================  ===========  ==========
+
+The clock trees, hold padding and repair after placement added 4.5 points
+to the bank and 2.0 points to the load unit, so both now lie above their
+targets' 2-point band, which the floorplan check applies to the placed
+design. The top's outline is 3.92 to 1, against about 5 to 1 (Sealane-FLB
+floorplan, section 4).

@@ -14,10 +14,14 @@ Sealane-FLB run book
 Every layout run that decided something is listed below, failed ones too.
 Slacks are the worst setup slack at the SS corner (0.63 V, 100 C) and the
 worst hold slack at the FF corner, with 5% OCV, 35 ps setup and 8 ps hold
-uncertainty, placement parasitics and ideal clocks. No run has reached clock
-tree synthesis or global routing yet, so overflow and DRC counts do not exist.
-Area is the placed standard-cell utilization as the project's floorplan check
-measures it (standard cells, taps and spares over core area less macro area).
+uncertainty. Runs P1 to P14 use placement parasitics and ideal clocks. Runs C
+and G give the flow's own figures after its repair at that stage, with the
+clock tree built and global-route estimates, and its 10 ps setup and 8 ps
+hold margins. Runs R and S are the sign-off command's, on extracted
+parasitics. Overflow is global routing's, in tracks, and DRC the detailed
+router's count. Area is the standard-cell utilization as the project's
+floorplan check measures it (standard cells, taps and spares over core area
+less macro area), or a note.
 
 =====  ========  ========  ==========================  =========  ========  ========  ========  =====  ==============================
 Run    Level     RTL       Stage reached               WNS (ps)   TNS (ns)  Hold      Overflow  DRC    Area
@@ -36,7 +40,23 @@ P11    flb_top   7e29323   placement with repair       -50.7      -0.285    +2.0
 P12    flb_bank  b8bddc7   placement with repair       +25.0      0.0       +0.6      not run   n/a    51.9%, 144.2 x 109.4 um, SLOTS 7
 P13    flb_load  b8bddc7   placement with repair       +47.9      0.0       +2.7      not run   n/a    57.1%, 60.2 x 109.4 um
 P14    flb_top   b8bddc7   placement with repair       +26.9      0.0       +1.9      not run   n/a    642.3 x 148.2 um (4.33:1)
-=====  ========  ========  ==========================  =========  ========  ========  ========  =====  ==============================
+=====  ========  ========  ==========================  =========  ========  ========  ========  C1     flb_bank  b8bddc7   clock tree, no skew bound   -57.1      -1.242    +1.2      not run   n/a    1,650 + 899 hold buffers
+C2     flb_bank  b8bddc7   clock tree, max skew 25     -58.5      not kept  -1.3      not run   n/a    latency 244 to 267 ps
+C3     flb_load  b8bddc7   routed, 15% share           -11.4      not kept  +0.9      none      0      latency 139 to 142 ps
+C3b    flb_bank  b8bddc7   global route, failed        n/a        n/a       n/a       n/a       n/a    DRT-0073, SRAM pins off track
+C4     flb_load  b8bddc7   routed, 20% share           +16.6      0.0       +8.5      none      0      sign-off slack group
+C5     flb_bank  0aa8a90   global route, 20% share     +8.5       0.0       -15.4     0         n/a    lk_sig_q[55] hold at FF
+C6     flb_bank  0aa8a90   routed, 25% share           +28.9      0.0       +8.0      0         1      M4 spacing at an SRAM pin
+C6     flb_load  0aa8a90   routed, 25% share           +42.7      0.0       +9.6      0         0
+G1     flb_top   0aa8a90   global route, failed        -50.3      not kept  not kept  288,577   n/a    2.17 m of wire
+G2     flb_top   0aa8a90   global route, failed        -84.6      not kept  +8.1      188,972   n/a    fence kept
+G3     flb_top   0aa8a90   global route, failed        +42.4      not kept  +8.3      69,414    n/a    strips 10.8 / 32.4 um
+G8     flb_top   0aa8a90   global route, failed        -54.1      not kept  +8.1      5,499     n/a    reserve 15%
+G12    flb_top   0aa8a90   global route                -107.6     -2.329    +9.4      168       n/a    644.4 x 164.4 um
+G12    flb_top   0aa8a90   detailed route, stopped     n/a        n/a       n/a       168       1156   at iteration 10
+G14    flb_top   0aa8a90   global route                +43.5      0.0       +13.7     970       n/a    table control fenced
+G14    flb_top   0aa8a90   detailed route, stopped     n/a        n/a       n/a       970       18090  at iteration 4
+=====  ==============================
 
 P1 to P5 were run before the stage scripts kept every report, so some of their
 figures were not kept. P3 was a trial with the core height set on the command
@@ -54,3 +74,6 @@ The runs that changed the design have a record of their own:
 * ``placed_timing.rst``: P1 and P4 to P14, placed timing of every level.
 * ``all_miss.rst``: the testbench run that found the tracker filling under
   all-miss traffic.
+* ``clock_tree.rst``: C1 to C6, the partitions' clock trees.
+* ``port_share.rst``: C1 to C6, the partitions' port share after the tree.
+* ``top_routing.rst``: G1 to G15, the top's strips, fences and routing.
