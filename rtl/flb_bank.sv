@@ -1027,8 +1027,19 @@ module flb_bank
 
   assign access = {access_lookup, access_wb, access_head_fill, access_sweep_fill, init_write};
 
+  // The checks start once the synchronized reset has been seen low: from a
+  // random or all-ones start it reads high for the first two edges, while the
+  // state it would clear is still arbitrary. Simulation alone reads this flag.
+  bit checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (!reset_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_n && checks_on) begin
       assert ((access & (access - 1'b1)) == '0);
       assert (!(alloc && |(victim & hold)));
       assert (!(ed_valid && (ed_entry & (ed_entry - 1'b1)) != '0));

@@ -128,8 +128,19 @@ module flb_dpipe
   // Checks
   // ----------------------------------------------------------------
 
+  // The checks start once the synchronized reset has been seen low: from a
+  // random or all-ones start it reads high for the first two edges, while the
+  // state it would clear is still arbitrary. Simulation alone reads this flag.
+  bit checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_on) begin
       assert (!(last_valid && last_src == SRC_PICK) || (pick_done && pick_rid == last_entry && !pick_none));
       assert (!(pick_done && !(last_valid && last_src == SRC_PICK)));
       assert (!(last_valid && last_src == SRC_ENTRY)

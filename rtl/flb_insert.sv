@@ -758,8 +758,19 @@ module flb_insert
   // Checks
   // ----------------------------------------------------------------
 
+  // The checks start once the synchronized reset has been seen low: from a
+  // random or all-ones start it reads high for the first two edges, while the
+  // state it would clear is still arbitrary. Simulation alone reads this flag.
+  bit checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_on) begin
       for (int b = 0; b < BANKS; b++) begin
         assert (in_flight[b] <= 3'(OUT_LIMIT));
         assert (!(done_valid[b] && outstanding[b] == 3'd0));

@@ -603,8 +603,19 @@ module flb_merge
   // Checks
   // ----------------------------------------------------------------
 
+  // The checks start once the synchronized reset has been seen low: from a
+  // random or all-ones start it reads high for the first two edges, while the
+  // state it would clear is still arbitrary. Simulation alone reads this flag.
+  bit checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n && d7_valid) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_on && d7_valid) begin
       assert ((t_hit & (t_hit - 1'b1)) == '0);
       assert (!t_any || t_port == trk_port[t_id]);
       for (int e = 0; e < TRK; e++) begin

@@ -183,8 +183,19 @@ module flb_outbuf
   // Checks
   // ----------------------------------------------------------------
 
+  // The checks start once the synchronized reset has been seen low: from a
+  // random or all-ones start it reads high for the first two edges, while the
+  // state it would clear is still arbitrary. Simulation alone reads this flag.
+  bit checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_on) begin
       assert (!(push && store_count == STORE_FULL));
       assert (!(skid_valid && !head_valid));
       assert (owed <= 5'(OB_DEPTH));

@@ -324,8 +324,19 @@ module flb_rowbuf
   // Checks
   // ----------------------------------------------------------------
 
+  // The checks start once the synchronized reset has been seen low: from a
+  // random or all-ones start it reads high for the first two edges, while the
+  // state it would clear is still arbitrary. Simulation alone reads this flag.
+  bit checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_on) begin
       for (int i = 0; i < RB_DEPTH; i++) begin
         for (int j = i + 1; j < RB_DEPTH; j++) begin
           assert (!(valid[i] && valid[j] && tag[i] == tag[j]));

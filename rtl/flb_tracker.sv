@@ -388,8 +388,19 @@ module flb_tracker
   // Checks
   // ----------------------------------------------------------------
 
+  // The checks start once the synchronized reset has been seen low: from a
+  // random or all-ones start it reads high for the first two edges, while the
+  // state it would clear is still arbitrary. Simulation alone reads this flag.
+  bit checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_on) begin
       assert (!al_valid || al_ok);
       assert (!mv_alloc || mv_free);
       assert (!(al_valid && mv_alloc && al_index == mv_index));

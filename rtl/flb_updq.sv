@@ -83,8 +83,19 @@ module flb_updq (
   // Checks
   // ----------------------------------------------------------------
 
+  // The checks start once the synchronized reset has been seen low: from a
+  // random or all-ones start it reads high for the first two edges, while the
+  // state it would clear is still arbitrary. Simulation alone reads this flag.
+  bit checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_on) begin
       assert (32'(count) + 32'(push_u13) + 32'(push_u8) - 32'(take_queue) <= DEPTH);
     end
   end
