@@ -114,9 +114,11 @@ estimate_parasitics -placement
 # scan_en is held by case analysis in both modes, so repair saw no slew
 # on its tree, and sign-off found 0.358 ns at the scan flops' SE pins
 # against 0.32. Its tree is repaired with the hold released, which the
-# constraints then set again.
+# constraints then set again. Routed wires added about a tenth to that
+# tree's slew (0.347 ns at sign-off after repair to the limit), so the
+# repair keeps a fifth in hand.
 unset_case_analysis [get_ports scan_en]
-repair_design
+repair_design -slew_margin 20
 read_sdc $::env(FLB_LAYOUT_SDC)
 estimate_parasitics -placement
 report_clock_skew

@@ -394,8 +394,22 @@ foreach domain $domains {
         }
       }
     } else {
+      # Without one, the last flop's output would reach the port beside its
+      # logic loads, which sign-off's port-buffer check fails (scan_out[3]
+      # of the bank): a buffer is put in at the port.
+      set buffer_master [[$block getDb] findMaster BUFx2_ASAP7_75t_R]
+      set buffer [odb::dbInst_create $block $buffer_master "scan${chain}_port_buffer"]
+      set port_net [odb::dbNet_create $block "scan${chain}_port"]
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $port_net
       $scan_out disconnect
-      $scan_out connect $net
+      $scan_out connect $port_net
+      set box [$scan_out getBBox]
+      set core [$block getCoreArea]
+      set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [$buffer_master getWidth])}]
+      set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [$buffer_master getHeight])}]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
     }
     set loads 0
     set ties {}
