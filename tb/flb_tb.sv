@@ -177,6 +177,9 @@ module flb_tb;
 
   bit     core_gate;
   bit     xcheck_armed;
+  // No output is judged before the power-on resets have acted: the design may
+  // start from any state, and its reset synchronizers take two edges.
+  bit     judged;
   bit     least_check;
   int     phase_expect;
   bit     stall_seen;
@@ -298,8 +301,8 @@ module flb_tb;
       fail($sformatf("control output unknown: desc_ready %b dec_valid %b", desc_ready, dec_valid));
 
     // Reset and run gate
-    if (core_gate && desc_ready) fail("desc_ready high before initialization and RUN");
-    if (core_gate && dec_valid) fail("dec_valid high during or after core reset before RUN");
+    if (judged && core_gate && desc_ready) fail("desc_ready high before initialization and RUN");
+    if (judged && core_gate && dec_valid) fail("dec_valid high during or after core reset before RUN");
 
     if (trace_output && (dec_valid || desc_valid))
       $display("TRACE cycle %0d desc %b/%b dec %b/%b tag %h owed %0d", cycle, desc_valid, desc_ready, dec_valid,
@@ -438,10 +441,10 @@ module flb_tb;
     ring_cycle <= ring_cycle + 1;
     if (ring_xcheck_armed && ($isunknown(ring_out_valid) || $isunknown(irq)))
       fail($sformatf("control output unknown: ring_out_valid %b irq %b", ring_out_valid, irq));
-    if (ring_quiet && ring_out_valid) fail($sformatf("ring frame %h sent during ring reset", ring_out_data));
-    if (ring_quiet && irq) fail("irq high during ring reset");
-    if (!ring_quiet && !irq_en_settling && !irq_en_model && irq === 1'b1) fail("irq high with IRQ_EN clear");
-    if (ring_out_valid && !ring_quiet) begin
+    if (judged && ring_quiet && ring_out_valid) fail($sformatf("ring frame %h sent during ring reset", ring_out_data));
+    if (judged && ring_quiet && irq) fail("irq high during ring reset");
+    if (judged && !ring_quiet && !irq_en_settling && !irq_en_model && irq === 1'b1) fail("irq high with IRQ_EN clear");
+    if (judged && ring_out_valid && !ring_quiet) begin
       ring_frame_t f;
       f.frame = ring_out_data;
       f.at = ring_cycle;
@@ -668,6 +671,7 @@ module flb_tb;
     repeat (8) @(posedge ring_clk);
     xcheck_armed = 1;
     ring_xcheck_armed = 1;
+    judged = 1;
     ring_quiet = 1;
     repeat (2) @(negedge ring_clk);
     ring_rst_n <= 1;
@@ -2640,6 +2644,7 @@ module flb_tb;
     ring_side_latency = 0;
     xcheck_armed = 0;
     ring_xcheck_armed = 0;
+    judged = 0;
     stall_seen = 0;
     latency_samples = 0;
     last_stall = -1000;
