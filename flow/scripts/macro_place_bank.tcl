@@ -84,6 +84,12 @@ if {$last_edge > [$core xMax]} {
 # Placement, every SRAM R0 with its pins on the west edge
 # ----------------------------------------------------------------
 
+# Stacked SRAMs stand a row apart. Abutted, the upper one's lowest pin
+# (rd_out[0], 0.048 um above its edge on M4) could only be reached too
+# near the lower one's obstruction, and the router left one M4 spacing
+# violation there.
+set stack_gap $row_height
+
 set column 0
 foreach stack $columns {
   set x [expr {$core_x + $channel + $column * $pitch}]
@@ -95,7 +101,7 @@ foreach stack $columns {
     lassign [$inst getLocation] x y
     puts [format "  %-40s %-18s x %8.3f y %8.3f R0" [$inst getName] \
       [[$inst getMaster] getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-    set y [expr {$y + [[$inst getMaster] getHeight]}]
+    set y [expr {$y + [[$inst getMaster] getHeight] + $stack_gap}]
   }
   incr column
 }
