@@ -16,6 +16,9 @@ EQUIV_EXE    := eqcheck
 
 export OPENROAD_EXE
 
+# Settings that the clock tree stage sources before its repairs
+export FLB_ROUTER_SETTINGS := $(abspath $(TOOLS_DIR)/router_settings.tcl)
+
 # --------------------------------------------------------------------
 # Synthesis
 # --------------------------------------------------------------------
