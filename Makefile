@@ -145,7 +145,7 @@ $(BUILD)/%/place.odb: $(BUILD)/%/place.hash
 # The stages after placement have inputs of their own (flow/route.mk and
 # flow/late/), so a change there redoes no placement. Each stage clears
 # the flow's results from itself on, since the flow judges by date.
-LATE_INPUTS = flow/route.mk $(wildcard flow/late/*) constraints/$*.func.sdc tools/tools.mk
+LATE_INPUTS = flow/route.mk $(wildcard flow/late/*) constraints/$*.func.sdc tools/tools.mk tools/router_settings.tcl
 
 .PHONY: cts grt route final $(foreach level,$(LEVELS),cts-$(level) grt-$(level) route-$(level) final-$(level))
 cts:   $(addprefix cts-,$(LEVELS))
@@ -404,6 +404,9 @@ $(addprefix early-,$(LEVELS)): early-%: $$(EARLY_INPUT_$$*)
 # flat timing reads the sign-off runs' netlists and parasitics.
 SIGNOFF_LEVELS := flb_bank flb_load flb_top
 SIGNOFF_JOBS   ?= 4
+# SIGNOFF_FLAGS=--record writes each level's main figures to runs/signoff.csv,
+# against which later runs' record check compares.
+SIGNOFF_FLAGS  ?=
 OWN_CHECKS     := routed-targets scan-shift flat-timing xcheck coverage
 
 signoff:
@@ -415,7 +418,7 @@ signoff:
 	    else \
 	        echo "layout $$level: FAIL" >> $(BUILD)/signoff.summary; failed=1; \
 	    fi; \
-	    if signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS); then status=pass; else status=FAIL; failed=1; fi; \
+	    if signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); then status=pass; else status=FAIL; failed=1; fi; \
 	    echo "signoff $$level: $$status" >> $(BUILD)/signoff.summary; \
 	done; \
 	for check in $(OWN_CHECKS); do \

@@ -68,7 +68,7 @@ proc ::flb_driver_location {net} {
   return {}
 }
 
-# Each SRAM clock pin joins the nearest leaf net of its own clock that
+# Each SRAM clock pin is driven next to the nearest leaf net of its own clock that
 # keeps the clock's polarity.
 foreach entry $::flb_sram_clock_pins {
   lassign $entry inst_name pin_name root_name
@@ -95,14 +95,55 @@ foreach entry $::flb_sram_clock_pins {
   if {$best eq "NULL"} {
     error "flb: no leaf net of $root_name for $inst_name/$pin_name"
   }
-  $iterm connect $best
-  puts [format "flb: %s/%s on %s, %.1f um from its driver" $inst_name $pin_name \
-          [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+  # The SRAM's clock pin on that leaf itself raised its slew to 73 ps at
+  # TT (limit 60) at the 16 registers of clknet_leaf_70_clk in the bank.
+  # It gets a copy of the leaf's driver instead, fed from the same net, so
+  # that it is clocked in step with the leaf's registers.
+  set driver NULL
+  foreach leaf_iterm [$best getITerms] {
+    if {[$leaf_iterm isOutputSignal]} { set driver [$leaf_iterm getInst] }
+  }
+  set parent NULL
+  set driver_input ""
+  foreach driver_iterm [$driver getITerms] {
+    if {[$driver_iterm isInputSignal] && [$driver_iterm getNet] ne "NULL"} {
+      set parent [$driver_iterm getNet]
+      set driver_input [[$driver_iterm getMTerm] getName]
+    }
+  }
+  if {$parent eq "NULL"} {
+    error "flb: the driver of [$best getName] has no input net"
+  }
+  set copy_name "sram_clkbuf_[$inst getId]"
+  set copy [odb::dbInst_create $block [$driver getMaster] $copy_name]
+  set copy_net [odb::dbNet_create $block "${copy_name}_net"]
+  $copy_net setSigType CLOCK
+  foreach copy_iterm [$copy getITerms] {
+    set copy_mterm [$copy_iterm getMTerm]
+    if {[$copy_mterm getName] eq $driver_input} {
+      $copy_iterm connect $parent
+    } elseif {[$copy_iterm isOutputSignal]} {
+      $copy_iterm connect $copy_net
+    }
+  }
+  $iterm connect $copy_net
+  set pin_box [$iterm getBBox]
+  set core [$block getCoreArea]
+  set copy_x [expr {max([$core xMin], [$pin_box xMin] - 2 * [[$copy getMaster] getWidth])}]
+  set copy_y [expr {min(max([$pin_box yMin], [$core yMin]), [$core yMax] - [[$copy getMaster] getHeight])}]
+  $copy setLocation $copy_x $copy_y
+  $copy setPlacementStatus PLACED
+  puts [format "flb: %s/%s on %s (a copy of %s on %s), %.1f um from the leaf's driver" $inst_name $pin_name \
+          [$copy_net getName] [$driver getName] [$parent getName] \
+          [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
 
 # ----------------------------------------------------------------
 # Timing repair with the tree built
 # ----------------------------------------------------------------
+
+# Repair settings of the router beyond OpenROAD's commands
+source $::env(FLB_ROUTER_SETTINGS)
 
 # The port budgets follow the tree's mean arrival, so the constraints
 # are read again once the tree stands.
@@ -119,6 +160,26 @@ estimate_parasitics -placement
 # repair keeps a fifth in hand.
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 20
+
+# Under the constraints' case analysis that tree has no timing, and the
+# later repairs sized its cells down for area: at sign-off an INVx1 drove
+# 13 of its INVx4s at 0.333 ns. Its buffers and inverters are kept as built.
+set scan_tree_cells 0
+set queue [list [[$block findBTerm scan_en] getNet]]
+while {[llength $queue] > 0} {
+  set net [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} { continue }
+    set inst [$iterm getInst]
+    if {[flb_clock_cell_kind $inst] eq "other" || [$inst isDoNotTouch]} { continue }
+    $inst setDoNotTouch 1
+    incr scan_tree_cells
+    set out [flb_output_net $inst]
+    if {$out ne "NULL"} { lappend queue $out }
+  }
+}
+puts "flb: $scan_tree_cells buffers and inverters of the scan_en tree kept as built"
 read_sdc $::env(FLB_LAYOUT_SDC)
 estimate_parasitics -placement
 report_clock_skew
