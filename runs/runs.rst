@@ -40,7 +40,7 @@ P11    flb_top   7e29323   placement with repair       -50.7      -0.285    +2.0
 P12    flb_bank  b8bddc7   placement with repair       +25.0      0.0       +0.6      not run   n/a    51.9%, 144.2 x 109.4 um, SLOTS 7
 P13    flb_load  b8bddc7   placement with repair       +47.9      0.0       +2.7      not run   n/a    57.1%, 60.2 x 109.4 um
 P14    flb_top   b8bddc7   placement with repair       +26.9      0.0       +1.9      not run   n/a    642.3 x 148.2 um (4.33:1)
-=====  ========  ========  ==========================  =========  ========  ========  ========  C1     flb_bank  b8bddc7   clock tree, no skew bound   -57.1      -1.242    +1.2      not run   n/a    1,650 + 899 hold buffers
+C1     flb_bank  b8bddc7   clock tree, no skew bound   -57.1      -1.242    +1.2      not run   n/a    1,650 + 899 hold buffers
 C2     flb_bank  b8bddc7   clock tree, max skew 25     -58.5      not kept  -1.3      not run   n/a    latency 244 to 267 ps
 C3     flb_load  b8bddc7   routed, 15% share           -11.4      not kept  +0.9      none      0      latency 139 to 142 ps
 C3b    flb_bank  b8bddc7   global route, failed        n/a        n/a       n/a       n/a       n/a    DRT-0073, SRAM pins off track
@@ -56,7 +56,9 @@ G12    flb_top   0aa8a90   global route                -107.6     -2.329    +9.4
 G12    flb_top   0aa8a90   detailed route, stopped     n/a        n/a       n/a       168       1156   at iteration 10
 G14    flb_top   0aa8a90   global route                +43.5      0.0       +13.7     970       n/a    table control fenced
 G14    flb_top   0aa8a90   detailed route, stopped     n/a        n/a       n/a       970       18090  at iteration 4
-=====  ==============================
+S1     flb_bank  0aa8a90   GDS, sign-off               +16.1      0.0       +8.1      0         1      56.4%, 26,960 cells
+S2     flb_load  0aa8a90   GDS, sign-off               +39.1      0.0       +5.1      0         0      59.1%, 26,368 cells
+=====  ========  ========  ==========================  =========  ========  ========  ========  =====  ==============================
 
 P1 to P5 were run before the stage scripts kept every report, so some of their
 figures were not kept. P3 was a trial with the core height set on the command
@@ -77,3 +79,6 @@ The runs that changed the design have a record of their own:
 * ``clock_tree.rst``: C1 to C6, the partitions' clock trees.
 * ``port_share.rst``: C1 to C6, the partitions' port share after the tree.
 * ``top_routing.rst``: G1 to G15, the top's strips, fences and routing.
+* ``signoff_flb_bank.txt``, ``signoff_flb_load.txt``, ``signoff_flb_top.txt``:
+  the status lines of the sign-off runs S1 to S3, from one ``make signoff`` on
+  a clean checkout (started at c29fb5e, continued at 81c5b7b).
