@@ -114,7 +114,7 @@ foreach entry $::flb_sram_clock_pins {
   if {$parent eq "NULL"} {
     error "flb: the driver of [$best getName] has no input net"
   }
-  set copy_name "sram_clkbuf_[$inst getId]"
+  set copy_name "sram_clkbuf_[$inst getId]_$pin_name"
   set copy [odb::dbInst_create $block [$driver getMaster] $copy_name]
   set copy_net [odb::dbNet_create $block "${copy_name}_net"]
   $copy_net setSigType CLOCK
@@ -152,18 +152,19 @@ read_sdc $::env(FLB_LAYOUT_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# scan_en is held by case analysis in both modes, so repair saw no slew
+# scan_en is held by case analysis in both modes, so repair sees no slew
 # on its tree, and sign-off found 0.358 ns at the scan flops' SE pins
 # against 0.32. Its tree is repaired with the hold released, which the
-# constraints then set again. Routed wires added about a tenth to that
-# tree's slew (0.347 ns at sign-off after repair to the limit), so the
-# repair keeps a fifth in hand.
+# constraints then set again. The parasitics are estimated again after the
+# release, without which repair still saw no slew there (0.338 ns at the
+# placed estimate). Routed wires added a fifth to the tree's slew, so the
+# repair keeps 30% in hand.
 unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 20
+estimate_parasitics -placement
+repair_design -slew_margin 30
 
-# Under the constraints' case analysis that tree has no timing, and the
-# later repairs sized its cells down for area: at sign-off an INVx1 drove
-# 13 of its INVx4s at 0.333 ns. Its buffers and inverters are kept as built.
+# Under the constraints' case analysis the later repairs see no timing on
+# that tree, so its buffers and inverters are kept as built.
 set scan_tree_cells 0
 set queue [list [[$block findBTerm scan_en] getNet]]
 while {[llength $queue] > 0} {
