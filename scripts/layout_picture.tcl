@@ -54,7 +54,9 @@ proc flb_draw {} {
   gui::set_display_controls "Nets/Power" visible false
   gui::set_display_controls "Nets/Ground" visible false
   gui::set_display_controls "Shape Types/*" visible true
-  gui::set_display_controls "Shape Types/Routing/*" visible false
+  if {!([info exists ::env(FLB_ROUTED)] && $::env(FLB_ROUTED))} {
+    gui::set_display_controls "Shape Types/Routing/*" visible false
+  }
   gui::set_display_controls "Misc/Instances/*" visible false
   gui::set_display_controls "Misc/Instances/Pins" visible true
   gui::set_display_controls "Misc/Instances/Blockages" visible true
@@ -69,10 +71,12 @@ proc flb_draw {} {
     }
   }
 
-  # The longer side gets 480 pixels, which keeps the file small
+  # The longer side gets 480 pixels, which keeps the file small, and a
+  # long outline 960, so that its strips stay readable
   gui::fit
   set side [ord::dbu_to_microns [expr {max([$box getDX], [$box getDY])}]]
-  save_image -resolution [expr {$side / 480.0}] $::env(FLB_PNG)
+  set pixels [expr {[$box getDX] > 3 * [$box getDY] ? 960.0 : 480.0}]
+  save_image -resolution [expr {$side / $pixels}] $::env(FLB_PNG)
 }
 
 gui::show flb_draw false
