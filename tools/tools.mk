@@ -16,7 +16,7 @@ EQUIV_EXE    := eqcheck
 
 export OPENROAD_EXE
 
-# Settings that the clock tree stage sources before its repairs
+# Settings that the repair steps source before they start
 export FLB_ROUTER_SETTINGS := $(abspath $(TOOLS_DIR)/router_settings.tcl)
 
 # --------------------------------------------------------------------
