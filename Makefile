@@ -83,7 +83,7 @@ FLOW_SDC    = $(abspath constraints/$*.func.sdc)
 FLOW_WORK   = $(abspath $(BUILD)/$*/flow)
 FLOW_RESULT = $(FLOW_WORK)/results/asap7/$*/base
 FLOW_INPUTS = $(wildcard flow/common.mk flow/$*/*) $(filter-out $(NOT_SCRIPTS_OF_$*),$(wildcard flow/scripts/*)) \
-              constraints/$*.func.sdc constraints/$*.shift.sdc tools/tools.mk $(VIEWS_OF_$*)
+              constraints/$*.func.sdc constraints/$*.shift.sdc tools/tools.mk tools/router_settings.tcl $(VIEWS_OF_$*)
 
 # Scripts that only the top or only the partitions read
 TOP_SCRIPTS       := flow/scripts/macro_place_top.tcl flow/scripts/pdn_top.tcl flow/scripts/strip_fences.tcl \

@@ -55,6 +55,10 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(FLB_SCRIPTS)/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL  = $(FLB_SCRIPTS)/write_placed_def.tcl
 
+# Repair settings of the router beyond OpenROAD's commands
+export PRE_RESIZE_TCL                   = $(FLB_ROUTER_SETTINGS)
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLB_ROUTER_SETTINGS)
+
 # Spare groups: share of the cell area and the largest distance (um)
 # from any point of the core. The share carries margin for the growth
 # that the tree and repair bring after placement.

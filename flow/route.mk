@@ -39,6 +39,9 @@ export HOLD_SLACK_MARGIN  ?= 8
 # Routing
 # ----------------------------------------------------------------
 
+# The top reads these settings in its own global routing hook
+export PRE_GLOBAL_ROUTE_TCL ?= $(FLB_ROUTER_SETTINGS)
+
 # SRAMs have no GDS of their own; their LEF stands in the merge
 export GDS_ALLOW_EMPTY = fake.*
 

@@ -8,3 +8,6 @@
 # a 10% reserve left only gcells of no capacity at the partitions' north
 # edges, where their abstracts cover the pins.
 set_global_routing_layer_adjustment M2-M7 0.10
+
+# Repair settings of the router beyond OpenROAD's commands
+source $::env(FLB_ROUTER_SETTINGS)

@@ -157,11 +157,11 @@ estimate_parasitics -placement
 # against 0.32. Its tree is repaired with the hold released, which the
 # constraints then set again. The parasitics are estimated again after the
 # release, without which repair still saw no slew there (0.338 ns at the
-# placed estimate). Routed wires added a fifth to the tree's slew, so the
-# repair keeps 30% in hand.
+# placed estimate). Routed wires added a fifth to the tree's slew, and one
+# top pin still reached 0.33 ns with 30% in hand, so the repair keeps 40%.
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
-repair_design -slew_margin 30
+repair_design -slew_margin 40
 
 # Under the constraints' case analysis the later repairs see no timing on
 # that tree, so its buffers and inverters are kept as built.
