@@ -100,6 +100,10 @@ set_output_delay {*}$ring -min 0    [get_ports {scan_out[4]}]
 set_input_delay  {*}$core -max 4000 [get_ports rst_n]
 set_input_delay  {*}$core -min 0    [get_ports rst_n]
 
+# As in the functional mode, rst_n is asynchronous to clk and enters a
+# two-flop synchronizer, so hold has no meaning at its first stage.
+set_false_path -hold -from [get_ports rst_n]
+
 # --------------------------------------------------------------------
 # Ring and core crossings
 # --------------------------------------------------------------------
