@@ -353,24 +353,28 @@ within the 1.5 times the planned 34,000 cells that the size check allows.
 6 Floorplan
 -----------
 
-The outline is about 635 x 133 um (4.8:1). From west to east it holds
-``u_bank0``, ``u_bank1``, ``u_load``, ``u_bank2`` and ``u_bank3`` in one row,
-between a top-level strip of about 19 um along the north edge and another along
-the south edge (95 + 2 x 19 = 133 um). The partitions are routed on M1 to M6 and
+The outline was planned at about 635 x 133 um (4.8:1), and was routed at
+644.436 x 164.430 um (section 15). From west to east it holds ``u_bank0``,
+``u_bank1``, ``u_load``, ``u_bank2`` and ``u_bank3`` in one row, between a
+top-level strip of 18.9 um along the north edge and one of 35.1 um along the
+south edge. The south strip was planned at 19 um and widened until the table
+control around the insert controller routed. The partitions are routed on M1 to M6 and
 the top adds M7, which is vertical, so every east-west bus of the top runs in a
 strip. The derivation of every dimension is given in the Sealane-FLB floorplan.
 
-A bank is about 144 x 95 um. The 256x128 SRAM measures 16.72 x 84 um and the
-256x64 16.72 x 42 um, so the six SRAMs stand in five columns of 84 um, the two
-256x64 stacked in one. Every column has its pins facing west and a channel of at
+A bank was planned at about 144 x 95 um and is 144.180 x 109.350 um as
+routed. The 256x128 SRAM measures 16.72 x 84 um and the 256x64 16.72 x 42 um,
+so the six SRAMs stand in five columns of 84 um, the two 256x64 stacked in one
+with a row (0.27 um) between them to keep the upper one's lowest pin clear of
+the lower one's obstruction. Every column has its pins facing west and a channel of at
 most 12 um on that side, which holds that SRAM's share of the row bus, its
 row-buffer slice, its slot compares and spare groups (5 x (16.72 + 12) = 144 um).
 The macros take 7,022 um2 of the bank's 13,680 um2. Lookups enter at the bank's
 north edge, commands enter and results leave at its south edge, and all four
 banks are placed R0.
 
-The load unit is about 50 x 95 um and fills the centre column between the
-strips, with its ports on its south edge. The partitions stand with gaps of at
+The load unit was planned at about 50 x 95 um (60.156 x 109.350 um as
+routed) and fills the centre column between the strips, with its ports on its south edge. The partitions stand with gaps of at
 most 12 um, and no channel between two macros or partitions is wider than 12 um.
 
 The north strip holds the admission logic and the key unit under the descriptor
