@@ -37,8 +37,9 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 # Partitions and the event SRAM
 # ----------------------------------------------------------------
 
-# The M7 straps continue over every partition at the strip grid's
-# pitch and drop onto the partition's M6 supply pins.
+# The strip grid's M7 straps run on over every partition and drop onto
+# its M6 supply pins. Straps of the partitions' own grid stopped short of
+# the strips' and left every partition cut off from the supply.
 set partition_masters {}
 set sram_masters {}
 foreach inst [[ord::get_db_block] getInsts] {
@@ -55,7 +56,6 @@ foreach inst [[ord::get_db_block] getInsts] {
 
 define_pdn_grid -name partitions -voltage_domains CORE -macro \
   -cells [lsort -unique $partition_masters] -halo {0 0 0 0}
-add_pdn_stripe -grid partitions -layer M7 -width 0.544 -spacing 0.192 -pitch 8.64 -offset 1.0
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # The event SRAM stands upright, so its M4 supply pins run east-west
