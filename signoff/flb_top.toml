@@ -62,6 +62,18 @@ name  = "fakeregfile_64x64"
 model = ["tb/models/fakeregfile_64x64.sv"]
 
 # --------------------------------------------------------------------
+# Unread inputs
+# --------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["desc_data[330]", "desc_data[331]", "desc_data[332]", "desc_data[333]", "desc_data[334]", "desc_data[335]",
+          "desc_data[336]", "desc_data[337]", "desc_data[338]", "desc_data[339]", "desc_data[340]", "desc_data[341]",
+          "desc_data[342]", "desc_data[343]", "desc_data[344]", "desc_data[345]", "desc_data[346]", "desc_data[347]",
+          "desc_data[348]", "desc_data[349]", "desc_data[350]", "desc_data[351]"]
+reason = "descriptor bits 351:330 are reserved and ignored by the block"
+
+# --------------------------------------------------------------------
 # Scan
 # --------------------------------------------------------------------
 
