@@ -41,6 +41,7 @@ export HOLD_SLACK_MARGIN  ?= 8
 
 # The top reads these settings in its own global routing hook
 export PRE_GLOBAL_ROUTE_TCL ?= $(FLB_ROUTER_SETTINGS)
+export POST_GLOBAL_ROUTE_TCL = $(FLB_LATE)/grt_post.tcl
 
 # SRAMs have no GDS of their own; their LEF stands in the merge
 export GDS_ALLOW_EMPTY = fake.*
