@@ -97,11 +97,14 @@ set_output_delay {*}$ring -min 0    [get_ports {scan_out[4]}]
 # Core reset
 # --------------------------------------------------------------------
 
-set_input_delay  {*}$core -max 4000 [get_ports rst_n]
-set_input_delay  {*}$core -min 0    [get_ports rst_n]
+# Zero delay, only a start for the bound below
+set_input_delay  {*}$core -max 0 [get_ports rst_n]
+set_input_delay  {*}$core -min 0 [get_ports rst_n]
 
 # As in the functional mode, rst_n is asynchronous to clk and enters a
-# two-flop synchronizer, so hold has no meaning at its first stage.
+# two-flop synchronizer. The bound replaces the clock relation, and hold has
+# no meaning at the synchronizer's first stage.
+set_max_delay 1120 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # --------------------------------------------------------------------
