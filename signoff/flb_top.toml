@@ -78,10 +78,10 @@ reason = "descriptor bits 351:330 are reserved and ignored by the block"
 # --------------------------------------------------------------------
 
 [[inserted]]
-hold   = { scan_en = 0 }
+hold   = { scan_en = 0, "u_*/scan_in*" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "flops are swapped for scan flops after the floorplan and stitched after global placement"
+reason = "flops are swapped for scan flops after the floorplan and stitched after global placement; the partitions' scan inputs, tied low in the RTL, join the top's chains there"
 
 # --------------------------------------------------------------------
 # Crossings: resets
