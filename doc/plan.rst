@@ -632,8 +632,12 @@ builder, without a hand-placed trunk      registers against the partitions'
 15 RTL freeze and routed outlines
 ---------------------------------
 
-The RTL is frozen at commit 0aa8a90. From then on a change to the RTL is an
-ECO under the rules of the requirements, with its patch in ``eco/``.
+The RTL is frozen at commit 00d4d7c. Its last logic change was the aging
+sweep's rate at 0aa8a90. The freeze commit itself only makes the simulation
+checks (immediate assertions) wait until the synchronized reset has been
+seen low, which gate-level simulation from a random start asked for; those
+checks are not synthesized. From then on a change to the RTL is an ECO under
+the rules of the requirements, with its patch in ``eco/``.
 
 The outline of each level after routing is listed in the following table.
 Utilization is measured on the routed and filled layout as defined in section

@@ -20,8 +20,10 @@ event log, ring station).
 
 ## RTL freeze
 
-The RTL is frozen at commit 0aa8a90 (the aging sweep's rate and the AGE
-record's port field were its last changes). Later changes to `rtl/` go
+The RTL is frozen at commit 00d4d7c. The aging sweep's rate and the AGE
+record's port field (0aa8a90) were its last logic changes; the freeze commit
+only makes the simulation checks wait for the synchronized reset, which
+gate-level simulation from a random start asked for. Later changes to `rtl/` go
 through the ECO rules of the requirements. The routed outlines are given in
 the plan, section 15.
 
