@@ -85,9 +85,11 @@ The checks below hold in every run and do not depend on internal timing.
   the rendezvous port over the up ports of the group.
 - learn_pending, not_learned and a learned decision of a flow in the model's
   filter give exactly the rendezvous port.
+- A flow among the last 16 decided by the hash is never learn_pending, because
+  the filter rule comes before the move search.
 - A flow that was learned is never learned again and never decided by the hash
-  (aging is kept out of reach, except in the aging phases of all_miss and the
-  last phase of table_race).
+  (aging is kept out of reach, except in the aging phases of all_miss, the
+  last phase of table_race and the paired refreshes of core_reset).
 - A learned flow that is not in the filter gets a least-loaded port within the
   tolerance of section 5.
 - A decision whose port the bench can predict carries exactly that port: the
@@ -123,7 +125,7 @@ Counter                                 Expected
 ``CNT_MOVE_OK`` plus ``CNT_MOVE_FAIL``  learn_pending decisions
 ``CNT_FAILOVER``                        at most the rebound decisions
 ``CNT_PARITY``                          0
-``CNT_AGED``                            0, except in all_miss and table_race
+``CNT_AGED``                            0, except in all_miss, table_race and core_reset
 ======================================  ======================================================
 
 While the log has been cleared by no reset, ``STATUS[10:4]`` plus
@@ -146,9 +148,9 @@ writes no binding.
 ------
 
 The runs are chosen by ``+test=NAME`` and optionally ``+seed=N``. With the
-default seed the twelve runs simulate 245,725 core cycles in all, and they
-took 34.5 s of Verilator time on the build machine (the sum of the runs' own
-wall times, run one after another, build excluded). The simulator's time goes
+default seed the twelve runs simulate 292,145 core cycles in all. In two
+sign-off bench checks on a shared machine the runs' own wall times added up to
+21.3 s and 32.3 s of Verilator time (build excluded). The simulator's time goes
 mostly into the banks on every core cycle, so the cycle count is the figure to
 keep down. These totals do not include the two aging phases of all_miss
 (section 6), which add about 17,000 cycles. The directed runs spend most of
@@ -184,14 +186,18 @@ table_full     all four bank seeds set equal so that a flow has one row        R
                index in every bank; two rows filled with 32 flows each; 40
                flows beyond them, each sent once CSTATUS[1] is clear and
                flagged learn_pending on its rendezvous port, then two at once
-               (learn_pending, not_learned); all revisited four times;
-               CNT_MOVE_OK 0 and CNT_MOVE_FAIL one per learn_pending
+               (learn_pending, not_learned), then the last 16 hash-decided
+               flows again, oldest first, with no search running (each
+               not_learned); all revisited four times; CNT_MOVE_OK 0 and
+               CNT_MOVE_FAIL one per learn_pending
 core_reset     core resets of 1, 3 and 600 cycles in mid-traffic; a core       R7, C5
                access during the long one must be RESP_NACK, STATUS[2] set;
                in the first cycle after each reset a descriptor is offered,
                dec_ready toggles, a link changes and a core register is read
                (RESP_NACK, or RESP_OK with its reset value); reset values,
-               CORE_RESET_SEEN, irq and an empty log checked afterwards
+               CORE_RESET_SEEN, irq and an empty log checked afterwards; then
+               one more reset, queue moves and paired refreshes (below) on
+               the empty table
 ring_reset     ring resets of 1 and 30 ring cycles while full-rate traffic     R7
                goes on; frames sent during the reset never answered; an
                access in the first ring cycle after it is either ignored or
@@ -280,6 +286,26 @@ Counterexample 4              The link of a decided port drops at edge 7 to 15
                               decision must keep its port and kind. Edges 7 and
                               8 may still reach the hit merge and are held only
                               to the model.
+Queue moves                   Seven move searches with the sweep off
+                              (AGE_PERIOD = 0), each on a target whose four rows
+                              are filled first. Five go through bank 0, and
+                              spacer inserts set the count of commands sent to
+                              that bank so that their REPLACEs take the five
+                              places of its command queue. Two go through bank
+                              1, after the rows of the first attempt's flow in
+                              the later banks are filled too. The bank 0
+                              targets have at least 44 ones in their signature
+                              and the bank 1 targets at most 20. Each target
+                              must be learn_pending on its rendezvous port,
+                              its LEARN record must name the attempt's bank,
+                              row and slot, CNT_MOVE_OK must count it, and
+                              afterwards every flow hits on its port.
+Paired refreshes              Two flows of one bank 0 row are hit back to back
+                              every 1.5 sweeps at AGE_PERIOD = 6 and
+                              AGE_LIMIT = 3, five times. Each hit then finds
+                              the sweep has passed since the last refresh, so
+                              each pair queues two refreshes, and neither flow
+                              may age out. Every other flow of the table does.
 ============================  ===================================================
 
 The four-state check is run by the tools' reset script on ring_reset with
@@ -411,5 +437,7 @@ is not checked.
 - The interface specification's register table counts every not_learned
   decision in ``CNT_NOT_LEARNED``, while rule 9 of the architecture plan counts
   and logs only misses that are put in the filter. The bench checks rule 9.
+- The pinned bit of a binding, which stepping A never reads, and the order of
+  records from different sources, which the specification leaves free.
 - Stepping B (R8 cover needs the ECO patch), and the floorplan findings R9 and
   R10, which belong to the layout scripts.

@@ -491,6 +491,9 @@ package flb_ref_pkg;
           return $sformatf("%sfor a flow learned on port %0d", kind_name(decision), flow_last[sig]);
         if (state == FLOW_LEARNED)
           return $sformatf("learned again, flow was learned on port %0d", flow_last[sig]);
+        // Filter rule ahead of the move search
+        if (decision[DEC_PENDING] && in_filter)
+          return "learn_pending for a flow among the last 16 decided by the hash";
         ok = 0;
         foreach (masks[m]) if (rendezvous(sig, masks[m][group*16 +: 16], rseed) == index) ok = 1;
         if (!ok)

@@ -910,6 +910,7 @@ module flb_tb;
 
   int records_held;
   int last_learn_bank;
+  int learns_in_bank [4];
 
   task automatic wait_records_min(int count);
     bit [31:0] data;
@@ -988,6 +989,7 @@ module flb_tb;
     place_row[sig] = row;
     place_slot[sig] = slot;
     last_learn_bank = bank;
+    learns_in_bank[bank]++;
   endtask
 
   task automatic send_learn(flow_t f, int gap, int expect_port);
@@ -1804,6 +1806,16 @@ module flb_tb;
     send(g, 0, EXPECT_NOT_LEARNED, ref_model::rendezvous_port(flow_maker::flow_sig(g), 1));
     wait_drained();
 
+    // Every flow of the filter, oldest first, no search running
+    phase = "filter";
+    wait_move_idle();
+    for (int i = extra.size() - 16; i < extra.size(); i++) begin
+      f = extra[i];
+      if (!ref_model::filter_has(flow_maker::flow_sig(f))) fail("bench: model filter lost a flow");
+      send(f, 0, EXPECT_NOT_LEARNED, ref_model::rendezvous_port(flow_maker::flow_sig(f), 1));
+    end
+    wait_drained();
+
     for (int round = 0; round < (short_run ? 1 : 4); round++) begin
       revisit(fill, EXPECT_HIT);
       revisit(extra, EXPECT_ANY);
@@ -1836,6 +1848,7 @@ module flb_tb;
 
   task automatic run_core_reset();
     int lengths [3];
+    int row;
     bit done;
     bit reset_done;
     bit [1:0] op;
@@ -1899,6 +1912,171 @@ module flb_tb;
       wait_drained();
     end
     set_irq_en(0);
+
+    // Moves and refreshes on an emptied table
+    phase = "moves after reset";
+    core_reset(20);
+    wait_cycles(10);
+    wait_init();
+    core_setup(1);
+    reg_write(REG_AGE_PERIOD, 32'd0);
+    moves_through_queue(row);
+    refresh_pairs(0, row);
+  endtask
+
+  // ----------------------------------------------------------------
+  // Moves through every place of a bank's command queue
+  // ----------------------------------------------------------------
+
+  // Bank 0 is sent one INSERT per LEARN record of the bank and one READ per
+  // move, whose REPLACE is logged as a LEARN. The sweep is off, so no REFRESH
+  // is sent. Spacer inserts steer that count, so that the five REPLACEs of
+  // bank 0 take the five places of its command queue in turn.
+  localparam int QUEUE_PLACES = 5;
+
+  task automatic moves_through_queue(output int full_row);
+    flow_t placed [$];
+    flow_t target;
+    flow_t victim;
+    flow_t batch [$];
+    bit [63:0] target_sig;
+    bit [63:0] victim_sig;
+    bit [63:0] sig;
+    int rows [4];
+    int avoid [4];
+    int need [4];
+    int want [4];
+    int attempt;
+    int victim_slot;
+    int dest;
+    int row;
+    int slot;
+    int moves;
+    int bank;
+    int wanted;
+    int rounds;
+
+    for (int b = 0; b < 4; b++) learns_in_bank[b] = 0;
+    moves = 0;
+    for (int place = 0; place < QUEUE_PLACES + 2; place++) begin
+
+      // Target with its four rows full
+      // Bank 0 moves take dense signatures and bank 1 moves sparse ones, so
+      // that the REPLACEs carry signature bits of both values.
+      phase = $sformatf("move %0d fill", place);
+      attempt = place < QUEUE_PLACES ? 0 : 1;
+      do begin
+        target = flow_maker::random_flow(flow_maker::rand_range(3));
+        target_sig = flow_maker::flow_sig(target);
+      end while (attempt == 0 ? $countones(target_sig) < 44 : $countones(target_sig) > 20);
+      for (int b = 0; b < 4; b++) begin
+        rows[b] = flow_maker::row_in(target, ref_model::default_seed[b]);
+        avoid[b] = -1;
+        need[b] = SLOTS;
+      end
+      fill_rows(rows, need, avoid, placed);
+
+      // Bank 1 moves: every later row of the attempt 0 flow full
+      if (attempt == 1) begin
+        victim = flow_by_sig[table_sig[0][rows[0]][int'(target_sig[2:0]) % SLOTS]];
+        want[0] = -1;
+        for (int j = 1; j < 4; j++) want[j] = flow_maker::row_in(victim, ref_model::default_seed[j]);
+        fill_rows(want, need, rows, placed);
+      end
+
+      // Victim of attempt k, slot sig[2:0] + k of bank k
+      victim_slot = (int'(target_sig[2:0]) + attempt) % SLOTS;
+      victim_sig = table_sig[attempt][rows[attempt]][victim_slot];
+      victim = flow_by_sig[victim_sig];
+      dest = -1;
+      for (int j = 1; j < 4 && dest < 0; j++) begin
+        bank = (attempt + j) % 4;
+        if (!row_full(bank, flow_maker::row_in(victim, ref_model::default_seed[bank]))) dest = bank;
+      end
+      if (dest < 0) fail("bench: the victim has no room in a later bank");
+
+      // Spacers aimed at the banks in turn
+      phase = $sformatf("move %0d spacers", place);
+      rounds = 0;
+      while (attempt == 0 && (learns_in_bank[0] + moves + 1) % QUEUE_PLACES != place) begin
+        wanted = ((place - learns_in_bank[0] - moves - 1) % QUEUE_PLACES + QUEUE_PLACES) % QUEUE_PLACES;
+        batch.delete();
+        for (int i = 0; wanted > 0; i++) begin
+          bank = (last_learn_bank + 1 + i) % 4;
+          do row = $urandom_range(255); while (row == rows[bank]);
+          batch.push_back(filler(bank, row, rows));
+          if (bank == 0) wanted--;
+        end
+        learn_placed(batch, 1);
+        foreach (batch[i]) placed.push_back(batch[i]);
+        rounds++;
+        if (rounds > 10) fail("bench: spacers never reached bank 0");
+      end
+
+      // Target and its LEARN record
+      phase = $sformatf("move %0d", place);
+      flow_by_sig[target_sig] = target;
+      awaiting[target_sig[31:0]] = target_sig;
+      send(target, 0, EXPECT_PENDING, ref_model::rendezvous_port(target_sig, int'(target.group)));
+      wait_idle();
+      table_used[attempt][rows[attempt]][victim_slot] = 0;
+      take_learn(0, sig);
+      if (sig != target_sig || place_bank[sig] != attempt || place_row[sig] != rows[attempt] ||
+          place_slot[sig] != victim_slot)
+        fail($sformatf("move of %h wrote %h to bank %0d row %0d slot %0d, expected bank %0d row %0d slot %0d",
+                       target_sig, sig, place_bank[sig], place_row[sig], place_slot[sig], attempt, rows[attempt],
+                       victim_slot));
+      moves++;
+      reg_expect(REG_CNT_MOVE_OK, '1, 32'(moves), "CNT_MOVE_OK after a move with room for the victim");
+
+      // Victim copied to its first later row with room
+      row = flow_maker::row_in(victim, ref_model::default_seed[dest]);
+      slot = lowest_free(dest, row);
+      table_used[dest][row][slot] = 1;
+      table_sig[dest][row][slot] = victim_sig;
+      place_bank[victim_sig] = dest;
+      place_row[victim_sig] = row;
+      place_slot[victim_sig] = slot;
+      placed.push_back(target);
+    end
+
+    // Every flow keeps its port
+    phase = "after moves";
+    full_row = rows[0];
+    shuffle(placed);
+    foreach (placed[i]) begin
+      send(placed[i], 0, EXPECT_BOUND, PORT_SAME);
+      if (source_queue.size() > 64) wait (source_queue.size() < 32);
+    end
+    wait_idle();
+  endtask
+
+  // ----------------------------------------------------------------
+  // Refreshes in pairs
+  // ----------------------------------------------------------------
+
+  // Two flows of one row are hit back to back every one and a half sweeps.
+  // Every hit then finds the sweep has passed since the last refresh, and
+  // each pair of hits queues exactly two refreshes, so both flows must stay
+  // at AGE_LIMIT = 3. Every other flow of the table ages out meanwhile.
+  localparam int PAIR_PERIOD = 6;
+
+  task automatic refresh_pairs(int bank, int row);
+    flow_t pair [2];
+    int sweep;
+    phase = "refresh pairs";
+    for (int i = 0; i < 2; i++) pair[i] = flow_by_sig[table_sig[bank][row][i]];
+    sweep = 256 * PAIR_PERIOD;
+    aging_used = 1;
+    reg_write(REG_AGE_LIMIT, 32'd3);
+    reg_write(REG_AGE_PERIOD, 32'(PAIR_PERIOD));
+    for (int round = 0; round < 5; round++) begin
+      foreach (pair[i]) send(pair[i], 0, EXPECT_BOUND, PORT_SAME);
+      wait_drained();
+      if (round < 4) wait_cycles(sweep * 3 / 2);
+    end
+    reg_write(REG_AGE_PERIOD, 32'd0);
+    reg_write(REG_AGE_LIMIT, 32'd100);
   endtask
 
   // ----------------------------------------------------------------
