@@ -401,7 +401,8 @@ $(addprefix early-,$(LEVELS)): early-%: $$(EARLY_INPUT_$$*)
 # Every level is built to GDS first, then judged whole, the partitions
 # first because the top reads their reports. A level that fails does not
 # stop the others or the project's own scripts, which come last because
-# flat timing reads the sign-off runs' netlists and parasitics.
+# flat timing reads the sign-off runs' netlists and parasitics. Each own
+# check goes on past a level that fails it, so that every level is measured.
 SIGNOFF_LEVELS := flb_bank flb_load flb_top
 SIGNOFF_JOBS   ?= 4
 # SIGNOFF_FLAGS=--record writes each level's main figures to runs/signoff.csv,
@@ -422,7 +423,7 @@ signoff:
 	    echo "signoff $$level: $$status" >> $(BUILD)/signoff.summary; \
 	done; \
 	for check in $(OWN_CHECKS); do \
-	    if $(MAKE) --no-print-directory $$check; then status=pass; else status=FAIL; failed=1; fi; \
+	    if $(MAKE) -k --no-print-directory $$check; then status=pass; else status=FAIL; failed=1; fi; \
 	    echo "$$check: $$status" >> $(BUILD)/signoff.summary; \
 	done; \
 	cat $(BUILD)/signoff.summary; \
