@@ -639,21 +639,22 @@ seen low, which gate-level simulation from a random start asked for; those
 checks are not synthesized. From then on a change to the RTL is an ECO under
 the rules of the requirements, with its patch in ``eco/``.
 
-The outline of each level after routing is listed in the following table.
+The outline of each level after routing is listed in the following table,
+from the routed layouts of runs S4 to S6 (make signoff at d6faa24).
 Utilization is measured on the routed and filled layout as defined in section
 5.1 (standard cells, taps and spares over core area less macro area, fill
-left out), by the project's floorplan check.
+left out) by the project's floorplan check. The top has no target; its
+figure is the standard-cell area of run S6's report over the strips' area.
 
 ===========  ===================  ===================  ===========  ==========
 Level        Die (um)             Core (um)            Utilization  Target
 ===========  ===================  ===================  ===========  ==========
-flb_bank     144.180 x 109.350    143.100 x 108.270    56.4%        52%
-flb_load     60.156 x 109.350     59.076 x 108.270     59.1%        57%
-flb_top      644.436 x 164.430    643.356 x 163.350    TOP_UTIL     none
+flb_bank     144.180 x 109.350    143.100 x 108.270    56.5%        52%
+flb_load     60.156 x 109.350     59.076 x 108.270     59.0%        57%
+flb_top      644.436 x 164.430    643.356 x 163.350    22.8%        none
 ===========  ===================  ===================  ===========  ==========
 
-The clock trees, hold padding and repair after placement added 4.5 points
-to the bank and 2.0 points to the load unit, so both now lie above their
-targets' 2-point band, which the floorplan check applies to the placed
-design. The top's outline is 3.92 to 1, against about 5 to 1 (Sealane-FLB
-floorplan, section 4).
+The clock tree, hold padding and repair after placement added about 4.5
+points to the bank, which now lies above its target's 2-point band; the
+load unit lies within its band. The top's outline is 3.92 to 1, against
+about 5 to 1 (Sealane-FLB floorplan, section 4).

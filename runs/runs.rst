@@ -18,7 +18,8 @@ uncertainty. Runs P1 to P14 use placement parasitics and ideal clocks. Runs C
 and G give the flow's own figures after its repair at that stage, with the
 clock tree built and global-route estimates, and its 10 ps setup and 8 ps
 hold margins. Runs R and S are the sign-off command's, on extracted
-parasitics. Overflow is global routing's, in tracks, and DRC the detailed
+parasitics, and runs Q are sign-off runs limited to some groups (``--only``)
+on working layouts, of which D1 is listed for the flow's own figures. Overflow is global routing's, in tracks, and DRC the detailed
 router's count. Area is the standard-cell utilization as the project's
 floorplan check measures it (standard cells, taps and spares over core area
 less macro area), or a note.
@@ -58,6 +59,17 @@ G14    flb_top   0aa8a90   global route                +43.5      0.0       +13.
 G14    flb_top   0aa8a90   detailed route, stopped     n/a        n/a       n/a       970       18090  at iteration 4
 S1     flb_bank  0aa8a90   GDS, sign-off               +16.1      0.0       +8.1      0         1      56.4%, 26,960 cells
 S2     flb_load  0aa8a90   GDS, sign-off               +39.1      0.0       +5.1      0         0      59.1%, 26,368 cells
+D1     flb_bank  00d4d7c   detailed route              n/a        n/a       n/a       0         1      M4 spacing at a stacked SRAM
+D1     flb_top   00d4d7c   global route, stopped       n/a        n/a       n/a       361       n/a    25,324 crosstalk buffers
+Q1     flb_bank  00d4d7c   sign-off, two groups        n/a        n/a       n/a       0         1      SE slew 0.333 ns at 14 pins
+Q2     flb_bank  00d4d7c   sign-off, four groups       +28.1      0.0       +7.0      0         0      SE slew 0.413 ns at 26 pins
+Q3     flb_top   00d4d7c   sign-off, four groups       n/a        n/a       -39.0     n/a       0      62 ports without buffers
+Q4     flb_top   00d4d7c   sign-off, partial           n/a        n/a       n/a       n/a       0      grid cut off at 5 partitions
+Q5     flb_top   00d4d7c   sign-off, partial           n/a        n/a       n/a       n/a       0      SE slew 0.324 ns at 1 pin
+Q6     flb_top   00d4d7c   sign-off, layout groups     +78.9      0.0       +11.7     274       0      grid, LVS and power pass
+S4     flb_bank  00d4d7c   GDS, SIGNOFF PASS           +20.7      0.0       +7.5      38        0      56.5%, 27,162 cells
+S5     flb_load  00d4d7c   GDS, SIGNOFF PASS           +43.2      0.0       +8.8      70        0      59.0%, 26,288 cells
+S6     flb_top   00d4d7c   GDS, SIGNOFF FAIL           +78.9      0.0       +11.7     135       0      stale DRC row; 56,664 cells
 =====  ========  ========  ==========================  =========  ========  ========  ========  =====  ==============================
 
 P1 to P5 were run before the stage scripts kept every report, so some of their
@@ -79,6 +91,10 @@ The runs that changed the design have a record of their own:
 * ``clock_tree.rst``: C1 to C6, the partitions' clock trees.
 * ``port_share.rst``: C1 to C6, the partitions' port share after the tree.
 * ``top_routing.rst``: G1 to G15, the top's strips, fences and routing.
+* ``first_signoff.rst``: D1 and Q1 to Q6, the misses of the first sign-off
+  runs traced and cured, and S4 to S6.
 * ``signoff_flb_bank.txt``, ``signoff_flb_load.txt``, ``signoff_flb_top.txt``:
-  the status lines of the sign-off runs S1 to S3, from one ``make signoff`` on
-  a clean checkout (started at c29fb5e, continued at 81c5b7b).
+  the status lines of the sign-off runs S4 to S6, from one ``make signoff
+  SIGNOFF_FLAGS=--record`` on a clean checkout at d6faa24.
+* ``signoff.csv``: the main figures of runs S4 to S6, written by the sign-off
+  command's ``--record``, against which later runs' record check compares.
