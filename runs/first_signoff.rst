@@ -173,7 +173,8 @@ The command counted no marker beyond the stock rules in S6's 221 windows.
 The other rules that the raw reports of Q6's stopped run showed were not
 among the markers that it counts, so the row that listed them was stale. It
 was removed (843c3e5), and the top was judged once more on the same layout
-(S7 in the run table).
+and build (S7), which gave SIGNOFF PASS with the same figures, the bench's run
+time aside.
 
 Of the project's own checks, scan shift, flat timing and coverage passed.
 The routed targets stopped at the bank's utilization in S4 to S6 and were

@@ -70,6 +70,7 @@ Q6     flb_top   00d4d7c   sign-off, layout groups     +78.9      0.0       +11.
 S4     flb_bank  00d4d7c   GDS, SIGNOFF PASS           +20.7      0.0       +7.5      38        0      56.5%, 27,162 cells
 S5     flb_load  00d4d7c   GDS, SIGNOFF PASS           +43.2      0.0       +8.8      70        0      59.0%, 26,288 cells
 S6     flb_top   00d4d7c   GDS, SIGNOFF FAIL           +78.9      0.0       +11.7     135       0      stale DRC row; 56,664 cells
+S7     flb_top   00d4d7c   sign-off again, PASS        +78.9      0.0       +11.7     135       0      S6's layout, row removed
 =====  ========  ========  ==========================  =========  ========  ========  ========  =====  ==============================
 
 P1 to P5 were run before the stage scripts kept every report, so some of their
@@ -94,7 +95,9 @@ The runs that changed the design have a record of their own:
 * ``first_signoff.rst``: D1 and Q1 to Q6, the misses of the first sign-off
   runs traced and cured, and S4 to S6.
 * ``signoff_flb_bank.txt``, ``signoff_flb_load.txt``, ``signoff_flb_top.txt``:
-  the status lines of the sign-off runs S4 to S6, from one ``make signoff
-  SIGNOFF_FLAGS=--record`` on a clean checkout at d6faa24.
-* ``signoff.csv``: the main figures of runs S4 to S6, written by the sign-off
-  command's ``--record``, against which later runs' record check compares.
+  the status lines of the sign-off runs S4, S5 and S7, the first two from one
+  ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout at d6faa24, the
+  third from the top's run again on those layouts.
+* ``signoff.csv``: the main figures of runs S4, S5 and S7, written by the
+  sign-off command's ``--record``, against which later runs' record check
+  compares.

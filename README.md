@@ -13,7 +13,7 @@ table holds 7,168 flows (four banks of 256 buckets of 7 slots).
 
 ![Routed top level](runs/flb_top_route.png)
 
-The routed top (run S3): from west to east `u_bank0`, `u_bank1`, `u_load`,
+The routed top (run S6): from west to east `u_bank0`, `u_bank1`, `u_load`,
 `u_bank2`, `u_bank3`, between a north strip (key unit, lookup broadcast) and a
 wider south strip (hit merge, tracker, insert controller, decision stage,
 event log, ring station).
@@ -29,31 +29,65 @@ the plan, section 15.
 
 ## Targets and results
 
-Sign-off figures come from one `make signoff` on a clean checkout, started at
-c29fb5e and continued at 81c5b7b after the target was made to go on past a
-failed level (the partitions' inputs are the same at both commits, so they
-were not built again). Its runs are S1 to S3 in `runs/runs.rst`, with short
-excerpts of each level's report in `runs/signoff_*.txt`. Bench and coverage
-figures come from the same run and from `make coverage` at 81c5b7b. Figures
-marked as estimates rest on the typical-only SRAM views.
+Sign-off figures come from one `make signoff` on a clean checkout at d6faa24
+(runs S4 to S6 in `runs/runs.rst`). S6 failed the top only on a stale row of
+the pending list, and the top was judged again on the same layouts once the
+row was removed at 843c3e5 (run S7, same figures). Short excerpts of S4, S5
+and S7 are in `runs/signoff_*.txt`, and their main figures in
+`runs/signoff.csv`. The project's own checks come from the same layouts; the
+routed targets of the load unit and the top were run after S6, when the
+target had stopped at the bank's miss. Figures marked as estimates rest on
+the typical-only SRAM views.
 
-SIGNOFF_TABLE
+| Target | Limit | Measured | Source | State |
+|---|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS at every level | bank PASS, load unit PASS, top PASS | S4, S5, S7 | met for stepping A |
+| Core clock at SS, setup | 1.12 ns, slack >= 0 | bank +20.7 ps, load +43.2 ps, top +78.9 ps | S4 to S6 | met |
+| Hold at FF | >= 0 | bank +7.5 ps, load +8.8 ps, top +11.7 ps | S4 to S6 | met |
+| Scan shift at 100 MHz | slack >= 0 | setup +2.24 ns (bank), +2.28 ns (load), +0.61 ns (top) | S4 to S6 | met |
+| Throughput | <= 1.5 cycles per descriptor | 1.4999 (workload) | bench, S6 | met |
+| Descriptor to decision | <= 15 cycles, in order | 14 cycles in every run | bench, S6 | met |
+| Static IR drop | 2% per rail | bank 0.44%, load 0.18%, top 1.08% | S4 to S6 | met |
+| Utilization, bank / load unit | 52% / 57% (+-2) | 56.5% / 59.0% routed | own check | bank missed, in `signoff/pending`; load met |
+| Channels | <= 12 um | bank 11.90 um, top 7.06 um between partitions; the top check also reports a pin channel of 613.4 um | own check | met in the bank; top figure in `signoff/pending` |
+| Outline | about 5:1 | 644.436 x 164.430 um, 3.92:1 | S6 | missed, in `signoff/pending` |
+| Routing layers | partitions M6, top M7 | M6, M7 | S4 to S6 | met |
+| SLVT share | <= 35% of cells | bank 1.9%, load 10.0%, top 8.3% | own check | met |
+| Spare cells | >= 1.5% of cell area, <= 30 um | bank 1.69%, 12.7 um; load 1.72%, 9.1 um; top 1.65%, 62.3 um | own check | top distance missed, in `signoff/pending` |
+| Scan | 4 chains a partition, 5 at the top, shift through every chain | 4, 4 and 5 chains, no clock mixed, none ending on a synchronizer; shift passes through every chain of every level | own check | met |
+| Port-register skew | +-30 ps of the mean arrival | bank +11.6 ps, load -4.2 ps, top clk -31.3 ps (one register), ring_clk +2.2 ps | own check | top missed by 1.3 ps, in `signoff/pending` |
+| Flat timing across the hierarchy | slack >= 0 at SS and FF, both modes | setup +43.2 ps at SS, hold +8.0 ps at FF (functional); shift +616.5 ps, +8.0 ps | own check | met |
+| Four-state reset run | no control output unknown after reset | fails: an assertion and a flow learned again in the ring_reset run | own check | missed, in `signoff/pending` |
+| Coverage | 90% of lines and branches | lines 97.0%, branches 93.9% (merged bench); sign-off at the top 97.4% and 94.5% | S6, own check | met |
+| Mutants caught | 85% of 30, 70% of 20 in control | bank 86.7% / 95%, load 90% / 85%, top 86.7% / 90% | S4 to S6 | met |
+| DRC | no marker beyond the stock ones | bank 0, load 0, top 0 (119,512 stock markers on 221 of 1,105 windows) | S4 to S6 | met |
+| Cells | about 111,000 placed | 146,354 synthesized over all levels (bank 21,167 four times, load 22,111, top 39,607); placed 27,162, 26,288 and 56,664 | S4 to S6 | over the estimate, within the size check |
+| Power | no limit | bank 42.3 mW, load 6.2 mW, top 200.3 mW (179.2 mW in the partitions and SRAM) on the workload at TT | S4 to S6 | reported |
 
 ## Closed and open
 
 Closed in this pass: every level taken from its netlist through clock tree,
 routing, fill and GDS, with the partitions merged into the top's GDS; the
 partitions' views written from their routed databases, one corner a session;
-the aging sweep at its specified rate, checked strictly by the testbench;
-line and branch coverage in CI; the project's own sign-off scripts (routed
-targets, port-register skew, scan shift through every chain, flat timing and
-the four-state reset run), each seen to fail on a bad input in
-`tests/cases/`; RTL freeze.
+gate-level simulation from random starts; the scan enable tree, SRAM clock
+pins, port buffers and the top's power grid mended after the first sign-off
+runs (`runs/first_signoff.rst`); the bench's mutant scores; line and branch
+coverage in CI; the project's own sign-off scripts (routed targets,
+port-register skew, scan shift through every chain, flat timing and the
+four-state reset run), each seen to fail on a bad input in `tests/cases/`;
+RTL freeze. All three levels of stepping A passed the sign-off command.
 
-OPEN_TEXT
+Open: the bank's utilization (56.5% against 52% +-2), the top's outline
+ratio (3.92:1 against about 5:1), the top's spare distance (62.3 um against
+30), its port-register skew at one register (31.3 ps against 30) and parts
+of its floorplan check, and the four-state reset run, which fails as it did
+before this pass; each stands in `signoff/pending` with its figure. The DRC
+of the top ran on 221 of its 1,105 windows, as the sign-off command samples
+a large die. Stepping B is not started.
 
-The sign-off command has not given SIGNOFF PASS at any level, so the design is
-**not signed off**.
+The sign-off command gave SIGNOFF PASS at all three levels of stepping A
+(S4, S5, S7); the project's own targets above are still open, and stepping
+B has not been signed off.
 
 ## Building and testing
 
@@ -72,7 +106,7 @@ sign-off of every level, and the floorplan and scan target checks.
 | `make model` | the two protocol models (needs the Debian package `rumur`; outside CI) |
 | `make synth`, `make place`, `make route`, `make final`, `make views` | synthesis, placement, routing, GDS and partition views of every level |
 | `make targets TARGET_LEVEL=.. TARGET_DEF=..` | the project's floorplan, scan and spare checks |
-| `make signoff` | every level built to GDS and judged by the sign-off command, then the project's own scripts |
+| `make signoff` | every level built to GDS and judged by the sign-off command, then the project's own scripts; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` |
 | `make coverage` | line and branch coverage of the RTL from the bench (also in CI) |
 | `make routed-targets`, `make scan-shift`, `make flat-timing`, `make xcheck` | the project's own sign-off scripts |
 | `make -f tests/cases/Makefile` | the bad inputs on which the project's checks must fail |
