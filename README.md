@@ -61,7 +61,7 @@ the typical-only SRAM views.
 | Coverage | 90% of lines and branches | lines 97.0%, branches 93.9% (merged bench); sign-off at the top 97.4% and 94.5% | S6, own check | met |
 | Mutants caught | 85% of 30, 70% of 20 in control | bank 86.7% / 95%, load 90% / 85%, top 86.7% / 90% | S4 to S6 | met |
 | DRC | no marker beyond the stock ones | bank 0, load 0, top 0 (119,512 stock markers on 221 of 1,105 windows) | S4 to S6 | met |
-| Cells | about 111,000 placed | 146,354 synthesized over all levels (bank 21,167 four times, load 22,111, top 39,607); placed 27,162, 26,288 and 56,664 | S4 to S6 | over the estimate, within the size check |
+| Cells | about 111,000 placed | 146,354 logic cells over all levels (bank 21,162 four times, load 22,106, top 39,600); placed 27,162, 26,288 and 56,664 at each level | S4 to S6 | over the estimate, within the size check |
 | Power | no limit | bank 42.3 mW, load 6.2 mW, top 200.3 mW (179.2 mW in the partitions and SRAM) on the workload at TT | S4 to S6 | reported |
 
 ## Closed and open
