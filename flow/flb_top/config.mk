@@ -29,12 +29,13 @@ export ADDITIONAL_GDS  = $(FLB_BUILD)/flb_bank/final/flb_bank.gds $(FLB_BUILD)/f
 
 # Four banks and the load unit in one row between a north strip of 70
 # rows for the key unit and a south strip of 130 rows for the rest of
-# the top, with 20 sites between partitions and 40 sites spare, since
-# each partition is moved onto the routing tracks, which shifts it east.
+# the top, with 20 sites between partitions and 4 sites spare, since
+# each partition is moved onto the routing tracks, which shifts it east
+# by 0.036 um.
 # With two strips of 70 rows the south strip held 60% of cells under the
 # east-west buses of the partitions and did not route.
-export DIE_AREA  = 0 0 644.436 164.43
-export CORE_AREA = 0.54 0.54 643.896 163.89
+export DIE_AREA  = 0 0 642.492 164.43
+export CORE_AREA = 0.54 0.54 641.952 163.89
 
 export FLB_NORTH_STRIP = 18.90
 export FLB_SOUTH_STRIP = 35.10
@@ -43,9 +44,7 @@ export FLB_WEST_COLUMN   = 0
 
 export MACRO_PLACEMENT_TCL = $(FLB_SCRIPTS)/macro_place_top.tcl
 export IO_CONSTRAINTS      = $(FLB_FLOW_DIR)/flb_top/pins.tcl
-# The descriptor pins spread over 600 um, so the key unit's hash spreads
-# along the north strip instead of crowding its centre
-export FLB_NORTH_PIN_SPAN  = 600
+export FLB_NORTH_PIN_SPAN  = 150
 export PDN_TCL             = $(FLB_SCRIPTS)/pdn_top.tcl
 
 # ----------------------------------------------------------------

@@ -51,6 +51,18 @@ foreach inst [lrange $row 0 end-1] {
 if {$x - $gap > [$core xMax]} {
   utl::error FLW 951 "partition row needs [expr {($x - $gap - [$core xMin]) / double($dbu)}] um"
 }
+
+# The core ends less than a row halo beyond the partition row at both
+# ends, so those columns hold no row. They are blocked like the gaps, so
+# that no part of the core is left without a cell site or a spare group.
+set first_box [[lindex $row 0] getBBox]
+set last_box  [[lindex $row end] getBBox]
+if {[$first_box xMin] > [$core xMin]} {
+  odb::dbBlockage_create $block [$core xMin] $y [$first_box xMin] [expr {$y + $height}]
+}
+if {[$last_box xMax] < [$core xMax]} {
+  odb::dbBlockage_create $block [$last_box xMax] $y [$core xMax] [expr {$y + $height}]
+}
 set row_top [expr {$y + [[[lindex $row 0] getMaster] getHeight]}]
 if {$row_top + $north_strip > [$core yMax]} {
   utl::error FLW 952 "north strip is lower than $::env(FLB_NORTH_STRIP) um"
