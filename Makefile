@@ -180,9 +180,32 @@ $(BUILD)/%/route.odb: $(BUILD)/%/route.hash
 	$(FLOW_MAKE_ON) route > $(@D)/route.log 2>&1 || { tail -30 $(@D)/route.log; exit 1; }
 	cp $(FLOW_RESULT)/5_route.odb $@
 
+# Port registers that routing left well ahead of their clock's mean
+# arrival get one more clock buffer, by an ECO on the routed database
+# with its own extraction. The flow's finishing then starts from it.
+.PHONY: $(addprefix eco-,$(LEVELS))
+$(addprefix eco-,$(LEVELS)): eco-%: $(BUILD)/%/eco.odb
+
+$(BUILD)/%/eco.hash: $(BUILD)/%/route.odb $$(VIEWS_OF_$$*) FORCE
+	$(call content_hash,$< $(LATE_INPUTS) $(VIEWS_OF_$*),eco)
+
+$(BUILD)/%/eco.odb: $(BUILD)/%/eco.hash
+	FLB_CORNER=slow FLB_DB=$(BUILD)/$*/route.odb FLB_OUT=$(@D)/eco_early.txt FLB_SDC=constraints/$*.func.sdc \
+	FLB_EXTRA_LIBS="$(call extra_libs_$*,slow)" FLB_RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+	    $(LAYOUT_RUN) flow/late/eco_find_early.tcl > $(@D)/eco_find.log 2>&1 || { tail -30 $(@D)/eco_find.log; exit 1; }
+	grep '^flb: ' $(@D)/eco_find.log
+	if [ -s $(@D)/eco_early.txt ]; then \
+	    FLB_DB=$(BUILD)/$*/route.odb FLB_EARLY=$(@D)/eco_early.txt FLB_OUT=$@ \
+	        $(LAYOUT_RUN) flow/late/eco_port_clock.tcl > $(@D)/eco.log 2>&1 || { tail -30 $(@D)/eco.log; exit 1; }; \
+	    grep '^flb: ' $(@D)/eco.log; \
+	else \
+	    cp $(BUILD)/$*/route.odb $@; \
+	fi
+	cp $@ $(FLOW_RESULT)/5_route.odb
+
 # Fill, extraction, the final netlist and GDS, and the files that
 # sign-off reads, under the names of signoff/LEVEL.toml
-$(BUILD)/%/final.hash: $(BUILD)/%/route.odb $$(FINAL_GDS_OF_$$*) FORCE
+$(BUILD)/%/final.hash: $(BUILD)/%/eco.odb $$(FINAL_GDS_OF_$$*) FORCE
 	$(call content_hash,$< $(LATE_INPUTS) $(FINAL_GDS_OF_$*),final)
 
 # The flow's final report stops when its extraction finds shorts, after

@@ -1,0 +1,123 @@
+# ----------------------------------------------------------------
+# eco_port_clock.tcl
+# Early port registers clocked one buffer later
+# ----------------------------------------------------------------
+
+# The registers come from eco_find_early.tcl, one a line: instance,
+# clock pin and skew in ps. This session reads the routed database
+# without the extraction that found them.
+read_db $::env(FLB_DB)
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+set early {}
+set list_file [open $::env(FLB_EARLY)]
+foreach line [split [read $list_file] "\n"] {
+  if {[string trim $line] ne ""} {
+    lappend early $line
+  }
+}
+close $list_file
+if {![llength $early]} {
+  error "flb: $::env(FLB_EARLY) names no register"
+}
+
+# ----------------------------------------------------------------
+# A copy of the leaf buffer in front of each
+# ----------------------------------------------------------------
+
+# Fillers next to the register give way to the new buffer. Every
+# other cell is locked while it is legalized.
+set fill_masters [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isFiller]} {
+    dict set fill_masters [[$inst getMaster] getName] 1
+  }
+}
+set window [expr {round(4.0 * $dbu)}]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+
+set touched {}
+set added {}
+foreach entry $early {
+  lassign $entry cell_name pin_name skew
+  set inst  [$block findInst $cell_name]
+  set iterm [$inst findITerm [lindex [split $pin_name /] end]]
+  set leaf  [$iterm getNet]
+  set driver NULL
+  foreach leaf_iterm [$leaf getITerms] {
+    if {[$leaf_iterm isOutputSignal]} { set driver [$leaf_iterm getInst] }
+  }
+  if {$driver eq "NULL" || ![regexp {^(BUF|CKBUF)} [[$driver getMaster] getName]]} {
+    puts [format "flb: %s is %.1f ps early, but its leaf has no buffer to copy" $cell_name $skew]
+    continue
+  }
+
+  set copy_name "port_clkbuf_[$inst getId]"
+  set copy [odb::dbInst_create $block [$driver getMaster] $copy_name]
+  set copy_net [odb::dbNet_create $block "${copy_name}_net"]
+  $copy_net setSigType CLOCK
+  foreach copy_iterm [$copy getITerms] {
+    if {[$copy_iterm isInputSignal]} {
+      $copy_iterm connect $leaf
+    } elseif {[$copy_iterm isOutputSignal]} {
+      $copy_iterm connect $copy_net
+    }
+  }
+  $iterm connect $copy_net
+
+  set box [$inst getBBox]
+  foreach other [$block getInsts] {
+    if {![[$other getMaster] isFiller]} { continue }
+    set other_box [$other getBBox]
+    if {[$other_box xMax] > [$box xMin] - $window && [$other_box xMin] < [$box xMax] + $window
+        && [$other_box yMax] > [$box yMin] - $row_height && [$other_box yMin] < [$box yMax] + $row_height} {
+      odb::dbInst_destroy $other
+    }
+  }
+  $copy setLocation [$box xMin] [$box yMin]
+  $copy setPlacementStatus PLACED
+  lappend touched $leaf $copy_net
+  lappend added $copy
+  puts [format "flb: %s is %.1f ps early on %s, now clocked through %s" $cell_name $skew [$leaf getName] $copy_name]
+}
+
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $added $inst] < 0} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+filler_placement [dict keys $fill_masters]
+global_connect
+check_placement
+
+# ----------------------------------------------------------------
+# Routing of the changed nets
+# ----------------------------------------------------------------
+
+global_route -start_incremental
+foreach net $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+
+set tech [[ord::get_db] getTech]
+set bottom [[$tech findRoutingLayer [$block getMinRoutingLayer]] getName]
+set top    [[$tech findRoutingLayer [$block getMaxRoutingLayer]] getName]
+set drc_report [file rootname $::env(FLB_OUT)]_drc.rpt
+detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -output_drc $drc_report -verbose 1
+
+# The router writes a marker block for each fault it left
+if {[file exists $drc_report] && [file size $drc_report] > 0} {
+  error "flb: detailed routing after the ECO left faults, see $drc_report"
+}
+write_db $::env(FLB_OUT)
