@@ -124,6 +124,37 @@ proc ::flb_first_stage {inst clock async_ports} {
   return 0
 }
 
+# A first stage may feed its second stage and the next flop's SI, but
+# sign-off reads a partition's scan input or a scan port as one more
+# load. A first stage that would stand before either moves ahead of the
+# nearest plain flop before it.
+proc ::flb_first_stages_inside {elements partitions clock async_ports} {
+  set count [llength $elements]
+  for {set i 1} {$i <= $count} {incr i} {
+    if {$i < $count && [lsearch -exact $partitions [lindex $elements $i]] < 0} {
+      continue
+    }
+    set stage [lindex $elements [expr {$i - 1}]]
+    if {[lsearch -exact $partitions $stage] >= 0 || ![flb_first_stage $stage $clock $async_ports]} {
+      continue
+    }
+    set target -1
+    for {set j [expr {$i - 2}]} {$j >= 0} {incr j -1} {
+      set other [lindex $elements $j]
+      if {[lsearch -exact $partitions $other] < 0 && ![flb_first_stage $other $clock $async_ports]} {
+        set target $j
+        break
+      }
+    }
+    if {$target < 0} {
+      utl::error FLW 934 "no flop to put after the first stage [$stage getName]"
+    }
+    set elements [linsert [lreplace $elements [expr {$i - 1}] [expr {$i - 1}]] $target $stage]
+    incr i -1
+  }
+  return $elements
+}
+
 # ----------------------------------------------------------------
 # Location order
 # ----------------------------------------------------------------
@@ -351,10 +382,7 @@ foreach domain $domains {
       lappend elements [dict get $chain_ends $chain]
     }
 
-    if {[llength $elements] > 1 && [lsearch -exact $partitions [lindex $elements end]] < 0 \
-        && [flb_first_stage [lindex $elements end] $clock $async_ports]} {
-      set elements [lreplace $elements end-1 end [lindex $elements end] [lindex $elements end-1]]
-    }
+    set elements [flb_first_stages_inside $elements $partitions $clock $async_ports]
 
     set net [$scan_in getNet]
     puts $out "chain $chain scan_in\[$chain\] scan_out\[$chain\] $clock [llength $elements]"
