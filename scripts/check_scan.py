@@ -75,6 +75,16 @@ def is_flop(inst):
     return master.isSequential() and not master.isBlock() and not master.getName().startswith("ICG")
 
 
+def first_stage(inst, clock, async_ports):
+    """A flop whose data comes from an asynchronous port or another clock's flop."""
+    if inst.getMaster().isBlock():
+        return False
+    source = source_of(inst.findITerm("D").getNet())
+    return bool(source) and ((source[0] == "port" and source[1] in async_ports)
+                             or (source[0] == "inst" and is_flop(source[1])
+                                 and clock_of(source[1]) != clock))
+
+
 def main():
     args = common.arguments("Scan chains of a placed level")
     values = common.settings(common.config_path(args), ["ADDITIONAL_LEFS", "FLB_SCAN_DOMAINS", "FLB_ASYNC_PORTS"])
@@ -114,6 +124,7 @@ def main():
     mixed = 0
     wrong_clock = 0
     sync_ends = 0
+    sync_before_partition = 0
     lengths = []
     for chain, clock in sorted(expected.items()):
         scan_in = block.findBTerm(f"scan_in[{chain}]")
@@ -146,18 +157,21 @@ def main():
             mixed += 1
         if clocks != {clock}:
             wrong_clock += 1
-        if members and not members[-1].getMaster().isBlock():
-            source = source_of(members[-1].findITerm("D").getNet())
-            if source and ((source[0] == "port" and source[1] in async_ports)
-                           or (source[0] == "inst" and is_flop(source[1])
-                               and clock_of(source[1]) != clock)):
-                sync_ends += 1
+        if members and first_stage(members[-1], clock, async_ports):
+            sync_ends += 1
+
+        # Sign-off reads a partition's scan input as a load of the flop
+        # before it, unlike a flop's SI, so no first stage may stand there.
+        for here, after in zip(members, members[1:]):
+            if after.getMaster().isBlock() and first_stage(here, clock, async_ports):
+                sync_before_partition += 1
 
     spread = f" ({min(lengths)} to {max(lengths)} long)" if lengths else ""
     table.add("chains_complete", f"{complete}{spread}", f"{len(expected)}", complete == len(expected))
     table.add("chains_mixing_clocks", mixed, "0", mixed == 0)
     table.add("chains_on_wrong_clock", wrong_clock, "0", wrong_clock == 0)
     table.add("chains_ending_on_sync", sync_ends, "0", sync_ends == 0)
+    table.add("sync_before_partition", sync_before_partition, "0", sync_before_partition == 0)
     missing = len(scan_flops - on_chain)
     table.add("scan_flops_off_chain", f"{missing} of {len(scan_flops)}", "0",
               missing == 0 and len(scan_flops) > 0)
