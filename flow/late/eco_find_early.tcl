@@ -23,7 +23,7 @@ read_spef $spef
 
 # The port budgets count from each clock's mean arrival, which neither
 # the placed nor the global-route estimate gives: on the top, one port
-# register read 3 ps from the mean after the tree and 31 ps ahead of it
+# register read within 5 ps of the mean after the tree and 31 ps ahead of it
 # once routed, because its 45 um leaf wire routed faster than estimated.
 # Registers are judged here as the routed targets judge them, midway
 # between early and late arrival at the slow corner.
