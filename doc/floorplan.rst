@@ -31,14 +31,14 @@ Level        Die (um)            Core (um)           Target use
 ===========  ==================  ==================  ===========
 flb_bank     144.18 x 109.35     143.10 x 108.27     52%
 flb_load     60.156 x 109.35     59.076 x 108.27     57%
-flb_top      644.436 x 164.43    643.356 x 163.35    none
+flb_top      642.492 x 164.43    641.412 x 163.35    none
 ===========  ==================  ==================  ===========
 
 Utilization is the standard-cell area, taps and spare cells included and fill
 excluded, over the core area less the macro area. It is measured on the placed
 design and must lie within 2 points of the target.
 
-The top's outline is 3.92 to 1. The requirements ask for about 5 to 1, and
+The top's outline is 3.91 to 1. The requirements ask for about 5 to 1, and
 the floorplan check holds the top to 4.5 to 5.5, so this outline misses the
 requirement. Section 4 gives the cause.
 
@@ -162,9 +162,11 @@ The partitions stand 20 sites (1.08 um) apart, flush with the west edge of
 the core and with the top of the south strip. The north strip is 70 rows
 (18.90 um) high and the south strip 130 rows (35.10 um), and the partitions'
 die is 109.35 um, so the core is 18.90 + 109.35 + 35.10 = 163.35 um high. The
-core width is 4 x 144.18 + 60.156 + 4 x 1.08 = 641.196 um, and 2.16 um more
-are left at the east end, because each partition is moved east onto the top's
-routing tracks when it is placed. The die is 644.436 x 164.43 um.
+core width is 4 x 144.18 + 60.156 + 4 x 1.08 = 641.196 um and 4 sites
+(0.216 um) more, because each partition is moved east by 0.036 um onto the
+top's routing tracks when it is placed. The core is therefore 641.412 um wide
+and the die 642.492 x 164.43 um. The columns left at the two ends of the row
+(0.036 and 0.060 um) are narrower than the rows' halo, so they hold no row.
 
 The strips were first planned at about 19 um each. With the key unit's
 registers and their input logic fenced into the north strip, every other
@@ -180,7 +182,13 @@ over 600 um of the north edge, and the routing reserve lowered to 10% of
 each layer, which left 168 tracks of overflow, all in gcells of no capacity
 at the partitions' north-edge pins. The runs are recorded in the run book.
 
-The outline is 3.92 to 1, against the requirements' 5 to 1. Its height is
+Once the key unit was fenced into the north strip and the table control into
+the middle of the south strip, the descriptor pins went back to the middle
+150 um of the north edge. Global routing then left 182 tracks of overflow
+against 135 with the 600 um spread (S6), all on edges with free tracks, and
+setup after its repair was +53 ps against +39 ps (run T1).
+
+The outline is 3.91 to 1, against the requirements' 5 to 1. Its height is
 set by the bank (109.35 um, held by the channel rule at 144 um wide and grown
 with its netlist from the planned 19,000 cells to over 20,000) and by the
 south strip's routing. At that height a 5 to 1 outline would need a core
@@ -189,21 +197,26 @@ stands until the bank's area falls, the top's buses narrow or the plan's
 outline changes.
 
 The gaps between partitions are narrower than a spare group and carry
-top-level wires only. A hard placement blockage over each gap keeps them free
-of cells.
+top-level wires only. A hard placement blockage over each gap, and over the
+two end columns of the row, keeps them free of cells. Before the core was
+trimmed, a column of 2 um east of the last bank held rows and a few buffers
+over 60 um from the nearest spare group.
 
 The event SRAM (``fakeregfile_64x64``, 8.36 x 28.0 um) stands upright and
 mirrored (MY) at the south edge of the south strip, 21.6 um from the west
 core edge, with its pins facing east into the strip. Placed on its side
 (R270), its M4 pins ran across M4's direction and left 400 spacing faults
-after detailed routing.
+after detailed routing. Its pin side opens onto the strip's logic, which runs on to
+the east end of the die, so it has no channel in the sense of the bank's SRAM
+rows, and the floorplan check holds only the partitions' SRAMs to the 12 um
+rule.
 
 The top's pins are placed as given in the following table.
 
 ========================================================  =======  ==================
 Ports                                                     Edge     Span
 ========================================================  =======  ==================
-``desc_*``, ``clk``, ``rst_n``                            north    middle 600 um
+``desc_*``, ``clk``, ``rst_n``                            north    middle 150 um
 ``dec_*``, ``link_up``                                    south    middle 300 um
 ``ring_in_*``, ``ring_id``, ``ring_clk``, ``ring_rst_n``   west     whole edge
 ``irq``, ``scan_in``, ``scan_en``                         west     whole edge
@@ -244,8 +257,11 @@ west to east. Each chain climbs the west half of its slice and comes back down
 the east half, so that it starts and ends near the south edge, where the scan
 ports are. At the top, chains 0 to 3 run on ``clk`` from west to east through
 the top's flops and the partitions' chains of the same number, and chain 4
-holds the ``ring_clk`` flops. A chain never holds flops of two clocks, and
-never ends on the first stage of a synchronizer.
+holds the ``ring_clk`` flops. A chain never holds flops of two clocks. The
+first stage of a synchronizer never ends a chain and never stands just before
+a partition's scan input, because its output may feed only its second stage
+and the next flop's scan input. Such a stage is moved ahead of the nearest
+plain flop before it.
 
 The chains are written to ``scan_chains.txt`` in the results of the run, one
 line for each chain followed by its elements in shift order.

@@ -354,7 +354,7 @@ within the 1.5 times the planned 34,000 cells that the size check allows.
 -----------
 
 The outline was planned at about 635 x 133 um (4.8:1), and was routed at
-644.436 x 164.430 um (section 15). From west to east it holds ``u_bank0``,
+642.492 x 164.430 um (section 15). From west to east it holds ``u_bank0``,
 ``u_bank1``, ``u_load``, ``u_bank2`` and ``u_bank3`` in one row, between a
 top-level strip of 18.9 um along the north edge and one of 35.1 um along the
 south edge. The south strip was planned at 19 um and widened until the table
@@ -378,7 +378,7 @@ routed) and fills the centre column between the strips, with its ports on its so
 most 12 um, and no channel between two macros or partitions is wider than 12 um.
 
 The north strip holds the admission logic and the key unit under the descriptor
-pins, which spread over the middle 600 um of the north edge, and carries the
+pins, which spread over the middle 150 um of the north edge, and carries the
 lookup broadcast. The south strip holds the hit merge, tracker, filter, insert
 controller, decision stage, event SRAM, registers and ring station above the
 decision and link-status pins. It carries the bank results, the shared command
@@ -640,21 +640,23 @@ checks are not synthesized. From then on a change to the RTL is an ECO under
 the rules of the requirements, with its patch in ``eco/``.
 
 The outline of each level after routing is listed in the following table,
-from the routed layouts of runs S4 to S6 (make signoff at d6faa24).
+from the routed layouts of runs S11 to S13 (make signoff at dd8fdc5).
 Utilization is measured on the routed and filled layout as defined in section
 5.1 (standard cells, taps and spares over core area less macro area, fill
 left out) by the project's floorplan check. The top has no target; its
-figure is the standard-cell area of run S6's report over the strips' area.
+figure is the standard-cell area of run S13's report over the strips' area.
 
 ===========  ===================  ===================  ===========  ==========
 Level        Die (um)             Core (um)            Utilization  Target
 ===========  ===================  ===================  ===========  ==========
 flb_bank     144.180 x 109.350    143.100 x 108.270    56.5%        52%
 flb_load     60.156 x 109.350     59.076 x 108.270     59.0%        57%
-flb_top      644.436 x 164.430    643.356 x 163.350    22.8%        none
+flb_top      642.492 x 164.430    641.412 x 163.350    23.2%        none
 ===========  ===================  ===================  ===========  ==========
 
 The clock tree, hold padding and repair after placement added about 4.5
 points to the bank, which now lies above its target's 2-point band; the
-load unit lies within its band. The top's outline is 3.92 to 1, against
-about 5 to 1 (Sealane-FLB floorplan, section 4).
+load unit lies within its band. The top's outline is 3.91 to 1, against
+about 5 to 1 (Sealane-FLB floorplan, section 4). The top's die is 1.944 um narrower than in
+the first sign-off pass (644.436 um), so that its core ends at the partition
+row and leaves no unserved column of rows east of the last bank.

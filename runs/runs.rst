@@ -19,7 +19,9 @@ and G give the flow's own figures after its repair at that stage, with the
 clock tree built and global-route estimates, and its 10 ps setup and 8 ps
 hold margins. Runs R and S are the sign-off command's, on extracted
 parasitics, and runs Q are sign-off runs limited to some groups (``--only``)
-on working layouts, of which D1 is listed for the flow's own figures. Overflow is global routing's, in tracks, and DRC the detailed
+on working layouts, of which D1 is listed for the flow's own figures. Run
+T1 is a trial stopped after global routing, and E1 a trial of the routed
+ECO stage. Overflow is global routing's, in tracks, and DRC the detailed
 router's count. Area is the standard-cell utilization as the project's
 floorplan check measures it (standard cells, taps and spares over core area
 less macro area), or a note.
@@ -71,6 +73,14 @@ S4     flb_bank  00d4d7c   GDS, SIGNOFF PASS           +20.7      0.0       +7.5
 S5     flb_load  00d4d7c   GDS, SIGNOFF PASS           +43.2      0.0       +8.8      70        0      59.0%, 26,288 cells
 S6     flb_top   00d4d7c   GDS, SIGNOFF FAIL           +78.9      0.0       +11.7     135       0      stale DRC row; 56,664 cells
 S7     flb_top   00d4d7c   sign-off again, PASS        +78.9      0.0       +11.7     135       0      S6's layout, row removed
+T1     flb_top   00d4d7c   global route, pins 150 um   +53.1      0.0       +10.3     182       n/a    S6's floorplan, 644.4 um wide
+E1     flb_top   00d4d7c   routed ECO on S6's top      n/a        n/a       n/a       n/a       0      1 clock buffer at a port register
+S8     flb_bank  00d4d7c   GDS, SIGNOFF PASS           +20.7      0.0       +7.5      not kept  n/a    not kept
+S9     flb_load  00d4d7c   GDS, SIGNOFF PASS           +43.2      0.0       +8.8      not kept  n/a    not kept
+S10    flb_top   00d4d7c   GDS, sign-off stopped       n/a        n/a       n/a       n/a       n/a    crossings failed, run stopped at DRC
+S11    flb_bank  00d4d7c   GDS, SIGNOFF PASS           +20.7      0.0       +7.5      38        0      56.5%, 27,162 cells
+S12    flb_load  00d4d7c   GDS, SIGNOFF PASS           +43.2      0.0       +8.8      70        0      59.0%, 26,288 cells
+S13    flb_top   00d4d7c   GDS, SIGNOFF PASS           +102.7     0.0       +13.3     74        0      642.5 x 164.4 um; 55,274 cells
 =====  ========  ========  ==========================  =========  ========  ========  ========  =====  ==============================
 
 P1 to P5 were run before the stage scripts kept every report, so some of their
@@ -94,10 +104,12 @@ The runs that changed the design have a record of their own:
 * ``top_routing.rst``: G1 to G15, the top's strips, fences and routing.
 * ``first_signoff.rst``: D1 and Q1 to Q6, the misses of the first sign-off
   runs traced and cured, and S4 to S6.
+* ``top_targets.rst``: T1, E1 and S8 to S13, the top's pins, spare reach and
+  port-register skew, the four-state reset run traced, and the clean runs
+  that followed.
 * ``signoff_flb_bank.txt``, ``signoff_flb_load.txt``, ``signoff_flb_top.txt``:
-  the status lines of the sign-off runs S4, S5 and S7, the first two from one
-  ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout at d6faa24, the
-  third from the top's run again on those layouts.
-* ``signoff.csv``: the main figures of runs S4, S5 and S7, written by the
+  the status lines of the sign-off runs S11 to S13, from one
+  ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout at dd8fdc5.
+* ``signoff.csv``: the main figures of runs S11 to S13, written by the
   sign-off command's ``--record``, against which later runs' record check
   compares.

@@ -56,16 +56,16 @@ flb_top,bench_move_fail,0
 flb_top,bench_move_ok,0
 flb_top,bench_not_learned,0
 flb_top,bench_tracker_peak,11
-flb_top,cell_area_um2,8046.8
-flb_top,core_area_um2,105092
-flb_top,die_area_um2,105965
+flb_top,cell_area_um2,8047.93
+flb_top,core_area_um2,104775
+flb_top,die_area_um2,105645
 flb_top,excepted_endpoints,516
 flb_top,exceptions,14
-flb_top,hold_slack_ns,0.011748
+flb_top,hold_slack_ns,0.013288
 flb_top,max_delays_ns,1.12
 flb_top,period_ns,1.12
-flb_top,power_mw,200.251
-flb_top,setup_slack_ns,0.078898
+flb_top,power_mw,200.527
+flb_top,setup_slack_ns,0.102659
 flb_top,synth_cells,39607
 flb_top,timed_endpoints,42154
-flb_top,wire_length_um,1.0364e+06
+flb_top,wire_length_um,1.05e+06

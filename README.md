@@ -13,7 +13,7 @@ table holds 7,168 flows (four banks of 256 buckets of 7 slots).
 
 ![Routed top level](runs/flb_top_route.png)
 
-The routed top (run S6): from west to east `u_bank0`, `u_bank1`, `u_load`,
+The routed top (run S13): from west to east `u_bank0`, `u_bank1`, `u_load`,
 `u_bank2`, `u_bank3`, between a north strip (key unit, lookup broadcast) and a
 wider south strip (hit merge, tracker, insert controller, decision stage,
 event log, ring station).
@@ -29,64 +29,69 @@ the plan, section 15.
 
 ## Targets and results
 
-Sign-off figures come from one `make signoff` on a clean checkout at d6faa24
-(runs S4 to S6 in `runs/runs.rst`). S6 failed the top only on a stale row of
-the pending list, and the top was judged again on the same layouts once the
-row was removed at 843c3e5 (run S7, same figures). Short excerpts of S4, S5
-and S7 are in `runs/signoff_*.txt`, and their main figures in
-`runs/signoff.csv`. The project's own checks come from the same layouts; the
-routed targets of the load unit and the top were run after S6, when the
-target had stopped at the bank's miss. Figures marked as estimates rest on
-the typical-only SRAM views.
+Sign-off figures come from one `make signoff` on a clean checkout at dd8fdc5
+(runs S11 to S13 in `runs/runs.rst`, recorded in `runs/top_targets.rst`).
+Short excerpts of S11 to S13 are in `runs/signoff_*.txt`, and their main
+figures in `runs/signoff.csv`. The project's own checks come from the same
+run and layouts. Later commits change only documents, records and the
+pending list. Figures marked as
+estimates rest on the typical-only SRAM views.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS at every level | bank PASS, load unit PASS, top PASS | S4, S5, S7 | met for stepping A |
-| Core clock at SS, setup | 1.12 ns, slack >= 0 | bank +20.7 ps, load +43.2 ps, top +78.9 ps | S4 to S6 | met |
-| Hold at FF | >= 0 | bank +7.5 ps, load +8.8 ps, top +11.7 ps | S4 to S6 | met |
-| Scan shift at 100 MHz | slack >= 0 | setup +2.24 ns (bank), +2.28 ns (load), +0.61 ns (top) | S4 to S6 | met |
-| Throughput | <= 1.5 cycles per descriptor | 1.4999 (workload) | bench, S6 | met |
-| Descriptor to decision | <= 15 cycles, in order | 14 cycles in every run | bench, S6 | met |
-| Static IR drop | 2% per rail | bank 0.44%, load 0.18%, top 1.08% | S4 to S6 | met |
+| Sign-off verdict | SIGNOFF PASS at every level | bank PASS, load unit PASS, top PASS | S11 to S13 | met for stepping A |
+| Core clock at SS, setup | 1.12 ns, slack >= 0 | bank +20.7 ps, load +43.2 ps, top +102.7 ps | S11 to S13 | met |
+| Hold at FF | >= 0 | bank +7.5 ps, load +8.8 ps, top +13.3 ps | S11 to S13 | met |
+| Scan shift at 100 MHz | slack >= 0 | setup +2.24 ns (bank), +2.28 ns (load), +0.56 ns (top) | S11 to S13 | met |
+| Throughput | <= 1.5 cycles per descriptor | 1.4999 (workload) | bench, S13 | met |
+| Descriptor to decision | <= 15 cycles, in order | 14 cycles in every run | bench, S13 | met |
+| Static IR drop | 2% per rail | bank 0.44%, load 0.18%, top 1.08% | S11 to S13 | met |
 | Utilization, bank / load unit | 52% / 57% (+-2) | 56.5% / 59.0% routed | own check | bank missed, in `signoff/pending`; load met |
-| Channels | <= 12 um | bank 11.90 um, top 7.06 um between partitions; the top check also reports a pin channel of 613.4 um | own check | met in the bank; top figure in `signoff/pending` |
-| Outline | about 5:1 | 644.436 x 164.430 um, 3.92:1 | S6 | missed, in `signoff/pending` |
-| Routing layers | partitions M6, top M7 | M6, M7 | S4 to S6 | met |
-| SLVT share | <= 35% of cells | bank 1.9%, load 10.0%, top 8.3% | own check | met |
-| Spare cells | >= 1.5% of cell area, <= 30 um | bank 1.69%, 12.7 um; load 1.72%, 9.1 um; top 1.65%, 62.3 um | own check | top distance missed, in `signoff/pending` |
-| Scan | 4 chains a partition, 5 at the top, shift through every chain | 4, 4 and 5 chains, no clock mixed, none ending on a synchronizer; shift passes through every chain of every level | own check | met |
-| Port-register skew | +-30 ps of the mean arrival | bank +11.6 ps, load -4.2 ps, top clk -31.3 ps (one register), ring_clk +2.2 ps | own check | top missed by 1.3 ps, in `signoff/pending` |
-| Flat timing across the hierarchy | slack >= 0 at SS and FF, both modes | setup +43.2 ps at SS, hold +8.0 ps at FF (functional); shift +616.5 ps, +8.0 ps | own check | met |
-| Four-state reset run | no control output unknown after reset | fails: an assertion and a flow learned again in the ring_reset run | own check | missed, in `signoff/pending` |
-| Coverage | 90% of lines and branches | lines 97.0%, branches 93.9% (merged bench); sign-off at the top 97.4% and 94.5% | S6, own check | met |
-| Mutants caught | 85% of 30, 70% of 20 in control | bank 86.7% / 95%, load 90% / 85%, top 86.7% / 90% | S4 to S6 | met |
-| DRC | no marker beyond the stock ones | bank 0, load 0, top 0 (119,512 stock markers on 221 of 1,105 windows) | S4 to S6 | met |
-| Cells | about 111,000 placed | 146,354 logic cells over all levels (bank 21,162 four times, load 22,106, top 39,600); placed 27,162, 26,288 and 56,664 at each level | S4 to S6 | over the estimate, within the size check |
-| Power | no limit | bank 42.3 mW, load 6.2 mW, top 200.3 mW (179.2 mW in the partitions and SRAM) on the workload at TT | S4 to S6 | reported |
+| Channels | <= 12 um | bank 11.90 um at the SRAMs' pin sides, top 7.06 um between partitions | own check | met |
+| Outline | about 5:1 | 642.492 x 164.430 um, 3.91:1 | S13 | missed, in `signoff/pending` |
+| Routing layers | partitions M6, top M7 | M6, M7 | S11 to S13 | met |
+| SLVT share | <= 35% of cells | bank 1.9%, load 10.0%, top 7.6% | own check | met |
+| Spare cells | >= 1.5% of cell area, <= 30 um | bank 1.69%, 12.7 um; load 1.72%, 9.1 um; top 1.65%, 15.5 um | own check | met |
+| Scan | 4 chains a partition, 5 at the top, shift through every chain | 4, 4 and 5 chains, no clock mixed, no synchronizer's first stage at a chain's end or before a partition; shift passes through every chain of every level | own check | met |
+| Port-register skew | +-30 ps of the mean arrival | bank +11.6 ps, load -4.2 ps, top clk -18.7 ps, ring_clk -3.0 ps | own check | met |
+| Flat timing across the hierarchy | slack >= 0 at SS and FF, both modes | setup +43.2 ps at SS, hold +4.3 ps at FF (functional); shift +576.7 ps, +4.3 ps | own check | met |
+| Four-state reset run | no control output unknown after reset | control outputs known up to the stop; the run stops at cycle 1495 on a flow learned again, from the tracker's unreset bank field | own check | missed, in `signoff/pending` |
+| Coverage | 90% of lines and branches | lines 97.0%, branches 93.9% (merged bench); sign-off at the top 97.4% and 94.5% | S13, own check | met |
+| Mutants caught | 85% of 30, 70% of 20 in control | bank 86.7% / 95%, load 90% / 85%, top 86.7% / 90% | S11 to S13 | met |
+| DRC | no marker beyond the stock ones | bank 0, load 0, top 0 (121,264 stock markers on 221 of 1,105 windows) | S11 to S13 | met |
+| Cells | about 111,000 placed | 146,354 logic cells over all levels (bank 21,162 four times, load 22,106, top 39,600); placed 27,162, 26,288 and 55,274 at each level | S11 to S13 | over the estimate, within the size check |
+| Power | no limit | bank 42.3 mW, load 6.2 mW, top 200.5 mW (partitions counted at their own runs' figures) on the workload at TT | S11 to S13 | reported |
 
 ## Closed and open
 
-Closed in this pass: every level taken from its netlist through clock tree,
-routing, fill and GDS, with the partitions merged into the top's GDS; the
-partitions' views written from their routed databases, one corner a session;
-gate-level simulation from random starts; the scan enable tree, SRAM clock
-pins, port buffers and the top's power grid mended after the first sign-off
-runs (`runs/first_signoff.rst`); the bench's mutant scores; line and branch
-coverage in CI; the project's own sign-off scripts (routed targets,
-port-register skew, scan shift through every chain, flat timing and the
-four-state reset run), each seen to fail on a bad input in `tests/cases/`;
-RTL freeze. All three levels of stepping A passed the sign-off command.
+Closed in the first pass: every level taken from its netlist through clock
+tree, routing, fill and GDS, with the partitions merged into the top's GDS;
+the partitions' views written from their routed databases, one corner a
+session; gate-level simulation from random starts; the scan enable tree,
+SRAM clock pins, port buffers and the top's power grid mended after the
+first sign-off runs (`runs/first_signoff.rst`); the bench's mutant scores;
+line and branch coverage in CI; the project's own sign-off scripts (routed
+targets, port-register skew, scan shift through every chain, flat timing
+and the four-state reset run), each seen to fail on a bad input in
+`tests/cases/`; RTL freeze.
 
-Open: the bank's utilization (56.5% against 52% +-2), the top's outline
-ratio (3.92:1 against about 5:1), the top's spare distance (62.3 um against
-30), its port-register skew at one register (31.3 ps against 30) and parts
-of its floorplan check, and the four-state reset run, which fails as it did
-before this pass; each stands in `signoff/pending` with its figure. The DRC
-of the top ran on 221 of its 1,105 windows, as the sign-off command samples
-a large die. Stepping B is not started.
+Closed since (`runs/top_targets.rst`): the top's descriptor, clock and reset
+pins within the middle 150 um of the north edge, its spare reach (15.5 um),
+its port-register skew (-18.7 ps), a synchronizer's first stage kept from
+standing before a partition's scan input, and a scripted ECO stage on the
+routed database for port registers that routing leaves early. All three
+levels of stepping A passed the sign-off command again (S11 to S13).
+
+Open, each in `signoff/pending` with its figure: the bank's utilization
+(56.5% against 52% +-2), the top's outline ratio (3.91:1 against about
+5:1), and the four-state reset run. That run stops on its scoreboard because
+the tracker's bank field has no reset, and its unknown value reaches the
+bank choice of an insert in four-state simulation; the cure is an RTL change
+under the ECO rules. The DRC of the top ran on 221 of its 1,105 windows, as
+the sign-off command samples a large die. Stepping B is not started.
 
 The sign-off command gave SIGNOFF PASS at all three levels of stepping A
-(S4, S5, S7); the project's own targets above are still open, and stepping
+(S11 to S13); the project's own targets above are still open, and stepping
 B has not been signed off.
 
 ## Building and testing
