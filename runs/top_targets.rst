@@ -127,7 +127,9 @@ With the pins moved, the stitch put the first stage of the event log's read
 pointer synchronizer last before ``u_bank0`` on chain 2. The stitch only
 kept first stages off the end of a chain, and the project's scan check
 looked only there too. The check now counts first stages before a
-partition's scan input as well, and failed on S10's layout with one. The
+partition's scan input as well. It failed on S10's layout with one, and
+fails on a small top case built for it
+(``tests/cases/top_sync_before_bank.def``). The
 stitch moves such a stage ahead of the nearest plain flop before it, as it
 did at a chain's end.
 

@@ -89,13 +89,13 @@ flat-cut-clock:
 # Routed targets
 # ----------------------------------------------------------------
 
-CASES += filled-utilization filled-slvt thin-spares wide-gap top-outline \
+CASES += filled-utilization filled-slvt thin-spares wide-gap top-outline sync-before-partition \
          late-port-register no-clock-tree missing-database
 
 SKEW_EXPECT := $(HERE)/expect_skew_fail.sh
 SKEW_SDC    := $(HERE)/port_skew.sdc
 
-.PHONY: filled-utilization filled-slvt thin-spares wide-gap top-outline \
+.PHONY: filled-utilization filled-slvt thin-spares wide-gap top-outline sync-before-partition \
         late-port-register no-clock-tree missing-database
 
 # Counted as cells, the fill would bring both figures within limits
@@ -115,6 +115,11 @@ wide-gap:
 top-outline:
 	@FLB_BANK_VIEWS=$(HERE)/views FLB_LOAD_VIEWS=$(HERE)/views \
 	    $(EXPECT) check_floorplan.py flb_top $(HERE)/top_outline.def outline_ratio
+
+# A first stage of a synchronizer feeds a bank's scan input
+sync-before-partition:
+	@FLB_BANK_VIEWS=$(HERE)/views FLB_LOAD_VIEWS=$(HERE)/views \
+	    $(EXPECT) check_scan.py flb_top $(HERE)/top_sync_before_bank.def sync_before_partition
 
 late-port-register:
 	@$(SKEW_EXPECT) $(HERE)/load_late_port_register.def $(SKEW_SDC) '^clk .* FAIL +u_in_q \(din\)$$'
