@@ -33,8 +33,8 @@ Sign-off figures come from one `make signoff` on a clean checkout at dd8fdc5
 (runs S11 to S13 in `runs/runs.rst`, recorded in `runs/top_targets.rst`).
 Short excerpts of S11 to S13 are in `runs/signoff_*.txt`, and their main
 figures in `runs/signoff.csv`. The project's own checks come from the same
-run and layouts. Later commits change only documents, records and the
-pending list. Figures marked as
+run and layouts. Later commits change only documents, records, the
+pending list and the checks' bad inputs in `tests/cases/`. Figures marked as
 estimates rest on the typical-only SRAM views.
 
 | Target | Limit | Measured | Source | State |
