@@ -79,7 +79,8 @@ Closed since (`runs/top_targets.rst`): the top's descriptor, clock and reset
 pins within the middle 150 um of the north edge, its spare reach (15.5 um),
 its port-register skew (-18.7 ps), a synchronizer's first stage kept from
 standing before a partition's scan input, and a scripted ECO stage on the
-routed database for port registers that routing leaves early. All three
+routed database for port registers that routing leaves early (tried on the
+first pass's top in run E1; no register needed it in S13). All three
 levels of stepping A passed the sign-off command again (S11 to S13).
 
 Open, each in `signoff/pending` with its figure: the bank's utilization
@@ -109,7 +110,7 @@ sign-off of every level, and the floorplan and scan target checks.
 | `make ci` | the CI steps above |
 | `make bench` | the testbench runs and the mutant check through the sign-off command |
 | `make model` | the two protocol models (needs the Debian package `rumur`; outside CI) |
-| `make synth`, `make place`, `make route`, `make final`, `make views` | synthesis, placement, routing, GDS and partition views of every level |
+| `make synth`, `make place`, `make route`, `make final`, `make views` | synthesis, placement, routing, the routed ECO stage with GDS, and partition views of every level |
 | `make targets TARGET_LEVEL=.. TARGET_DEF=..` | the project's floorplan, scan and spare checks |
 | `make signoff` | every level built to GDS and judged by the sign-off command, then the project's own scripts; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` |
 | `make coverage` | line and branch coverage of the RTL from the bench (also in CI) |
