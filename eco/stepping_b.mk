@@ -82,7 +82,7 @@ stepping-b: $(addprefix eco-b-,$(STEPPING_B_LEVELS)) views-b-flb_bank
 $(addprefix eco-b-,$(STEPPING_B_LEVELS)): eco-b-%: $(BUILD)/%_b/final/written
 
 $(BUILD)/%_b/eco.hash: $(BUILD)/%/final/written $$(STEPPING_B_INPUTS_$$*) FORCE
-	$(call content_hash,$(BUILD)/$*/final/$*.odb $(BUILD)/$*/synth.v eco/stepping_b.tcl flow/scripts/corner_libraries.tcl \
+	$(call content_hash,$(BUILD)/$*/final/$*.odb $(BUILD)/$*/synth.v eco/stepping_b.tcl eco/pairing.tcl flow/scripts/corner_libraries.tcl \
 	    $(LATE_INPUTS) $(STEPPING_B_INPUTS_$*),$(STEPPING_B_VARIANT))
 
 $(BUILD)/%_b/final/written: $(BUILD)/%_b/eco.hash

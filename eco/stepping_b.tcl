@@ -327,6 +327,10 @@ proc register_value {values name} {
   return $value($net)
 }
 
+# Pairing of slots with spares, kept apart so that it can be tested
+# without a database
+source [file join [file dirname [file normalize [info script]]] pairing.tcl]
+
 # ----------------------------------------------------------------
 # Bank: aging sweep skips pinned slots
 # ----------------------------------------------------------------
@@ -429,27 +433,21 @@ proc sweep_change {} {
   }
 
   # The AO22 stands between the driver and the readers of evict_n, so
-  # each spare is priced by its distance to both. Pairs are taken
-  # cheapest first over all slots, because in slot order the first slots
-  # can take the spares that a later slot's path needs.
+  # each spare is priced by its distance to both, and the slot that
+  # takes the dearest spare sets the sweep's slack. The pairing first
+  # makes the dearest pair as cheap as it can be, then the sum of all
+  # pairs under that bound: a pairing cheapest first over all slots had
+  # left one slot 58 um of detour while cheaper pairings existed.
   set ao22s [free_spares AO22x]
-  set pairs {}
+  set costs [dict create]
   dict for {slot plan} $plans {
     lassign $plan - - - - - x y reader_x reader_y
     foreach inst $ao22s {
-      lappend pairs [list [expr {[distance $inst $x $y] + [distance $inst $reader_x $reader_y]}] $slot $inst]
+      dict set costs $slot $inst [expr {[distance $inst $x $y] + [distance $inst $reader_x $reader_y]}]
     }
   }
-  set chosen [dict create]
-  set taken {}
-  foreach pair [lsort -integer -index 0 $pairs] {
-    lassign $pair cost slot inst
-    if {[dict exists $chosen $slot] || [lsearch -exact $taken $inst] >= 0} {
-      continue
-    }
-    dict set chosen $slot $inst
-    lappend taken $inst
-  }
+  set chosen [cheapest_pairing $costs]
+  set taken [dict values $chosen]
 
   set tie_highs [free_spares TIEHIx]
   set invs [free_spares INVx]

@@ -280,3 +280,19 @@ view-lost-pins:
 	$(call handoff_fails,env FLB_LEVEL=flb_top FLB_OUTPUT=dec_valid FLB_WORK=$(HANDOFF_CASES)/lost_pins \
 	    FLB_LEF=$(HERE)/handoff_bad/pin_inside.lef FLB_LIB=$(HERE)/handoff_bad/clock_only.lib \
 	    openroad -no_splash -exit $(HANDOFF_ROOT)/scripts/check_view.tcl,^FAIL: 1 pins in the LEF but not in the Liberty view)
+
+# ----------------------------------------------------------------
+# Stepping-B spare pairing
+# ----------------------------------------------------------------
+
+# The ECO's pairing must equal the best of every assignment on random
+# tables, and the cheapest-first pairing that it replaced must fail
+# the same test.
+CASES += stepping-b-pairing
+.PHONY: stepping-b-pairing
+stepping-b-pairing:
+	@tclsh $(HERE)/pairing/pairing_test.tcl > /tmp/pairing_test.$$$$.txt; status=$$?; \
+	    tail -2 /tmp/pairing_test.$$$$.txt; rm -f /tmp/pairing_test.$$$$.txt; exit $$status
+	@if tclsh $(HERE)/pairing/pairing_test.tcl bad > /dev/null; then \
+	    echo "stepping-b-pairing: the cheapest-first pairing passed the test"; exit 1; \
+	else echo "stepping-b-pairing: the cheapest-first pairing failed the test, as it must"; fi
