@@ -432,22 +432,41 @@ proc sweep_change {} {
     dict set plans $slot [list $evict_n $pinned $polarity $equal_nets $readers $x $y $reader_x $reader_y]
   }
 
-  # The AO22 stands between the driver and the readers of evict_n, so
-  # each spare is priced by its distance to both, and the slot that
-  # takes the dearest spare sets the sweep's slack. The pairing first
-  # makes the dearest pair as cheap as it can be, then the sum of all
-  # pairs under that bound: a pairing cheapest first over all slots had
-  # left one slot 58 um of detour while cheaper pairings existed.
+  # The AO22 stands between the driver and the readers of evict_n, and
+  # the slot whose path then misses most sets the sweep's slack. Each
+  # pair is priced by the delay that the AO22 and its wires add, less
+  # the slack that the slot's path has in A (slow corner, A's
+  # parasitics). Added delay grew about 0.8 ps for each um from the
+  # AO22 to the driver and to the readers' centre (runs Q11 and Q13);
+  # the part that does not grow with distance is alike for every slot.
+  # The pairing makes the dearest pair as cheap as it can be, then the
+  # sum under that bound.
+  set ::clock_tree_built 1
+  read_sdc $::env(FLB_SDC)
+  set_propagated_clock [all_clocks]
+  read_spef $::env(FLB_SPEF)
+  set dbu [expr {double([$::block getDbUnitsPerMicron])}]
   set ao22s [free_spares AO22x]
   set costs [dict create]
   dict for {slot plan} $plans {
-    lassign $plan - - - - - x y reader_x reader_y
+    lassign $plan evict_n - - - - x y reader_x reader_y
+    set paths [find_timing_paths -through [get_nets [plain [$evict_n getName]]] -path_delay max -group_path_count 1]
+    if {![llength $paths]} {
+      error "flb: no timed path through [$evict_n getName]"
+    }
+    set slack [get_property [lindex $paths 0] slack]
+    connection [format "slot %s: %.1f ps of setup slack through evict_n in A" $slot $slack]
     foreach inst $ao22s {
-      dict set costs $slot $inst [expr {[distance $inst $x $y] + [distance $inst $reader_x $reader_y]}]
+      set detour [expr {([distance $inst $x $y] + [distance $inst $reader_x $reader_y]) / $dbu}]
+      dict set costs $slot $inst [expr {round(0.8 * $detour - $slack)}]
     }
   }
   set chosen [cheapest_pairing $costs]
   set taken [dict values $chosen]
+  dict for {slot inst} $chosen {
+    connection [format "slot %s: %s priced %d ps (0.8 ps/um of detour less A's slack)" $slot [$inst getName] \
+      [dict get $costs $slot $inst]]
+  }
 
   set tie_highs [free_spares TIEHIx]
   set invs [free_spares INVx]
@@ -459,7 +478,6 @@ proc sweep_change {} {
     }
     set ao22 [dict get $chosen $slot]
     lassign [center $ao22] ao22_x ao22_y
-    set dbu [expr {double([$::block getDbUnitsPerMicron])}]
     connection [format "slot %s: %s, %.1f um from the evict_n driver, %.1f um from its readers" $slot [$ao22 getName] \
       [expr {[distance $ao22 $x $y] / $dbu}] [expr {[distance $ao22 $reader_x $reader_y] / $dbu}]]
 

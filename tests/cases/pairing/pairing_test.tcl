@@ -4,7 +4,8 @@
 # ----------------------------------------------------------------
 
 # Each random cost table is paired by the ECO's procedure and by trying
-# every assignment. The dearest pair and then the sum must both equal
+# every assignment (costs from -30 to 39, as slack-priced ones can be
+# below zero). The dearest pair and then the sum must both equal
 # the best that any assignment reaches. A table with more slots than
 # spares must stop the procedure with an error. With "bad" as argument
 # the test pairs by cheapest-first over all slots instead, which must
@@ -33,7 +34,7 @@ proc greedy_pairing {costs} {
 }
 
 proc score {costs pairs} {
-  set worst 0
+  set worst -1000000
   set sum 0
   dict for {slot inst} $pairs {
     set cost [dict get $costs $slot $inst]
@@ -47,7 +48,7 @@ proc score {costs pairs} {
 proc best_score {costs slots spares} {
   set best {}
   foreach assignment [assignments [llength $slots] $spares {}] {
-    set worst 0
+    set worst -1000000
     set sum 0
     foreach slot $slots inst $assignment {
       set cost [dict get $costs $slot $inst]
@@ -92,7 +93,7 @@ for {set table 0} {$table < 300} {incr table} {
   set costs [dict create]
   for {set slot 0} {$slot < $slot_count} {incr slot} {
     foreach inst $spares {
-      dict set costs $slot $inst [expr {1 + int(rand() * 40)}]
+      dict set costs $slot $inst [expr {int(rand() * 70) - 30}]
     }
   }
   set pairs [$method $costs]
