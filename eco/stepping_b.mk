@@ -82,13 +82,13 @@ stepping-b: $(addprefix eco-b-,$(STEPPING_B_LEVELS)) views-b-flb_bank
 $(addprefix eco-b-,$(STEPPING_B_LEVELS)): eco-b-%: $(BUILD)/%_b/final/written
 
 $(BUILD)/%_b/eco.hash: $(BUILD)/%/final/written $$(STEPPING_B_INPUTS_$$*) FORCE
-	$(call content_hash,$(BUILD)/$*/final/$*.odb $(BUILD)/$*/final/$*.spef constraints/$*.func.sdc $(BUILD)/$*/synth.v eco/stepping_b.tcl eco/pairing.tcl flow/scripts/corner_libraries.tcl \
+	$(call content_hash,$(BUILD)/$*/final/$*.odb constraints/$*.func.sdc $(BUILD)/$*/synth.v eco/stepping_b.tcl eco/pairing.tcl flow/scripts/corner_libraries.tcl \
 	    $(LATE_INPUTS) $(STEPPING_B_INPUTS_$*),$(STEPPING_B_VARIANT))
 
 $(BUILD)/%_b/final/written: $(BUILD)/%_b/eco.hash
 	rm -rf $(STEPPING_B_WORK) $(@D)
 	mkdir -p $(STEPPING_B_RESULT) $(@D)
-	FLB_CORNER=slow FLB_DB=$(BUILD)/$*/final/$*.odb FLB_SPEF=$(BUILD)/$*/final/$*.spef FLB_SDC=constraints/$*.func.sdc FLB_SYNTH_NETLIST=$(BUILD)/$*/synth.v FLB_OUT=$(STEPPING_B_RESULT)/6_1_fill.odb \
+	FLB_CORNER=slow FLB_DB=$(BUILD)/$*/final/$*.odb FLB_SDC=constraints/$*.func.sdc FLB_SYNTH_NETLIST=$(BUILD)/$*/synth.v FLB_OUT=$(STEPPING_B_RESULT)/6_1_fill.odb \
 	    $(LAYOUT_RUN) eco/stepping_b.tcl > $(BUILD)/$*_b/eco.log 2>&1 || { tail -30 $(BUILD)/$*_b/eco.log; exit 1; }
 	grep '^flb: ' $(BUILD)/$*_b/eco.log
 	for stage in 6_final 5_route 5_1_grt 4_cts; do \

@@ -332,6 +332,65 @@ proc register_value {values name} {
 source [file join [file dirname [file normalize [info script]]] pairing.tcl]
 
 # ----------------------------------------------------------------
+# Trial of one spare
+# ----------------------------------------------------------------
+
+# Connects without marking the net as touched, keeping dont_touch marks
+proc trial_connect {iterm net} {
+  set inst [$iterm getInst]
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    set old_kept [$old isDoNotTouch]
+    $old setDoNotTouch 0
+    $iterm disconnect
+    $old setDoNotTouch $old_kept
+  }
+  if {$net ne "NULL"} {
+    set net_kept [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    $iterm connect $net
+    $net setDoNotTouch $net_kept
+  }
+  $inst setDoNotTouch $kept
+}
+
+# Worst setup slack through the spare's output with the spare joined
+# between evict_n and its readers; the database is as before on return
+proc trial_slack {ao22 evict_n pinned readers} {
+  set saved {}
+  foreach iterm [$ao22 getITerms] {
+    if {[$iterm isInputSignal] || [$iterm isOutputSignal]} {
+      lappend saved $iterm [$iterm getNet]
+    }
+  }
+  set trial_net [odb::dbNet_create $::block eco_b_trial]
+  trial_connect [$ao22 findITerm A1] $evict_n
+  trial_connect [$ao22 findITerm B1] $pinned
+  trial_connect [$ao22 findITerm A2] NULL
+  trial_connect [$ao22 findITerm B2] NULL
+  trial_connect [output_of $ao22] $trial_net
+  foreach iterm $readers {
+    trial_connect $iterm $trial_net
+  }
+  estimate_parasitics -placement
+  set paths [find_timing_paths -through [get_nets eco_b_trial] -path_delay max -group_path_count 1]
+  set slack [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : "NULL"}]
+  foreach iterm $readers {
+    trial_connect $iterm $evict_n
+  }
+  foreach {iterm net} $saved {
+    trial_connect $iterm $net
+  }
+  odb::dbNet_destroy $trial_net
+  if {$slack eq "NULL"} {
+    error "flb: no timed path through [$ao22 getName] on trial"
+  }
+  return $slack
+}
+
+# ----------------------------------------------------------------
 # Bank: aging sweep skips pinned slots
 # ----------------------------------------------------------------
 
@@ -433,39 +492,42 @@ proc sweep_change {} {
   }
 
   # The AO22 stands between the driver and the readers of evict_n, and
-  # the slot whose path then misses most sets the sweep's slack. Each
-  # pair is priced by the delay that the AO22 and its wires add, less
-  # the slack that the slot's path has in A (slow corner, A's
-  # parasitics). Added delay grew about 0.8 ps for each um from the
-  # AO22 to the driver and to the readers' centre (runs Q11 and Q13);
-  # the part that does not grow with distance is alike for every slot.
-  # The pairing makes the dearest pair as cheap as it can be, then the
-  # sum under that bound.
+  # the slot whose path then misses most sets the sweep's slack. Priced
+  # by distance, or by distance less A's slack, the pairing still left
+  # one slot short (runs Q11, Q13 and Q14). Each slot's nearest spares
+  # are therefore tried in turn: the AO22 joined between driver and
+  # readers (A2 and B2 left open, so that no tie constant hides an arc),
+  # wires estimated from placement, and the worst setup slack at the
+  # slow corner through its output read. A pair costs that slack's
+  # shortfall. The pairing makes the dearest pair as cheap as it can be,
+  # then the sum under that bound. Every trial is undone before the next.
   set ::clock_tree_built 1
   read_sdc $::env(FLB_SDC)
   set_propagated_clock [all_clocks]
-  read_spef $::env(FLB_SPEF)
+  source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
   set dbu [expr {double([$::block getDbUnitsPerMicron])}]
   set ao22s [free_spares AO22x]
   set costs [dict create]
+  set tried_per_slot 8
   dict for {slot plan} $plans {
-    lassign $plan evict_n - - - - x y reader_x reader_y
-    set paths [find_timing_paths -through [get_nets [plain [$evict_n getName]]] -path_delay max -group_path_count 1]
-    if {![llength $paths]} {
-      error "flb: no timed path through [$evict_n getName]"
-    }
-    set slack [get_property [lindex $paths 0] slack]
-    connection [format "slot %s: %.1f ps of setup slack through evict_n in A" $slot $slack]
+    lassign $plan evict_n pinned - - readers x y reader_x reader_y
+    set by_detour {}
     foreach inst $ao22s {
-      set detour [expr {([distance $inst $x $y] + [distance $inst $reader_x $reader_y]) / $dbu}]
-      dict set costs $slot $inst [expr {round(0.8 * $detour - $slack)}]
+      lappend by_detour [list [expr {[distance $inst $x $y] + [distance $inst $reader_x $reader_y]}] $inst]
+    }
+    foreach entry [lrange [lsort -integer -index 0 $by_detour] 0 [expr {$tried_per_slot - 1}]] {
+      lassign $entry detour inst
+      set slack [trial_slack $inst $evict_n $pinned $readers]
+      dict set costs $slot $inst [expr {round(-$slack)}]
+      connection [format "slot %s: trial %s, %.1f um of detour, %.1f ps of setup slack" $slot [$inst getName] \
+        [expr {$detour / $dbu}] $slack]
     }
   }
   set chosen [cheapest_pairing $costs]
   set taken [dict values $chosen]
   dict for {slot inst} $chosen {
-    connection [format "slot %s: %s priced %d ps (0.8 ps/um of detour less A's slack)" $slot [$inst getName] \
-      [dict get $costs $slot $inst]]
+    connection [format "slot %s: %s chosen, %d ps of estimated setup slack" $slot [$inst getName] \
+      [expr {-[dict get $costs $slot $inst]}]]
   }
 
   set tie_highs [free_spares TIEHIx]
