@@ -493,8 +493,9 @@ proc sweep_change {} {
 
   # The AO22 stands between the driver and the readers of evict_n, and
   # the slot whose path then misses most sets the sweep's slack. Priced
-  # by distance, or by distance less A's slack, the pairing still left
-  # one slot short (runs Q11, Q13 and Q14). Each slot's nearest spares
+  # by distance, the pairing left one slot short (runs Q11 and Q13);
+  # priced by distance less A's slack, it gave slot 1 the spare of Q11
+  # again. Each slot's nearest spares
   # are therefore tried in turn: the AO22 joined between driver and
   # readers (A2 and B2 left open, so that no tie constant hides an arc),
   # wires estimated from placement, and the worst setup slack at the
