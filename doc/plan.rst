@@ -650,10 +650,13 @@ unchanged on a new floorplan:
   ``hit_link_down`` over the same samples, the pin on the synthesized
   ``hit_disabled`` net first.
 * Spares as kept cells with an open output and every input on a tie-low net.
-  An AO22 is priced by its distance to the ``evict_n`` driver plus its
-  distance to the middle of that net's readers, and slots and AO22 are
-  paired cheapest first over all slots. Each AO22 takes the nearest spare
-  tie-high cell, which may serve several.
+  Each slot's eight AO22 nearest to its ``evict_n`` driver and readers are
+  tried in place. A trial joins the AO22 between driver and readers,
+  estimates the wires from placement and reads the worst setup slack at the
+  slow corner through the AO22, and is then undone. Slots and AO22 are
+  paired so that the least of those slacks is as large as any pairing
+  allows, and then their sum under that bound. Each AO22 takes the nearest
+  spare tie-high cell, which may serve several.
 
 Synthesis folded ``evict`` into the readers of ``evict_n``, so in B they
 must see ``evict_n`` OR ``pinned``. The AO22 forms it in one stage, with A1

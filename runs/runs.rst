@@ -103,6 +103,8 @@ S16a   flb_top   1250860   GDS, sign-off stopped       passed     passed    pass
 S16    flb_top   bc6e3bd   GDS, levels check failed    +76.7      0.0       +11.8     161       0      737.5 x 153.4 um; 59,824 cells
 Q11    flb_bank  bc6e3bd   stepping B, slack group     -6.3       -0.007    +3.2      n/a       n/a    B's ECO on S14's bank, failed
 Q12    flb_top   bc6e3bd   sign-off, levels and power  n/a        n/a       n/a       n/a       n/a    S14, S15 reports in: pass, 201.1 mW
+Q13    flb_bank  dad70f2   stepping B, three groups    -15.6      -0.021    +2.8      n/a       n/a    spares paired by distance, failed
+Q14    flb_bank  2d14d3d   stepping B, slack group     +2.7       0.0       +2.6      n/a       n/a    spares tried in place, pass
 =====  ========  ========  ==========================  =========  ========  ========  ========  =====  ==============================
 
 P1 to P5 were run before the stage scripts kept every report, so some of their

@@ -217,3 +217,68 @@ Not run: a whole sign-off run of ``flb_bank_b`` or ``flb_top_b``, the
 groups marked B1 and B2 above on B3 and B4, flat timing on B (it reads the
 sign-off runs' netlists and parasitics of both levels), and the decks (DRC,
 LVS) on B's GDS.
+
+6 Pairing on the redrawn floorplan
+==================================
+
+On the bank of S14 the ECO paired slots and spares cheapest first over all
+slots, by the distance from each AO22 to the ``evict_n`` driver plus that
+to the middle of its readers. Slot 1 was left ``spare_g1_ao0``, 30.0 um
+from its driver and 28.4 um from its readers, and the slack group (Q11)
+failed::
+
+    fail setup/func/SS: -6.3 ps, maint_pick[12] to ed_bind[16], 2 of 14,362 endpoints
+
+The pairing was first changed to make the dearest pair as cheap as any
+pairing allows and then the sum least under that bound (``eco/pairing.tcl``,
+tested against every assignment of 300 random tables in
+``tests/cases/pairing``). That gave slot 1 a nearer spare but slot 5 a
+farther one, and Q13 failed on slot 5::
+
+    fail setup/func/SS: -0.015578 ns, maint_pick[41]$_DFF_P_/QN to ed_bind[80]$_DFFE_PP_/D
+
+Distance alone misjudged the slots, since their paths have very different
+slack in A. Read on A's parasitics at SS, the paths through ``evict_n``
+have 94.5, 102.4, 177.1, 178.2, 158.6, 86.1 and 143.0 ps in slots 0 to 6.
+Priced by 0.8 ps a um of detour less that slack, the pairing gave slot 1
+the spare of Q11 again, so that form was not routed. In Q13's path the
+AO22 took 132.9 ps and the weak OA332 driver 107.8 ps into 7 fF of new
+wire, which a linear price in distance does not follow.
+
+The stage now tries each slot's eight nearest AO22 in place. It joins the
+spare between the driver and the readers, estimates wires from placement,
+reads the worst setup slack at the slow corner through the spare's output
+and undoes the trial, and the pairing then bounds the worst of those
+slacks. The trials gave the following estimates for the pairs chosen, and
+Q14 met timing on the routed result.
+
+======  ===============  ==================  =================
+Slot    Spare            Estimated slack     Detour
+======  ===============  ==================  =================
+0       spare_g2_ao0     +25 ps              36.5 um
+1       spare_g2_ao1     +19 ps              42.7 um
+2       spare_g7_ao0     +77 ps              51.6 um
+3       spare_g3_ao1     +82 ps              55.0 um
+4       spare_g8_ao1     +100 ps             44.1 um
+5       spare_g8_ao0     +36 ps              48.4 um
+6       spare_g3_ao0     +21 ps              62.6 um
+======  ===============  ==================  =================
+
+The three runs are compared below, on the same A bank (S14).
+
+==============================  ==============  ==============  ==============
+Figure                          Q11             Q13             Q14
+==============================  ==============  ==============  ==============
+Pairing                         cheapest first  least worst     tried in place
+                                                distance
+Worst pair                      slot 1, 58.4    slot 3, 55.0    slot 1, +19 ps
+                                um              um              estimated
+Bank setup at SS, sign-off      -6.3 ps         -15.6 ps        +2.7 ps
+Bank hold at FF, sign-off       +3.2 ps         +2.8 ps         +2.6 ps
+==============================  ==============  ==============  ==============
+
+The placement estimates were optimistic by 4 to 40 ps against the routed
+and extracted paths in Q11 and Q13, so the +2.7 ps of Q14 is a thin margin
+that a later A layout can lose. A layout of A that keeps more slack on the
+seven ``evict_n`` paths would give B room, but it would change A's signed
+off databases and was not made.
