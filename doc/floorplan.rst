@@ -269,9 +269,13 @@ Each partition has M1 and M2 rails on every row, M5 straps (0.12 um,
 partition's supply pins. The SRAMs obstruct M1 to M4 only, so the M5 straps
 run over them and connect to their M4 supply pins.
 
-The top has the same grid in its strips and adds M7 straps (0.544 um,
-8.64 um pitch) over the whole outline, which connect to the M6 pins of every
-partition. The M6 to M7 vias use a cut pitch of 0.34 x 0.08 um, because the
+The top has the same grid in its strips and adds M7 straps (0.288 um,
+4.32 um pitch) over the whole outline, which connect to the M6 pins of every
+partition. The sign-off drop analysis draws each partition's current at the
+middle of every M6 pin, so the drop at the top rises with the distance from a
+partition's middle to the nearest M7 strap. With straps of 0.544 um at 8.64
+um pitch that distance reached 3.7 um and the drop 1.30% (VSS), against the
+top's share of 1.2%. At 4.32 um pitch the distance is at most 2.16 um. The M6 to M7 vias use a cut pitch of 0.34 x 0.08 um, because the
 default via arrays break the V6 spacing rule. The event SRAM's M4 supply
 pins run east-west and are connected from the M5 straps, as in the banks.
 

@@ -23,7 +23,10 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 4.32 -offset 0.30
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.192 -pitch 8.64 -offset 1.0
+# Narrow M7 straps at the pitch of the M6 straps. The sign-off drop
+# analysis draws a partition's current at the middle of each M6 pin, and
+# at 8.64 um pitch that point lay up to 3.7 um from the nearest strap.
+add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 0.192 -pitch 4.32 -offset 1.0
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
