@@ -105,6 +105,10 @@ Q11    flb_bank  bc6e3bd   stepping B, slack group     -6.3       -0.007    +3.2
 Q12    flb_top   bc6e3bd   sign-off, levels and power  n/a        n/a       n/a       n/a       n/a    S14, S15 reports in: pass, 201.1 mW
 Q13    flb_bank  dad70f2   stepping B, three groups    -15.6      -0.021    +2.8      n/a       n/a    spares paired by distance, failed
 Q14    flb_bank  2d14d3d   stepping B, slack group     +2.7       0.0       +2.6      n/a       n/a    spares tried in place, pass
+S17    flb_bank  cecb20e   whole run, SIGNOFF PASS     +20.6      0.0       +2.6      547       0      S14's layout
+S18    flb_load  cecb20e   whole run, SIGNOFF PASS     +44.8      0.0       +7.4      86        0      S15's layout
+S19    flb_top   cecb20e   whole run, stopped          +76.7      0.0       +11.8     161       0      IR drop 1.28% and 1.30%, failed
+S20    flb_bank  cecb20e   stepping B, whole, stopped  +2.7       0.0       +2.6      n/a       0      24 groups passed when stopped
 =====  ========  ========  ==========================  =========  ========  ========  ========  =====  ==============================
 
 P1 to P5 were run before the stage scripts kept every report, so some of their
@@ -128,6 +132,8 @@ The runs that changed the design have a record of their own:
 * ``top_routing.rst``: G1 to G15, the top's strips, fences and routing.
 * ``first_signoff.rst``: D1 and Q1 to Q6, the misses of the first sign-off
   runs traced and cured, and S4 to S6.
+* ``top_grid.rst``: S17 to S20, the top's IR drop once the partitions'
+  power was counted, and its M7 straps.
 * ``top_targets.rst``: T1, E1 and S8 to S13, the top's pins, spare reach and
   port-register skew, the four-state reset run traced, and the clean runs
   that followed.

@@ -1,0 +1,90 @@
+..
+   --------------------------------------------------------------------
+   top_grid.rst
+   Record: the top's IR drop and its M7 straps
+   --------------------------------------------------------------------
+
+=====================================
+Record S17 to S20: the top's IR drop
+=====================================
+
+1 Runs
+======
+
+``make signoff THREADS=8 SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--record`` ran on a
+clean checkout at cecb20e, with the layouts of stepping A from the build
+folder of S14 to S16 (their inputs are equal at both commits, so the content
+hashes left them as built). The bank (S17) and the load unit (S18) passed.
+The top (S19) failed its IR-drop group, and its run was stopped after 25
+groups, before DRC and mutants. B's bank (S20) passed the 24 groups that had
+ended when the whole run was stopped for the fix below, mutants and IR drop
+among those not reached.
+
+::
+
+    FAIL  ir           0 of 2 items passed, 1386 s
+            fail drop/VDD: 1.2813 % (at most 1.2), 8.97 mV at u_bank3 (653.988, 84.597)
+            fail drop/VSS: 1.2979 % (at most 1.2), 9.08 mV at u_bank3 (653.988, 84.213)
+
+2 Cause
+=======
+
+S16 had passed the top's IR drop at 0.63%, but that run had no report of the
+partitions in its build folder, so their power was not counted (the top drew
+26 mW in S16 and 201 mW in S19). S19 is the first run of the redrawn
+floorplan in which the top's drop carries the four banks.
+
+The drop analysis draws a partition's current at the middle of each of its
+supply pins. A bank's pins are 24 M6 straps across its whole width, so 42.2
+mW enters at 24 points on the bank's middle line, each carrying about 2.1 mA
+along its M6 strap from the nearest M7 strap. The drop therefore follows the
+distance from a partition's middle to the nearest M7 strap of each rail,
+which the 8.64 um pitch left at up to 3.7 um. The banks gave the following
+drops on ``VDD`` in S19.
+
+=========  ==============  ==================  ===========
+Bank       Middle (x, um)  Nearest VDD strap   Drop
+=========  ==============  ==================  ===========
+u_bank0    83.412          3.4 um              8.80 mV
+u_bank1    250.164         2.7 um              8.19 mV
+u_bank2    487.236         1.1 um              5.72 mV
+u_bank3    653.988         3.7 um              8.97 mV
+=========  ==============  ==================  ===========
+
+3 Fix
+=====
+
+Grids were compared on the top's floorplan database before its grid was
+built. A scratch script built each grid with the flow's grid script changed
+on one line, wrote the DEF, and solved it with the drop solver that the
+sign-off command uses, with the partitions' powers of S17 and S18 and the
+M7 straps as sources. The first row repeats S19's figures to within 0.01 mV.
+
+=======  ========================  ======  ======  =====================
+Grid     M7 straps                 VDD     VSS     M7 share of outline
+=======  ========================  ======  ======  =====================
+v0       0.544 um, 8.64 um pitch   1.28%   1.30%   12.6%
+v2       0.544 um, 8.64 um, moved  1.19%   1.27%   12.6%
+v3       1.088 um, 8.64 um pitch   1.06%   1.12%   25.2%
+v5       0.544 um, 5.76 um pitch   0.73%   0.86%   18.9%
+v7       0.416 um, 5.76 um pitch   0.76%   0.86%   14.4%
+v1       0.544 um, 4.32 um pitch   0.73%   0.74%   25.2%
+v6       0.416 um, 4.32 um pitch   0.73%   0.74%   19.3%
+v4       0.288 um, 4.32 um pitch   0.57%   0.57%   13.3%
+=======  ========================  ======  ======  =====================
+
+Moving the straps (v2) could not bring every partition's middle near one,
+and wider straps (v3) kept the distance. Halving the pitch bounds the
+distance at 2.16 um for every partition. Straps of 0.288 um at 4.32 um
+pitch (v4) gave the least drop, since their VDD and VSS straps lie closer
+together, and they take about the M7 share of the old grid, so the top's
+vertical routing keeps its tracks (5f2aa3a). The top's layout was rebuilt
+from its floorplan with that grid for the next whole run.
+
+4 Not checked
+=============
+
+The scratch analysis set no power on the top's own cells, which add about
+26 mW spread over the strips. The chip's grid feeds the block from M8, and
+narrower M7 straps take fewer M8 to M7 vias each, which chip integration
+must allow for (``doc/integration.rst``, section 7).
