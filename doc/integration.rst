@@ -194,7 +194,10 @@ the layout and are read there. No test patterns are delivered.
 -------
 
 The block has one supply pair, ``VDD`` and ``VSS``, and its supply pins are
-the M7 straps over the whole outline. Each partition has M1 and M2 rails and
+the M7 straps over the whole outline, 0.288 um wide, one pair every 4.32 um
+with 0.192 um between ``VDD`` and ``VSS``. The chip's M8 straps must meet
+enough of them to stay within the chip's own drop budget, since each strap is
+narrow. Each partition has M1 and M2 rails and
 M5 and M6 straps, and the top joins every partition's M6 straps to its M7
 straps (Sealane-FLB floorplan, section 5). The chip's grid connects to the
 block from M8.
