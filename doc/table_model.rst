@@ -19,8 +19,8 @@ size at which requests collide.
 being sent or taken: a lookup reading its rows in all banks, the hit merge
 deciding it, a pick returning, a maintenance command (INSERT, REBIND, READ,
 COPY, REPLACE, INVALIDATE) entering a bank queue, a bank applying its queue
-head and replying DONE, the aging sweep evicting a slot and reporting AGED, the
-top taking one reply, and a port going down. Steps that the plan leaves
+head and replying DONE, the aging sweep evicting a slot, the top taking one
+reply, and a port going down. Steps that the plan leaves
 unordered interleave freely, so replies of different banks arrive in any
 order and every command races every lookup.
 
@@ -64,14 +64,56 @@ Bank command queue       1      per bank
 Bank reply queue         1      per bank
 =======================  =====  ==========================================
 
-The full state space at this size does not finish within the 300 s of
-``make model`` (section 5). The shortest trace of case 1 is 21 steps long.
+The full search at these sizes ends only with the reductions of section 2.1
+(figures in section 5). The shortest trace of case 1 is 21 steps long.
 
 Flow f is placed in row f mod 2 of bank 0, and in row 1 of bank 1 for flows 0
 and 3 and row 0 otherwise. Flow 2 therefore shares a row with flow 0 in bank 0
 and with flow 1 in bank 1, which is the table-full case that starts a move
 search. The rendezvous port of flow f is f mod 2 while both ports are up and
 port 0 once port 1 is down.
+
+2.1 Reductions
+--------------
+
+The message model is reduced in the ways listed below. Two states that a
+reduction makes one differ only in the names of tracker entries or in fields
+that no later step and no property reads, so every rule, property and
+deadlock check of the unreduced model is kept. No depth bound and no
+hash-compacted or bit-state storage is used, and the sizes are unchanged.
+
+1. Tracker entries are a rumur ``scalarset``, and the verifier reduces by
+   their symmetry (rumur's heuristic canonical form). The entries are named
+   only by the ids that commands, replies, the pick queue and the move search
+   carry, and no rule compares ids by order. A free entry is cleared and named
+   by none of these, which the invariant "free tracker entry named nowhere"
+   checks, so the free entry that a merge takes stands for any other.
+2. An aged-out flow's bound port is cleared. P5 is not checked again for a
+   flow once the sweep has evicted it, so its binding is dead from that step.
+3. The top takes the sweep's AGED report in the step that makes it. The top
+   only logs the report, and no property reads it. The report's
+   only effect was to hold the bank's reply place, which delays that bank's
+   next command or sweep, and those rules can wait any number of steps
+   anyway. The sweep still needs a free reply place.
+4. A REBIND's reply leaves its applied flag false. The top reads nothing of
+   that reply but its arrival and drains the entry whatever the bank did, so
+   both outcomes reply alike.
+5. A draining entry forgets its kind, because only an entry waiting to send
+   reads it. A draining entry that holds neither a slot nor a row also
+   forgets its bank, row and slot, which only a reservation reads.
+6. A lookup that hit keeps only the first bank that hit, and its free masks
+   are cleared. P4 is checked on both banks when the rows are read, after
+   which the merge reads only that first bank and reads the free masks only
+   after a miss. The merge's bank choice 1 is then not enabled for a hit,
+   whose choice 0 reaches the same state.
+7. A move search's lookup count is cleared when its READ reply is taken,
+   because only the open READ reads it.
+
+Lookup positions, banks, ports, flows and rows are not symmetric. The lookups
+form a queue that is merged in order, the two banks hash rows differently
+and are tried in a fixed order, only port 1 can go down and port 0 is the
+rendezvous port, and each flow has rows of its own. The queues have one place
+each, so their order needs no canonical form.
 
 3 Pipeline model
 ================
@@ -139,6 +181,10 @@ P11    pipe       Every tracker entry can be freed from every reachable state.
 P12    pipe       The command queue can empty from every reachable state.
 =====  =========  ============================================================
 
+The message model also checks that a free tracker entry is named by no
+command, reply, pick or move step, on which its symmetry reduction rests
+(section 2.1).
+
 Decisions leave in lookup order by construction in both models (a FIFO in the
 message model and a shift pipeline in the cycle model), so order is not a
 separate property.
@@ -147,24 +193,50 @@ separate property.
 =========
 
 The current runs are listed below. The message model has the lookup bound
-of decision 11, and every run used rumur 2025.02.02 with two threads.
+of decision 11 and the reductions of section 2.1, and every run used rumur
+2025.02.02 with three threads. Memory is the verifier's largest resident
+size.
 
-=====================  ============  =============  =======  ================
-Run                    States        Rules fired    Time     Result
-=====================  ============  =============  =======  ================
-msgs, full search      274,100,000   641,319,811    3,442 s  no error, stopped
-msgs, ``make model``   28,670,000    57,713,228     297 s    time-out
-pipe, ``make model``   733,125       3,574,158      29 s     no error
-=====================  ============  =============  =======  ================
+=====================  ===========  ============  =======  ======  ==========
+Run                    States       Rules fired   Time     Memory  Result
+=====================  ===========  ============  =======  ======  ==========
+msgs, full search      49,030,440   266,508,016   1,055 s  2.3 GiB no error
+msgs, copy rule        26,773,559   121,443,105   615 s    --      P3 fails
+=====================  ===========  ============  =======  ======  ==========
 
-The full search of the message model was run by hand from the verifier that
-``make model`` builds, with no time limit. It was stopped after 57 minutes
-of wall time, with 24,860,652 states still in its queues and 7.7 GB in use,
-so it shows only that no error lies within the states listed. The figures
-are the sums of the two threads' last progress lines, as are those of the
-time-out. ``make model`` stops the same search at 300 s and reports its
-message model failed (exit 124), and that failure is open. The whole
-``make model`` took 349 s of wall time, builds included.
+The full search ran until no state was left to explore, so the model has
+no error at its sizes. The figures are those of the verifier's closing summary.
+
+The copy-rule run is the case ``model-copy-rule`` of the project's bad
+inputs. It sets ``COPY_ROW_RESERVE = 0`` at the sizes of case 1 (four flows,
+three tracker entries, the sweep and the port failure off). It stopped on P3
+after 23 steps in a trace of the same form as case 1: the COPY is sent with
+an empty mask, a lookup is then merged that reserves the only slot of the
+COPY's row, and the bank applies the COPY to that slot. At the model's own
+sizes the rule as first written cannot fail, because a COPY then holds both
+tracker entries and no insert can reserve a slot of its row. The unreduced
+model gave no error there either (1,966,220 states with the sweep and the
+port failure off).
+
+The reductions are compared below with the model before them, on the same
+machine and with three threads.
+
+=========================  ======================  ============================
+Search                     Before                  After
+=========================  ======================  ============================
+Sweep, port failure off    1,966,220 states, 33 s  933,944 states, 16 s
+Port failure off           stopped at 40,560,000   13,473,536 states, 258 s
+                           states after 600 s
+Full                       stopped, see below      49,030,440 states, 1,055 s
+=========================  ======================  ============================
+
+The search of the unreduced model that was stopped after 3,442 s (two
+threads, 24,860,652 states queued, 7.7 GB) was recorded as 274,100,000
+states, the sum of both threads' last progress lines. Rumur's progress line
+counts the states of the whole search, not of one thread, so that search had
+reached about 137 million states. Memory there is as it was recorded. The time-out of the unreduced ``make
+model`` at 300 s, recorded as 28,670,000 states, counts twice in the same
+way.
 
 Earlier runs are listed below. All but the two runs of case 5 used four
 threads. The message model was searched to a depth of 22 steps, and to 26
@@ -389,8 +461,8 @@ here.
 * A flow that has been aged out is exempt from P5 from that step on, because
   eviction ends the flow's binding by design.
 * The log, the ring and resets.
-* The full search of the message model has not finished (section 5), and
-  with four flows (the size of case 1) the model is run only with the sweep
+* The full search of the message model ends at the sizes of section 2 only.
+  With four flows (the size of case 1) the model is run only with the sweep
   and the port failure off. A stale REBIND of a slot that an open COPY may
   take needs that size and three tracker entries together with the sweep
   and the port failure, and is therefore not checked.

@@ -34,7 +34,9 @@ type
   slot_t  : 0..SLOTS-1;
   flow_t  : 0..FLOWS-1;
   port_t  : 0..PORTS-1;
-  trk_t   : 0..TRK-1;
+  -- tracker entries are taken in no fixed order, and no rule or property
+  -- tells one from another, so rumur reduces by their symmetry
+  trk_t   : scalarset(TRK);
   lkpos_t : 0..LOOKUPS-1;
   lkcnt_t : 0..LOOKUPS;
   mqcnt_t : 0..MQ;
@@ -61,10 +63,7 @@ type
     mask  : mask_t;
   end;
 
-  kind_t : enum { DONE, AGED };
-
   reply_rec : record
-    kind  : kind_t;
     op    : op_t;
     id    : trk_t;
     move  : boolean;
@@ -131,7 +130,7 @@ var
   trk       : array [trk_t] of entry_rec;
   lk        : array [lkpos_t] of lookup_rec;
   lk_count  : lkcnt_t;
-  picks     : array [trk_t] of trk_t;
+  picks     : array [0..TRK-1] of trk_t;
   pick_count: 0..TRK;
   filter    : array [flow_t] of boolean;
   mv        : move_rec;
@@ -227,15 +226,25 @@ begin
   n := lookups_read();
   trk[t].phase := P_DRAIN;
   trk[t].lag   := n;
+
+  -- a draining entry sends nothing, and without a slot it reserves nothing
+  undefine trk[t].kind;
+  if !trk[t].has_slot & !trk[t].row_hold then
+    undefine trk[t].bank;
+    undefine trk[t].row;
+    undefine trk[t].slot;
+  end;
   if n = 0 then
     clear_entry(t);
   end;
 end;
 
+-- Every free entry is cleared and named nowhere (invariant "free tracker
+-- entry named nowhere"), so the choice of entry is one of symmetric states.
 function take_entry(): trk_t;
 var pick: trk_t;
 begin
-  pick := 0;
+  undefine pick;
   for t: trk_t do
     if !trk[t].valid then pick := t; end;
   end;
@@ -280,7 +289,12 @@ end;
 -- checked when the port is known, against the port state of that step
 procedure check_binding(f: flow_t; p: port_t);
 begin
-  if is_bound[f] & !aged_out[f] then
+  if aged_out[f] then
+    -- nothing is checked for an aged-out flow again, so its binding is
+    -- left cleared and every such flow is one state
+    return;
+  end;
+  if is_bound[f] then
     if port_up(bound[f]) then
       assert p = bound[f] "flow changed port while its port was up";
     else
@@ -291,8 +305,15 @@ begin
   is_bound[f] := true;
 end;
 
+procedure age_out(f: flow_t);
+begin
+  aged_out[f] := true;
+  undefine bound[f];
+  is_bound[f] := false;
+end;
+
 -- a decision that waits for a pick is checked when the pick returns
-procedure push_decision(f: flow_t; p: port_t; pend: boolean; t: trk_t);
+procedure push_decision(f: flow_t; p: port_t; pend: boolean);
 begin
   if !pend then check_binding(f, p); end;
 end;
@@ -337,7 +358,7 @@ ruleset f: flow_t do
 rule "lookup reads rows"
   lk_count < LOOKUPS
 ==>
-var i: lkpos_t; r: row_t;
+var i: lkpos_t; r: row_t; hit: boolean;
 begin
   i := lk_count;
   lk_count := lk_count + 1;
@@ -369,6 +390,23 @@ begin
       if lk[i].view[b1].hit & lk[i].view[b2].hit then
         assert lk[i].view[b1].port = lk[i].view[b2].port "two banks hit with unequal bindings";
       end;
+    end;
+  end;
+
+  -- The merge reads only the first bank that hit, and the free masks only
+  -- after a miss, so the rest of a hit is cleared to one form.
+  hit := false;
+  for b: bank_t do
+    if lk[i].view[b].hit & hit then
+      lk[i].view[b].hit := false;
+      undefine lk[i].view[b].slot;
+      undefine lk[i].view[b].port;
+    end;
+    hit := hit | lk[i].view[b].hit;
+  end;
+  if hit then
+    for b: bank_t do
+      for s: slot_t do lk[i].view[b].free[s] := false; end;
     end;
   end;
 end;
@@ -411,17 +449,17 @@ begin
       if trk[e].valid & trk[e].sig = f then t := e; end;
     end;
     if !trk[t].port_known then
-      push_decision(f, 0, true, t);
+      push_decision(f, 0, true);
     elsif port_up(trk[t].port) then
-      push_decision(f, trk[t].port, false, 0);
+      push_decision(f, trk[t].port, false);
     else
-      push_decision(f, rendezvous(f), false, 0);
+      push_decision(f, rendezvous(f), false);
     end;
 
   elsif hit then
     -- case 2: table hit
     if !port_up(l.view[hb].port) then
-      push_decision(f, rendezvous(f), false, 0);
+      push_decision(f, rendezvous(f), false);
       if free_entry() then
         t := take_entry();
         trk[t].valid := true;
@@ -437,7 +475,7 @@ begin
         trk[t].phase := P_READY;
       end;
     else
-      push_decision(f, l.view[hb].port, false, 0);
+      push_decision(f, l.view[hb].port, false);
     end;
 
   else
@@ -470,14 +508,14 @@ begin
         trk[t].port := rendezvous(f);
         trk[t].port_known := true;
         trk[t].phase := P_READY;
-        push_decision(f, rendezvous(f), false, 0);
+        push_decision(f, rendezvous(f), false);
       else
         -- 3b: learned with a pick
         trk[t].port_known := false;
         trk[t].phase := P_PICK;
         picks[pick_count] := t;
         pick_count := pick_count + 1;
-        push_decision(f, 0, true, t);
+        push_decision(f, 0, true);
       end;
     elsif !any_free & free_entry() & mv.phase = M_IDLE & !filter[f] then
       -- 3c: move search
@@ -496,11 +534,11 @@ begin
       mv.port := rendezvous(f);
       mv.attempt := 0;
       move_ready();
-      push_decision(f, rendezvous(f), false, 0);
+      push_decision(f, rendezvous(f), false);
     else
       -- 3d: decided by the hash
       filter[f] := true;
-      push_decision(f, rendezvous(f), false, 0);
+      push_decision(f, rendezvous(f), false);
     end;
   end;
 
@@ -664,7 +702,6 @@ ruleset b: bank_t do
     pop_mq(b);
     x := table[b][c.row][c.slot];
     undefine r;
-    r.kind := DONE;
     r.op := c.op;
     r.id := c.id;
     r.move := c.move;
@@ -681,9 +718,10 @@ ruleset b: bank_t do
         r.ok := true;
       end;
     case REBIND:
+      -- the top reads nothing of this reply but its arrival, so the flag
+      -- stays false and both outcomes reply alike
       if x.valid & x.sig = c.sig then
         table[b][c.row][c.slot].port := c.port;
-        r.ok := true;
       end;
     case REFRESH:
       if x.valid & x.sig = c.sig then
@@ -728,18 +766,13 @@ ruleset b: bank_t do
   -- ----------------------------------------------------------------
   ruleset r: row_t do
     ruleset s: slot_t do
+      -- The top only logs an AGED report, so the report is taken in the
+      -- step that makes it. It still needs a free place in the reply queue.
       rule "sweep evicts slot"
         AGING = 1 & table[b][r][s].valid & rp_count[b] < REPLIES
       ==>
-      var a: reply_rec;
       begin
-        undefine a;
-        a.kind := AGED;
-        a.slot := s;
-        a.sig := table[b][r][s].sig;
-        a.port := table[b][r][s].port;
-        reply(b, a);
-        aged_out[table[b][r][s].sig] := true;
+        age_out(table[b][r][s].sig);
         undefine table[b][r][s];
         table[b][r][s].valid := false;
       end;
@@ -756,16 +789,14 @@ ruleset b: bank_t do
   rule "top takes reply"
     rp_count[b] > 0 &
     !(mv.phase = M_READ & mv.attempt = b & mv.lag > 0 &
-      rp[b][0].kind = DONE & rp[b][0].move & rp[b][0].op = READ)
+      rp[b][0].move & rp[b][0].op = READ)
   ==>
   var r: reply_rec; t: trk_t;
   begin
     r := rp[b][0];
     pop_rp(b);
 
-    if r.kind = AGED then
-      -- event log only
-    elsif r.op = REFRESH then
+    if r.op = REFRESH then
       -- no entry behind a refresh
     elsif !r.move then
       t := r.id;
@@ -779,6 +810,7 @@ ruleset b: bank_t do
       switch r.op
       case READ:
         assert mv.phase = M_READ & r.id = mv.entry "unexpected READ reply";
+        undefine mv.lag;
         if !r.ok then
           if reserved(mv.attempt, row_of(mv.attempt, mv.flow), victim_slot(mv.flow, mv.attempt)) then
             move_next();
@@ -920,3 +952,17 @@ invariant "flow only in its own rows"
   forall b: bank_t do forall r: row_t do forall s: slot_t do
     table[b][r][s].valid -> row_of(b, table[b][r][s].sig) = r
   end end end;
+
+-- ----------------------------------------------------------------
+-- Symmetry
+-- ----------------------------------------------------------------
+invariant "free tracker entry named nowhere"
+  forall t: trk_t do
+    !trk[t].valid ->
+      ((forall i: 0..TRK-1 do i < pick_count -> picks[i] != t end) &
+       (mv.phase != M_IDLE -> (mv.entry != t & (isundefined(mv.ventry) | mv.ventry != t))) &
+       (forall b: bank_t do
+          (forall i: 0..MQ-1 do i < mq_count[b] -> mq[b][i].id != t end) &
+          (forall i: 0..REPLIES-1 do i < rp_count[b] -> rp[b][i].id != t end)
+        end))
+  end;

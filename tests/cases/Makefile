@@ -296,3 +296,39 @@ stepping-b-pairing:
 	@if tclsh $(HERE)/pairing/pairing_test.tcl bad > /dev/null; then \
 	    echo "stepping-b-pairing: the cheapest-first pairing passed the test"; exit 1; \
 	else echo "stepping-b-pairing: the cheapest-first pairing failed the test, as it must"; fi
+
+# ----------------------------------------------------------------
+# Message model
+# ----------------------------------------------------------------
+
+# The COPY rule as first written, at the sizes of case 1 of the model's
+# record (four flows, three tracker entries, sweep and port failure off).
+# The model's own sizes leave too few entries for case 1, so they cannot
+# show it. The verifier must stop on P3, which took about ten minutes on
+# three threads.
+CASES += model-copy-rule
+.PHONY: model-copy-rule
+
+MODEL_CASES := $(FLAT_BUILD)/model/cases
+MODEL_BAD   := $(MODEL_CASES)/copy_rule
+MODEL_SIZES := -e 's/^\(  FLOWS *:\) 3;/\1 4;/' -e 's/^\(  TRK *:\) 2;/\1 3;/' \
+               -e 's/^\(  COPY_ROW_RESERVE *:\) 1;/\1 0;/' \
+               -e 's/^\(  AGING *:\) 1;/\1 0;/' -e 's/^\(  PORT_DOWN *:\) 1;/\1 0;/'
+
+model-copy-rule:
+	@mkdir -p $(MODEL_CASES)
+	@sed $(MODEL_SIZES) $(FLAT_ROOT)/formal/flb_table_msgs.m > $(MODEL_BAD).m
+	@changed=$$(grep -cE '^  (FLOWS *: 4|TRK *: 3|COPY_ROW_RESERVE *: 0|AGING *: 0|PORT_DOWN *: 0);' $(MODEL_BAD).m); \
+	if [ "$$changed" -ne 5 ]; then \
+	    echo "WRONG   $@: $$changed of 5 sizes set in the copy of the model"; exit 1; fi
+	@rumur --threads 3 --output $(MODEL_BAD).c $(MODEL_BAD).m > $(MODEL_BAD).rumur.log 2>&1 && \
+	    cc -O2 -mcx16 -o $(MODEL_BAD) $(MODEL_BAD).c -lpthread || \
+	    { echo "WRONG   $@: the model did not build"; tail -20 $(MODEL_BAD).rumur.log; exit 1; }
+	@timeout 1800 $(MODEL_BAD) > $(MODEL_BAD).log 2>&1; status=$$?; \
+	if [ $$status -ne 0 ] && [ $$status -ne 124 ] && \
+	   grep -q 'COPY took a slot reserved by another entry' $(MODEL_BAD).log; then \
+	    echo "ok      $@: P3 fails (exit $$status, $$(grep -E '^[[:space:]]+[0-9]+ states, ' $(MODEL_BAD).log | sed 's/^[[:space:]]*//'))"; \
+	else \
+	    echo "WRONG   $@: exit $$status, P3 not seen failing (log $(MODEL_BAD).log)"; \
+	    tail -20 $(MODEL_BAD).log; exit 1; \
+	fi
