@@ -206,9 +206,8 @@ Item                                 State
 Testbench runs                       twelve runs, all passing on stepping A
                                      (run S16), and stepping B's twelve on
                                      B's RTL
-Message model                        no error in 274,100,000 states, stopped
-                                     before its search ended; ``make model``
-                                     fails on its time limit
+Message model                        full search, no error in 49,030,440
+                                     states; ``make model`` passes
 Pipeline model                       passes, exhaustive at its size
 Floorplan checks                     channels 11.90 um between SRAMs, one
                                      33.37 um logic region, outline 4.81:1,
@@ -220,5 +219,4 @@ Stepping-B trial                     ECO, comparison with A and B's own checks
 ===================================  ===========================================
 
 R10's channel fix holds, and its outline is met on the redrawn floorplan
-(4.81:1, F2). Every finding's covering item has run and passed, except R8's
-and the message model's full search.
+(4.81:1, F2). Every finding's covering item has run and passed, except R8's.

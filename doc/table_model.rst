@@ -34,8 +34,8 @@ registers, the tracker with its pick wait and drain counters, the refresh
 request and the sweep.
 
 Both models are run by ``make model`` (``formal/model.mk``), which builds the
-verifiers into ``build/model/``, searches each state space in full with two
-threads, and fails if either reports an error or runs longer than 300 s.
+verifiers into ``build/model/``, searches each state space in full with three
+threads, and fails if either reports an error or runs longer than 2,400 s.
 
 2 Message model
 ===============
@@ -195,17 +195,20 @@ separate property.
 The current runs are listed below. The message model has the lookup bound
 of decision 11 and the reductions of section 2.1, and every run used rumur
 2025.02.02 with three threads. Memory is the verifier's largest resident
-size.
+size, sampled every 10 s with ``ps`` in the runs of ``make model``.
 
 =====================  ===========  ============  =======  ======  ==========
 Run                    States       Rules fired   Time     Memory  Result
 =====================  ===========  ============  =======  ======  ==========
 msgs, full search      49,030,440   266,508,016   1,055 s  2.3 GiB no error
+msgs, ``make model``   49,030,440   266,508,016   1,036 s  2.3 GiB no error
+pipe, ``make model``   733,125      3,574,158     22 s     45 MiB  no error
 msgs, copy rule        26,773,559   121,443,105   615 s    --      P3 fails
 =====================  ===========  ============  =======  ======  ==========
 
-The full search ran until no state was left to explore, so the model has
-no error at its sizes. The figures are those of the verifier's closing summary.
+Both message-model searches ran until no state was left to explore, so the
+model has no error at its sizes. The figures are those of the verifier's closing
+summary. ``make model`` took 1,076 s of wall time, builds included.
 
 The copy-rule run is the case ``model-copy-rule`` of the project's bad
 inputs. It sets ``COPY_ROW_RESERVE = 0`` at the sizes of case 1 (four flows,

@@ -4,13 +4,14 @@
 # ----------------------------------------------------------------
 
 MODEL_DIR     := build/model
-MODEL_THREADS := 2
-MODEL_LIMIT   := 300
+MODEL_THREADS := 3
+MODEL_LIMIT   := 2400
 MODEL_NAMES   := flb_table_msgs flb_table_pipe
 MODEL_BINS    := $(addprefix $(MODEL_DIR)/,$(MODEL_NAMES))
 
 # Both models are searched in full, because a bounded search is no pass.
-# The message model does not finish inside the limit and fails on it.
+# The reduced message model's full search took 1,055 s on three threads,
+# so the limit leaves more than twice that for a loaded machine.
 
 .PHONY: model
 

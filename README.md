@@ -125,6 +125,11 @@ Closed since S13:
   port-register skew, four-state run) pass (`runs/stepping_b.rst`).
 - The hand-off views of stepping A (`make handoff`, `doc/integration.rst`,
   run H1).
+- `make model` passes. The message model's full search ends without error in
+  49,030,440 states (1,036 s on three threads), with its tracker entries
+  symmetric and its dead fields cleared (Sealane-FLB table-protocol model,
+  section 2.1). The COPY rule as first written, at the sizes of case 1, still
+  stops it on P3 (bad-input case `model-copy-rule`).
 
 Open, each in `signoff/pending`:
 - The top's whole sign-off run (S16 failed only its levels check, as above).
@@ -133,9 +138,6 @@ Open, each in `signoff/pending`:
   ECO's pairing of slots and spares left slot 1 an AO22 30 um from its
   driver. On the earlier floorplan its slack, electrical, layout and frozen
   groups passed on their own (B3, B4).
-- `make model`: the message model's full search needs more than its 300 s
-  limit (no error in 274,100,000 states when stopped); the pipeline model
-  passes.
 - The release runs (`signoff run --release` at each level) have not been
   made, and B's hand-off set is not written.
 
