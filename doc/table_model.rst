@@ -20,9 +20,9 @@ being sent or taken: a lookup reading its rows in all banks, the hit merge
 deciding it, a pick returning, a maintenance command (INSERT, REBIND, READ,
 COPY, REPLACE, INVALIDATE) entering a bank queue, a bank applying its queue
 head and replying DONE, the aging sweep evicting a slot, the top taking one
-reply, and a port going down. Steps that the plan leaves
-unordered interleave freely, so replies of different banks arrive in any
-order and every command races every lookup.
+reply, and a port going down. Steps that the plan leaves unordered
+interleave freely, so replies of different banks arrive in any order and
+every command races every lookup.
 
 ``formal/flb_table_pipe.m`` is the cycle model of one bank and the top's side
 of it. One rule is one clock edge, with the next lookup (or none) and the
@@ -91,10 +91,10 @@ hash-compacted or bit-state storage is used, and the sizes are unchanged.
 2. An aged-out flow's bound port is cleared. P5 is not checked again for a
    flow once the sweep has evicted it, so its binding is dead from that step.
 3. The top takes the sweep's AGED report in the step that makes it. The top
-   only logs the report, and no property reads it. The report's
-   only effect was to hold the bank's reply place, which delays that bank's
-   next command or sweep, and those rules can wait any number of steps
-   anyway. The sweep still needs a free reply place.
+   only logs the report, and no property reads it. The report's only effect
+   was to hold the bank's reply place, which delays that bank's next command
+   or sweep, and those rules can wait any number of steps anyway. The sweep
+   still needs a free reply place.
 4. A REBIND's reply leaves its applied flag false. The top reads nothing of
    that reply but its arrival and drains the entry whatever the bank did, so
    both outcomes reply alike.
@@ -112,8 +112,8 @@ hash-compacted or bit-state storage is used, and the sizes are unchanged.
 Lookup positions, banks, ports, flows and rows are not symmetric. The lookups
 form a queue that is merged in order, the two banks hash rows differently
 and are tried in a fixed order, only port 1 can go down and port 0 is the
-rendezvous port, and each flow has rows of its own. The queues have one place
-each, so their order needs no canonical form.
+rendezvous port, and each flow has rows of its own. The bank queues have one
+place each, so their order needs no canonical form.
 
 3 Pipeline model
 ================
@@ -197,29 +197,38 @@ of decision 11 and the reductions of section 2.1, and every run used rumur
 2025.02.02 with three threads. Memory is the verifier's largest resident
 size, sampled every 10 s with ``ps`` in the runs of ``make model``.
 
-=====================  ===========  ============  =======  ======  ==========
-Run                    States       Rules fired   Time     Memory  Result
-=====================  ===========  ============  =======  ======  ==========
-msgs, full search      49,030,440   266,508,016   1,055 s  2.3 GiB no error
-msgs, ``make model``   49,030,440   266,508,016   1,036 s  2.3 GiB no error
-pipe, ``make model``   733,125      3,574,158     22 s     45 MiB  no error
-msgs, copy rule        26,773,559   121,443,105   615 s    --      P3 fails
-=====================  ===========  ============  =======  ======  ==========
+=====================  ===========  ============  =======  =======  ===============
+Run                    States       Rules fired   Time     Memory   Result
+=====================  ===========  ============  =======  =======  ===============
+msgs, full search      49,030,440   266,508,016   1,055 s  2.3 GiB  no error
+msgs, ``make model``   49,030,440   266,508,016   1,036 s  2.3 GiB  no error
+pipe, ``make model``   733,125      3,574,158     22 s     45 MiB   no error
+msgs, copy rule, 1     26,773,559   121,443,105   615 s    --       P3 fails
+msgs, copy rule, 2     17,627,467   75,888,254    365 s    --       P3 fails
+msgs, stale reply      1,188        2,449         0 s      --       invariant fails
+=====================  ===========  ============  =======  =======  ===============
 
 Both message-model searches ran until no state was left to explore, so the
-model has no error at its sizes. The figures are those of the verifier's closing
-summary. ``make model`` took 1,076 s of wall time, builds included.
+model has no error at its sizes. The figures are those of the verifier's
+closing summary. ``make model`` took 1,076 s of wall time, builds included.
 
-The copy-rule run is the case ``model-copy-rule`` of the project's bad
-inputs. It sets ``COPY_ROW_RESERVE = 0`` at the sizes of case 1 (four flows,
-three tracker entries, the sweep and the port failure off). It stopped on P3
-after 23 steps in a trace of the same form as case 1: the COPY is sent with
-an empty mask, a lookup is then merged that reserves the only slot of the
-COPY's row, and the bank applies the COPY to that slot. At the model's own
+The copy-rule runs are the case ``model-copy-rule`` of the project's bad
+inputs, run twice. It sets ``COPY_ROW_RESERVE = 0`` at the sizes of case 1
+(four flows, three tracker entries, the sweep and the port failure off).
+Both runs stopped on P3, after 23 and 22 steps, in traces of the same form
+as case 1: the COPY is sent with an empty mask, a lookup is then merged that
+reserves the only slot of the COPY's row, and the bank applies the COPY to
+that slot. The threads reach the error at different counts from run to run. At the model's own
 sizes the rule as first written cannot fail, because a COPY then holds both
 tracker entries and no insert can reserve a slot of its row. The unreduced
 model gave no error there either (1,966,220 states with the sweep and the
 port failure off).
+
+The stale-reply run is the case ``model-stale-reply``. It deletes the line
+with which the top removes a reply it has taken, so the reply stays queued
+and names an entry that has been freed. The verifier stopped after 7 steps
+on the invariant "free tracker entry named nowhere", which the symmetry
+reduction rests on.
 
 The reductions are compared below with the model before them, on the same
 machine and with three threads.
@@ -237,9 +246,9 @@ The search of the unreduced model that was stopped after 3,442 s (two
 threads, 24,860,652 states queued, 7.7 GB) was recorded as 274,100,000
 states, the sum of both threads' last progress lines. Rumur's progress line
 counts the states of the whole search, not of one thread, so that search had
-reached about 137 million states. Memory there is as it was recorded. The time-out of the unreduced ``make
-model`` at 300 s, recorded as 28,670,000 states, counts twice in the same
-way.
+reached about 137 million states. The time-out of the unreduced ``make
+model`` at 300 s, recorded as 28,670,000 states, was counted twice in the
+same way.
 
 Earlier runs are listed below. All but the two runs of case 5 used four
 threads. The message model was searched to a depth of 22 steps, and to 26

@@ -301,34 +301,45 @@ stepping-b-pairing:
 # Message model
 # ----------------------------------------------------------------
 
+# $(call model_fails,NAME,SED,COUNT,MESSAGE) builds a copy of the message
+# model changed by SED, which must change COUNT lines, and passes only when
+# its verifier stops with MESSAGE.
+CASES += model-copy-rule model-stale-reply
+.PHONY: model-copy-rule model-stale-reply
+
+MODEL_CASES := $(FLAT_BUILD)/model/cases
+
+define model_fails
+@mkdir -p $(MODEL_CASES)
+@sed $2 $(FLAT_ROOT)/formal/flb_table_msgs.m > $(MODEL_CASES)/$1.m
+@changed=$$(diff $(FLAT_ROOT)/formal/flb_table_msgs.m $(MODEL_CASES)/$1.m | grep -c '^<'); \
+if [ "$$changed" -ne $3 ]; then \
+    echo "WRONG   $@: $$changed of $3 lines changed in the copy of the model"; exit 1; fi
+@rumur --threads 3 --output $(MODEL_CASES)/$1.c $(MODEL_CASES)/$1.m > $(MODEL_CASES)/$1.rumur.log 2>&1 && \
+    cc -O2 -mcx16 -o $(MODEL_CASES)/$1 $(MODEL_CASES)/$1.c -lpthread || \
+    { echo "WRONG   $@: the model did not build"; tail -20 $(MODEL_CASES)/$1.rumur.log; exit 1; }
+@timeout 1800 $(MODEL_CASES)/$1 > $(MODEL_CASES)/$1.log 2>&1; status=$$?; \
+if [ $$status -ne 0 ] && [ $$status -ne 124 ] && grep -q '$4' $(MODEL_CASES)/$1.log; then \
+    echo "ok      $@: '$4' (exit $$status, $$(grep -E '^[[:space:]]+[0-9]+ states, ' $(MODEL_CASES)/$1.log | sed 's/^[[:space:]]*//'))"; \
+else \
+    echo "WRONG   $@: exit $$status, '$4' not seen (log $(MODEL_CASES)/$1.log)"; \
+    tail -20 $(MODEL_CASES)/$1.log; exit 1; \
+fi
+endef
+
 # The COPY rule as first written, at the sizes of case 1 of the model's
 # record (four flows, three tracker entries, sweep and port failure off).
 # The model's own sizes leave too few entries for case 1, so they cannot
-# show it. The verifier must stop on P3, which took about ten minutes on
+# show it. The verifier must stop on P3, which took 6 to 10 minutes on
 # three threads.
-CASES += model-copy-rule
-.PHONY: model-copy-rule
-
-MODEL_CASES := $(FLAT_BUILD)/model/cases
-MODEL_BAD   := $(MODEL_CASES)/copy_rule
-MODEL_SIZES := -e 's/^\(  FLOWS *:\) 3;/\1 4;/' -e 's/^\(  TRK *:\) 2;/\1 3;/' \
+MODEL_CASE1 := -e 's/^\(  FLOWS *:\) 3;/\1 4;/' -e 's/^\(  TRK *:\) 2;/\1 3;/' \
                -e 's/^\(  COPY_ROW_RESERVE *:\) 1;/\1 0;/' \
                -e 's/^\(  AGING *:\) 1;/\1 0;/' -e 's/^\(  PORT_DOWN *:\) 1;/\1 0;/'
 
 model-copy-rule:
-	@mkdir -p $(MODEL_CASES)
-	@sed $(MODEL_SIZES) $(FLAT_ROOT)/formal/flb_table_msgs.m > $(MODEL_BAD).m
-	@changed=$$(grep -cE '^  (FLOWS *: 4|TRK *: 3|COPY_ROW_RESERVE *: 0|AGING *: 0|PORT_DOWN *: 0);' $(MODEL_BAD).m); \
-	if [ "$$changed" -ne 5 ]; then \
-	    echo "WRONG   $@: $$changed of 5 sizes set in the copy of the model"; exit 1; fi
-	@rumur --threads 3 --output $(MODEL_BAD).c $(MODEL_BAD).m > $(MODEL_BAD).rumur.log 2>&1 && \
-	    cc -O2 -mcx16 -o $(MODEL_BAD) $(MODEL_BAD).c -lpthread || \
-	    { echo "WRONG   $@: the model did not build"; tail -20 $(MODEL_BAD).rumur.log; exit 1; }
-	@timeout 1800 $(MODEL_BAD) > $(MODEL_BAD).log 2>&1; status=$$?; \
-	if [ $$status -ne 0 ] && [ $$status -ne 124 ] && \
-	   grep -q 'COPY took a slot reserved by another entry' $(MODEL_BAD).log; then \
-	    echo "ok      $@: P3 fails (exit $$status, $$(grep -E '^[[:space:]]+[0-9]+ states, ' $(MODEL_BAD).log | sed 's/^[[:space:]]*//'))"; \
-	else \
-	    echo "WRONG   $@: exit $$status, P3 not seen failing (log $(MODEL_BAD).log)"; \
-	    tail -20 $(MODEL_BAD).log; exit 1; \
-	fi
+	$(call model_fails,copy_rule,$(MODEL_CASE1),5,COPY took a slot reserved by another entry)
+
+# A reply left in its queue after the top took it names a freed entry,
+# which breaks the premise of the symmetry reduction
+model-stale-reply:
+	$(call model_fails,stale_reply,-e '/^    pop_rp(b);$$/d',1,free tracker entry named nowhere)
