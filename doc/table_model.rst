@@ -240,7 +240,14 @@ Sweep, port failure off    1,966,220 states, 33 s  933,944 states, 16 s
 Port failure off           stopped at 40,560,000   13,473,536 states, 258 s
                            states after 600 s
 Full                       stopped, see below      49,030,440 states, 1,055 s
+Copy rule, case-1 sizes    no stop on P3 after     P3 after 17,627,467 to
+                           1,500 s, 85,290,000     26,773,559 states, 365 to
+                           states                  615 s
 =========================  ======================  ============================
+
+The unreduced copy-rule run was stopped by its time limit with about 25
+million states still queued (the sum of the threads' last progress lines)
+and 5.0 GiB in use, before it had reached the error.
 
 The search of the unreduced model that was stopped after 3,442 s (two
 threads, 24,860,652 states queued, 7.7 GB) was recorded as 274,100,000
