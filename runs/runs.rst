@@ -109,6 +109,9 @@ S17    flb_bank  cecb20e   whole run, SIGNOFF PASS     +20.6      0.0       +2.6
 S18    flb_load  cecb20e   whole run, SIGNOFF PASS     +44.8      0.0       +7.4      86        0      S15's layout
 S19    flb_top   cecb20e   whole run, stopped          +76.7      0.0       +11.8     161       0      IR drop 1.28% and 1.30%, failed
 S20    flb_bank  cecb20e   stepping B, whole, stopped  +2.7       0.0       +2.6      n/a       0      24 groups passed when stopped
+S21    flb_bank  5f2aa3a   whole run, SIGNOFF PASS     +20.6      0.0       +2.6      547       0      S14's layout
+S22    flb_load  5f2aa3a   whole run, SIGNOFF PASS     +44.8      0.0       +7.4      86        0      S15's layout
+S23    flb_top   5f2aa3a   whole run, stopped          +59.2      0.0       +13.1     178       0      M7 at 4.32 um: IR 0.57%; slew 0.335 ns
 =====  ========  ========  ==========================  =========  ========  ========  ========  =====  ==============================
 
 P1 to P5 were run before the stage scripts kept every report, so some of their
@@ -132,8 +135,8 @@ The runs that changed the design have a record of their own:
 * ``top_routing.rst``: G1 to G15, the top's strips, fences and routing.
 * ``first_signoff.rst``: D1 and Q1 to Q6, the misses of the first sign-off
   runs traced and cured, and S4 to S6.
-* ``top_grid.rst``: S17 to S20, the top's IR drop once the partitions'
-  power was counted, and its M7 straps.
+* ``top_grid.rst``: S17 to S23, the top's IR drop once the partitions'
+  power was counted, its M7 straps, and the slew margin of its repair.
 * ``top_targets.rst``: T1, E1 and S8 to S13, the top's pins, spare reach and
   port-register skew, the four-state reset run traced, and the clean runs
   that followed.

@@ -5,7 +5,7 @@
    --------------------------------------------------------------------
 
 =====================================
-Record S17 to S20: the top's IR drop
+Record S17 to S23: the top's IR drop
 =====================================
 
 1 Runs
@@ -81,7 +81,35 @@ together, and they take about the M7 share of the old grid, so the top's
 vertical routing keeps its tracks (5f2aa3a). The top's layout was rebuilt
 from its floorplan with that grid for the next whole run.
 
-4 Not checked
+4 Result and the next miss
+==========================
+
+The whole run at 5f2aa3a passed the bank (S21) and the load unit (S22) on
+the same layouts as S17 and S18, and rebuilt the top with the new grid
+(S23). Global routing left 178 tracks of overflow (161 in S16) and the
+detailed router no violation. The top's drop fell to the figure of the
+scratch analysis::
+
+    PASS  ir           2 of 2 items passed, 852 s
+            note: static, with ideal supplies: VDD over its 172 pin shapes on M7; VSS over its 172 pin shapes on M7
+
+    Worstcase IR drop: 4.01e-03 V    Percentage drop  : 0.57 %   (VDD)
+    Worstcase IR drop: 4.02e-03 V    Percentage drop  : 0.57 %   (VSS)
+
+Setup at SS was +59.2 ps and hold at FF +13.1 ps. The run failed one item
+of its electrical group at SS and TT in both modes::
+
+    fail slew/func/SS: 1 pins over; worst load_slew16204/A 0.335 ns (at most 0.32)
+
+The pin ends a 178 um repeater wire in the south strip, from
+``rebuffer26745`` (INVx8) at x = 447 um to ``load_slew16204`` at x = 295 um.
+The top's repair kept no slew margin except on the ``scan_en`` tree, so it
+repaired that wire to the limit on global-route estimates, and the routed
+and extracted wire came out 5% over. The top's repair now keeps 20% of the
+limit in hand on every net (078795c), as the ``scan_en`` tree already kept
+40%, and the run was stopped to rebuild the top with that setting.
+
+5 Not checked
 =============
 
 The scratch analysis set no power on the top's own cells, which add about
