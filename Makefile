@@ -186,8 +186,12 @@ $(BUILD)/%/route.odb: $(BUILD)/%/route.hash
 .PHONY: $(addprefix eco-,$(LEVELS))
 $(addprefix eco-,$(LEVELS)): eco-%: $(BUILD)/%/eco.odb
 
+# At the top, routed wires near the slew limit are then split by a buffer
+# each, on the router's own extraction.
+SLEW_ECO_flb_top := flow/flb_top/eco_slew.tcl
+
 $(BUILD)/%/eco.hash: $(BUILD)/%/route.odb $$(VIEWS_OF_$$*) FORCE
-	$(call content_hash,$< $(LATE_INPUTS) $(VIEWS_OF_$*),eco)
+	$(call content_hash,$< $(LATE_INPUTS) $(VIEWS_OF_$*) $(SLEW_ECO_$*),eco)
 
 $(BUILD)/%/eco.odb: $(BUILD)/%/eco.hash
 	FLB_CORNER=slow FLB_DB=$(BUILD)/$*/route.odb FLB_OUT=$(@D)/eco_early.txt FLB_SDC=constraints/$*.func.sdc \
@@ -201,6 +205,10 @@ $(BUILD)/%/eco.odb: $(BUILD)/%/eco.hash
 	else \
 	    cp $(BUILD)/$*/route.odb $@; \
 	fi
+	$(if $(SLEW_ECO_$*),FLB_CORNER=slow FLB_DB=$@ FLB_OUT=$(@D)/eco_slew.odb FLB_SDC=constraints/$*.func.sdc \
+	FLB_EXTRA_LIBS="$(call extra_libs_$*,slow)" FLB_RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+	    $(LAYOUT_RUN) $(SLEW_ECO_$*) > $(@D)/eco_slew.log 2>&1 || { tail -30 $(@D)/eco_slew.log; exit 1; }; \
+	grep '^flb: ' $(@D)/eco_slew.log | tail -40; mv $(@D)/eco_slew.odb $@)
 	cp $@ $(FLOW_RESULT)/5_route.odb
 
 # Fill, extraction, the final netlist and GDS, and the files that

@@ -74,11 +74,6 @@ export FLB_ASYNC_PORTS  = rst_n ring_rst_n
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(FLB_FLOW_DIR)/flb_top/grt_pre.tcl
 
-# Repair keeps 20% of the slew limit in hand on every net. Without it, a
-# 178 um repeater wire in the south strip, repaired to the limit on
-# global-route estimates, reached 0.335 ns against 0.32 at SS once routed.
-export SLEW_MARGIN = 20
-
 # On the 737 um top the routed scan_en tree reached 0.337 ns at four SE
 # pins against 0.32 at SS, although its repair had kept the common 15% in
 # hand on global-route estimates. With 25% one repeater input still reached
