@@ -88,9 +88,14 @@ dict for {net_name sinks} $by_net {
   set buffer_net [odb::dbNet_create $block "${name}_net"]
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $buffer_net
+  # Port buffers are held from repair, and their inputs may move
   foreach sink $sinks {
     lassign $sink iterm slew
+    set sink_inst [$iterm getInst]
+    set kept [$sink_inst isDoNotTouch]
+    $sink_inst setDoNotTouch 0
     $iterm connect $buffer_net
+    $sink_inst setDoNotTouch $kept
     puts [format "flb: %s/%s at %.1f ps now driven by %s" [[$iterm getInst] getName] [[$iterm getMTerm] getName] $slew $name]
   }
 
