@@ -112,6 +112,8 @@ S20    flb_bank  cecb20e   stepping B, whole, stopped  +2.7       0.0       +2.6
 S21    flb_bank  5f2aa3a   whole run, SIGNOFF PASS     +20.6      0.0       +2.6      547       0      S14's layout
 S22    flb_load  5f2aa3a   whole run, SIGNOFF PASS     +44.8      0.0       +7.4      86        0      S15's layout
 S23    flb_top   5f2aa3a   whole run, stopped          +59.2      0.0       +13.1     178       0      M7 at 4.32 um: IR 0.57%; slew 0.335 ns
+S24    flb_top   0153d4f   whole run, stopped          passed     passed    passed    530       0      20% slew margin: 5 pins over, 0.388 ns
+S25    flb_bank  0153d4f   stepping B, SIGNOFF PASS    +2.7       0.0       +2.6      n/a       0      29 checks passed
 =====  ========  ========  ==========================  =========  ========  ========  ========  =====  ==============================
 
 P1 to P5 were run before the stage scripts kept every report, so some of their
@@ -135,8 +137,8 @@ The runs that changed the design have a record of their own:
 * ``top_routing.rst``: G1 to G15, the top's strips, fences and routing.
 * ``first_signoff.rst``: D1 and Q1 to Q6, the misses of the first sign-off
   runs traced and cured, and S4 to S6.
-* ``top_grid.rst``: S17 to S23, the top's IR drop once the partitions'
-  power was counted, its M7 straps, and the slew margin of its repair.
+* ``top_grid.rst``: S17 to S27, the top's IR drop once the partitions'
+  power was counted, its M7 straps, and its slew after routing.
 * ``top_targets.rst``: T1, E1 and S8 to S13, the top's pins, spare reach and
   port-register skew, the four-state reset run traced, and the clean runs
   that followed.

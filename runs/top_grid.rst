@@ -4,9 +4,9 @@
    Record: the top's IR drop and its M7 straps
    --------------------------------------------------------------------
 
-=====================================
-Record S17 to S23: the top's IR drop
-=====================================
+============================================
+Record S17 to S27: the top's IR drop and slew
+============================================
 
 1 Runs
 ======
@@ -109,7 +109,39 @@ and extracted wire came out 5% over. The top's repair now keeps 20% of the
 limit in hand on every net (078795c), as the ``scan_en`` tree already kept
 40%, and the run was stopped to rebuild the top with that setting.
 
-5 Not checked
+5 Slew after routing
+====================
+
+The margin made it worse (S24, at 0153d4f). Repair added buffers and
+larger cells in the strips, global routing left 530 tracks of overflow
+against 178, and detailed routing took one 100 um net (``net18058``, from
+``load_slew18058`` at x = 200 um to ``load_slew18059`` at x = 300 um in the
+south strip) round a detour of 351 um. Five pins went over::
+
+    fail slew/func/SS: 5 pins over; worst load_slew18059/A 0.3881 ns (at most 0.32), rebuffer22140/A 0.359 ns (at most 0.32)
+
+The router's own extraction gave that pin 276 ps, against the sign-off
+command's 388 ps, while on the other pins the two agreed within 10%. A
+margin on estimates cannot see a detour that only detailed routing makes,
+so the last slew misses are now mended on the routed database. The margin
+was taken back, and the top's routed ECO stage (``flow/flb_top/eco_slew.tcl``,
+1273bce) extracts the routed top at the slow corner and gives every signal
+net with an input over 80% of the 320 ps limit one buffer, midway between
+its driver and those inputs, which then take their signal from it. The
+buffers are legalized with every other cell locked, and only the changed
+nets are routed again. The 80% covers the gap on ``net18058``.
+
+With the margin taken back, the top's layout came out as in S23 (177
+tracks of overflow). The stage then found 25 nets, the slowest input at
+332.4 ps (``load_slew16204/A``, the pin of S23), added 25 buffers, routed
+them with no violation, and read no input over 320 ps on its own
+extraction afterwards.
+
+Meanwhile B's bank was judged whole at 0153d4f (S25) and passed every
+check (setup +2.7 ps at SS, hold +2.6 ps at FF, mutants 27 of 30 and 19 of
+20, coverage 98.9% of lines and 98.5% of branches, IR drop 0.34%).
+
+6 Not checked
 =============
 
 The scratch analysis set no power on the top's own cells, which add about
