@@ -116,8 +116,13 @@ $(BUILD)/%/floorplan.hash: $(BUILD)/%/synth.v FORCE
 
 # The stock flow judges its stages by date alone, so a new floorplan
 # starts from an empty work folder.
+# A new floorplan starts the flow's work folder afresh, so every later
+# stage must run again to fill it, even where its inputs hash the same.
+# Otherwise the flow's finishing rebuilt the missing stages itself and
+# wrote over the routed ECO's database.
 $(BUILD)/%/floorplan.odb: $(BUILD)/%/floorplan.hash
 	rm -rf $(FLOW_WORK)
+	rm -f $(foreach stage,gpl place cts grt route eco final,$(@D)/$(stage).hash)
 	$(FLOW_MAKE) floorplan > $(@D)/floorplan.log 2>&1 || { tail -30 $(@D)/floorplan.log; exit 1; }
 	cp $(FLOW_RESULT)/2_floorplan.odb $@
 
