@@ -114,6 +114,7 @@ S22    flb_load  5f2aa3a   whole run, SIGNOFF PASS     +44.8      0.0       +7.4
 S23    flb_top   5f2aa3a   whole run, stopped          +59.2      0.0       +13.1     178       0      M7 at 4.32 um: IR 0.57%; slew 0.335 ns
 S24    flb_top   0153d4f   whole run, stopped          passed     passed    passed    530       0      20% slew margin: 5 pins over, 0.388 ns
 S25    flb_bank  0153d4f   stepping B, SIGNOFF PASS    +2.7       0.0       +2.6      n/a       0      29 checks passed
+S26    flb_top   1273bce   whole run, stopped          passed     passed    passed    177       0      ECO lost in the build: slew 0.335 ns
 =====  ========  ========  ==========================  =========  ========  ========  ========  =====  ==============================
 
 P1 to P5 were run before the stage scripts kept every report, so some of their

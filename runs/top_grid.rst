@@ -137,6 +137,16 @@ tracks of overflow). The stage then found 25 nets, the slowest input at
 them with no violation, and read no input over 320 ps on its own
 extraction afterwards.
 
+The top judged next (S26, at 1273bce) still failed on the same pin at
+0.335 ns, and its final netlist held none of the 25 buffers. The edit of
+the ECO script, which lies among the top's flow files, had made the
+floorplan stage run again. That stage empties the flow's work folder, and
+its result was equal, so the later stages hashed the same and were
+skipped. The flow's finishing then rebuilt the missing stages from the
+placement and wrote over the ECO's database. A new floorplan now makes
+every later stage run again (483e6f5), and the top was rebuilt from its
+floorplan (S27).
+
 Meanwhile B's bank was judged whole at 0153d4f (S25) and passed every
 check (setup +2.7 ps at SS, hold +2.6 ps at FF, mutants 27 of 30 and 19 of
 20, coverage 98.9% of lines and 98.5% of branches, IR drop 0.34%).
