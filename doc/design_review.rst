@@ -204,18 +204,18 @@ The state of each covering item is listed below.
 Item                                 State
 ===================================  ===========================================
 Testbench runs                       twelve runs, all passing on stepping A
-                                     (run S16), and stepping B's twelve on
-                                     B's RTL
+                                     (run S27), and stepping B's twelve on
+                                     B's RTL (runs S25, S28)
 Message model                        full search, no error in 49,030,440
                                      states; ``make model`` passes
 Pipeline model                       passes, exhaustive at its size
 Floorplan checks                     channels 11.90 um between SRAMs, one
                                      33.37 um logic region, outline 4.81:1,
                                      spare share 1.61% to 1.84% within
-                                     20.1 um: pass (runs S14 to S16)
-Stepping-B trial                     ECO, comparison with A and B's own checks
-                                     pass on the S14 to S16 layouts; no whole
-                                     sign-off run of B
+                                     20.1 um: pass (runs S21 to S27)
+Stepping B                           bank signed off (S25); top fails the
+                                     bank view's minimum period by 21.8 ps
+                                     (S28), and flat timing misses by 3.9 ps
 ===================================  ===========================================
 
 R10's channel fix holds, and its outline is met on the redrawn floorplan

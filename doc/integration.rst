@@ -205,15 +205,15 @@ block from M8.
 The static IR drop inside the block is held to 2% of the supply per rail,
 shared between the levels as listed below (Sealane-FLB architecture plan,
 section 9), so the chip's grid must deliver the nominal supply at the M7 pins
-within its own budget. The measured drops are those of the sign-off runs S14
-to S16.
+within its own budget. The measured drops are those of the sign-off runs S21,
+S22 and S27, in which the top's drop counts the partitions' power.
 
 ==============  ======  =========  ===========================
-Level           Share   At 0.63 V  Measured, runs S14 to S16
+Level           Share   At 0.63 V  Measured, runs S21 to S27
 ==============  ======  =========  ===========================
 ``flb_bank``    0.8%    5.0 mV     0.34%
 ``flb_load``    0.8%    5.0 mV     0.26%
-``flb_top``     1.2%    7.6 mV     0.63%
+``flb_top``     1.2%    7.6 mV     0.57%
 Total           2.0%    12.6 mV
 ==============  ======  =========  ===========================
 
@@ -228,9 +228,9 @@ Macro                  Count  Each         Total
 =====================  =====  ===========  ==========
 
 The logic's power comes from the workload run's activity on the routed netlist
-at the typical corner. In runs S14 to S16 the bank drew 42.2 mW and the load
-unit 6.2 mW, and the top 201.1 mW with each partition counted at its own
-run's figure (run Q12). These are estimates while the SRAM models are the kit's
+at the typical corner. In runs S21, S22 and S27 the bank drew 42.2 mW and
+the load unit 6.2 mW, and the top 201.2 mW with each partition counted at its
+own run's figure. These are estimates while the SRAM models are the kit's
 abstract ones.
 
 8 Hand-off views
@@ -338,12 +338,12 @@ run that shows them.
 ========  ===================================================  ======================
 Stepping  Limit                                                Source
 ========  ===================================================  ======================
-A         The DRC of the top ran on 237 of its 1,184           run S16
+A         The DRC of the top ran on 237 of its 1,184           run S27
           windows, as the sign-off command samples a large
           die.
-A         The bank's hold at FF is +2.6 ps on input-port       run S14
+A         The bank's hold at FF is +2.6 ps on input-port       run S21
           paths, less than flat timing can lose inside a
-          block (flat timing gave +7.9 ps).
+          block (flat timing gave +7.3 ps at the top).
 A, B      Timing and power that rest on the SRAMs are          architecture plan,
           estimates, because the kit's SRAM models are         section 11
           abstract and typical only.
@@ -354,6 +354,9 @@ A, B      A hash-decided flow idle for longer than the         architecture plan
           filter's turn period is treated as new, and so may   section 4.1
           change port when it is learned; with aging off
           the filter turns as at the reset values.
-B         B has passed no whole sign-off run and has no        pending list
-          hand-off set yet.
+B         The top is not signed off. B's bank view gives a     runs S25, S28,
+          minimum period of 1,141.8 ps against 1.12 ns, and    pending list
+          flat timing misses setup by 3.9 ps at SS on the
+          sweep's paths through the spare AO22 cells, while
+          the bank judged alone passes with +2.7 ps.
 ========  ===================================================  ======================

@@ -91,3 +91,28 @@ The views were not compared with the flat timing of the same layouts, the
 three SPEF files of each level are one extraction by construction, and no
 chip-level design read the views. The sign-off command was not run on these
 layouts, and stepping B has no hand-off.
+
+5 Run H2: both steppings on the signed-off layouts
+==================================================
+
+``make handoff THREADS=4`` ran on the checkout and build folder of S21 to
+S28 (a9b1ccc), after those runs. It wrote 38 files for each stepping into
+``build/handoff/A`` and ``build/handoff/B`` and read every view back. The
+manifests name the source as a9b1ccc with uncommitted changes, since the
+record runs had rewritten ``runs/signoff.csv`` in that checkout. The top's
+LEF gives its supply pins as the M7 straps of the new grid, 172 a rail.
+The clock-to-output arcs read back as follows (ps, late), the same in both
+steppings to within 0.01 ps.
+
+==========  ============================  ======  ========  ======
+Level       Arc                           Slow    Typical   Fast
+==========  ============================  ======  ========  ======
+flb_top     ``clk`` to ``dec_valid``      697.2   489.6     372.1
+flb_bank    ``clk`` to ``rs_hit``         396.0   290.1     231.0
+flb_load    ``clk`` to ``pick_done``      234.6   168.3     130.2
+==========  ============================  ======  ========  ======
+
+B's bank view gives a minimum period of 1,141.8 ps at the slow corner
+(A's 1,065.1 ps), which is the one item that B's top fails (S28). The B set
+is therefore handed off with its top not signed off.
+

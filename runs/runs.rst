@@ -115,6 +115,9 @@ S23    flb_top   5f2aa3a   whole run, stopped          +59.2      0.0       +13.
 S24    flb_top   0153d4f   whole run, stopped          passed     passed    passed    530       0      20% slew margin: 5 pins over, 0.388 ns
 S25    flb_bank  0153d4f   stepping B, SIGNOFF PASS    +2.7       0.0       +2.6      n/a       0      29 checks passed
 S26    flb_top   1273bce   whole run, stopped          passed     passed    passed    177       0      ECO lost in the build: slew 0.335 ns
+S27    flb_top   a9b1ccc   whole run, SIGNOFF PASS     +59.6      0.0       +13.1     177       0      61,239 cells; 25 slew buffers; IR 0.57%
+S28    flb_top   a9b1ccc   stepping B, SIGNOFF FAIL    +59.6      0.0       +13.1     n/a       0      bank view's min. period -21.8 ps
+H2     all       a9b1ccc   hand-off views, A and B     n/a        n/a       n/a       n/a       n/a    38 files a stepping, read back
 =====  ========  ========  ==========================  =========  ========  ========  ========  =====  ==============================
 
 P1 to P5 were run before the stage scripts kept every report, so some of their

@@ -282,3 +282,36 @@ and extracted paths in Q11 and Q13, so the +2.7 ps of Q14 is a thin margin
 that a later A layout can lose. A layout of A that keeps more slack on the
 seven ``evict_n`` paths would give B room, but it would change A's signed
 off databases and was not made.
+
+7 Whole runs on the signed-off layouts
+======================================
+
+B's bank was judged whole at 0153d4f (S25) and B's top at a9b1ccc (S28),
+after A's top (S27) in the same build folder. The bank passed every check.
+The top passed 29 and failed one item of its slack group::
+
+    fail min_period/func/SS: -0.021803 ns (at least 0), u_bank0/clk; 4 of 4 endpoints miss, by 0.08721 ns in all
+
+B's bank view gives a minimum period of 1,141.8 ps, against A's 1,065.1 ps.
+Timed by the router on the router's extraction of B's bank, with the
+constraints that write the view, the worst path ends at ``ed_bind[0]`` with
+-21.8 ps, while the sign-off command gives B's bank +2.7 ps on its own
+extraction. The project's flat timing of B, on the sign-off runs' netlists
+and parasitics, gave -3.9 ps at SS on the sweep's path from
+``lookup_cycle[0]`` to ``ed_bind[0]`` through ``spare_g2_ao0`` in every
+bank, and +7.3 ps of hold at FF.
+
+The placement estimates of the ECO's trials gave these paths about 20 ps,
+so the routed wires and the extraction took 22 to 47 ps more than the
+trials saw. Every pairing that the trials allow leaves slots 0 and 1 the
+two AO22 of ``spare_g2``, so no other choice of spares can recover it. The
+miss stands in ``signoff/pending``. A layout of A that keeps headroom on the
+seven ``evict_n`` paths is the cure, since the ECO must add one stage there.
+
+The project's own checks passed on B's layouts except flat timing: routed
+targets (8 spares in use, 1.59% of unused spares, 20.1 um), port-register
+skew (bank +19.5 ps, top ``clk`` -20.1 ps, ``ring_clk`` +13.5 ps), scan
+shift through every chain, the four-state reset run, and the A to B
+comparison (55,497 and 219,095 instances, none added, removed, resized or
+moved, and no XOR on GDS layers 1 to 19).
+

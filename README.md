@@ -13,7 +13,7 @@ table holds 7,168 flows (four banks of 256 buckets of 7 slots).
 
 ![Routed top level](runs/flb_top_route.png)
 
-The routed top (run S16), 737.532 x 153.360 um: from west to east `u_bank0`,
+The routed top (run S27), 737.532 x 153.360 um: from west to east `u_bank0`,
 `u_bank1`, `u_load`, `u_bank2`, `u_bank3`, between a north strip (key unit,
 lookup broadcast) and a wider south strip (hit merge, tracker, insert
 controller, decision stage, event log, ring station). Each bank holds its
@@ -30,7 +30,7 @@ through the ECO rules of the requirements. The routed outlines are given in
 the plan, section 15.
 
 The RTL changes made after the freeze are listed below with their reasons.
-Stepping A is not released, so both were made in `rtl/`; the runs S14 to S16
+Stepping A is not released, so both were made in `rtl/`; the runs from S14 on
 are built from them.
 
 | Change | Reason |
@@ -40,48 +40,49 @@ are built from them.
 
 ## Targets and results
 
-The figures of stepping A come from runs S14 to S16 (`runs/closure.rst`):
-one `make signoff SIGNOFF_FLAGS=--record` on a clean checkout at 1250860
-judged the bank (S14) and the load unit (S15), and the top, mended at
-bc6e3bd, was judged alone on a clean checkout of that commit with the same
-partition layouts (S16). The project's own checks ran on those layouts.
-Commits after bc6e3bd change only documents, records, pictures and the
-pending list.
-Short excerpts are in `runs/signoff_*.txt`, and the main figures in
+The figures come from the whole sign-off runs S21 to S28 and the project's
+own scripts on their layouts (`runs/closure.rst`, `runs/top_grid.rst`,
+`runs/stepping_b.rst`). `make signoff SIGNOFF_FLAGS=--record` on a clean
+checkout at 5f2aa3a judged the bank (S21) and the load unit (S22) on the
+layouts built for S14 and S15, whose inputs are unchanged since. The top then
+needed two fixes, its M7 straps for the IR drop and a routed slew ECO, and
+was judged with stepping B's top by `make signoff` limited to those two
+levels on a clean checkout at a9b1ccc (S27, S28), in the same build folder,
+so that the top's levels check read S21 and S22. B's bank was judged alone at
+0153d4f (S25), whose files for B's bank equal those of a9b1ccc. Short
+excerpts are in `runs/signoff_*.txt` and the main figures in
 `runs/signoff.csv`. Figures marked as estimates rest on the typical-only
 SRAM views.
 
 The targets are listed below with the figure measured for each stepping.
-Stepping B's figures are those of its own checks on the layouts of S14 to
-S16 and of its partial sign-off runs (`runs/stepping_b.rst`); B has passed
-no whole sign-off run.
 
 | Target | Limit | Stepping A | Stepping B | State |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS at every level | bank PASS (S14), load unit PASS (S15); top: every check but one passed (S16), and the levels check, which found no partition run in that checkout's build folder, passed once S14 and S15's reports were copied in (Q12, with the power group) | no whole run | A: bank and load unit signed off, top not yet by one whole run; B open |
-| Core clock at SS, setup | 1.12 ns, slack >= 0 | bank +20.6 ps, load +44.8 ps, top +76.7 ps | bank -6.3 ps on the S14 layout (Q11, slack group alone, in `signoff/pending`); on the earlier floorplan bank +22.5 ps, top +74.4 ps (B3, B4) | A met; B's bank missed |
-| Hold at FF | >= 0 | bank +2.6 ps, load +7.4 ps, top +11.8 ps | bank +3.2 ps (Q11); on the earlier floorplan bank +7.6 ps, top +6.8 ps | A met |
-| Scan shift at 100 MHz | slack >= 0 | setup +2.24 ns (bank), +2.28 ns (load), +0.54 ns (top) | shift passes through every chain | A met |
-| Throughput | <= 1.5 cycles per descriptor | 1.4999 (workload) | B's twelve runs pass on B's RTL; figure not recorded | A met |
-| Descriptor to decision | <= 15 cycles, in order | 14 cycles in every run | not recorded | A met |
-| Static IR drop | 2% per rail | bank 0.34%, load 0.26%, top 0.63% | not run | A met |
+| Sign-off verdict | SIGNOFF PASS at every level | bank PASS (S21), load unit PASS (S22), top PASS (S27) | bank PASS (S25); top FAIL (S28) on one item, below | A signed off; B's top open |
+| Core clock at SS, setup | 1.12 ns, slack >= 0 | bank +20.6 ps, load +44.8 ps, top +59.6 ps | bank +2.7 ps, top +59.6 ps | met |
+| Partition views at the top | minimum period within 1.12 ns | met (bank view 1,065.1 ps) | B's bank view 1,141.8 ps, -21.8 ps (in `signoff/pending`) | B missed |
+| Hold at FF | >= 0 | bank +2.6 ps, load +7.4 ps, top +13.1 ps | bank +2.6 ps, top +13.1 ps | met |
+| Scan shift at 100 MHz | slack >= 0 | setup +2.24 ns (bank), +2.28 ns (load), +0.50 ns (top) | bank +2.24 ns; shift passes through every chain | met |
+| Throughput | <= 1.5 cycles per descriptor | 1.4999 (workload) | 1.4999 (B's bench at the bank) | met |
+| Descriptor to decision | <= 15 cycles, in order | 14 cycles in every run | 14 cycles | met |
+| Static IR drop | 2% per rail (partitions 0.8%, top 1.2%) | bank 0.34%, load 0.26%, top 0.57% | bank 0.34%, top 0.57% | met |
 | Utilization, bank / load unit | 52% / 57% (+-2) | 53.9% / 56.9% routed | 53.9% (same placement) | met |
 | Channels | <= 12 um | bank 11.90 um between SRAMs beside one 33.37 um logic region, top 7.06 um between partitions | same placement | met |
 | Outline | about 5:1 (4.5 to 5.5) | 737.532 x 153.360 um, 4.81:1 | same outline | met |
 | Die area goals | bank 16,000 to 17,200 um2, load 6,500 to 7,100 um2, top <= 122,000 um2 | 16,282, 6,804 and 113,108 um2 | same | met |
 | Routing layers | partitions M6, top M7 | M6, M7 | M6, M7 | met |
-| SLVT share | <= 35% of cells | bank 5.1%, load 12.5%, top 9.1% | same cells | met |
-| Spare cells | >= 1.5% of cell area, <= 30 um | bank 1.61%, 20.1 um; load 1.84%, 9.0 um; top 1.66%, 16.0 um | bank 1.59% of unused spares after the ECO, top 1.66% | met |
-| Scan | 4 chains a partition, 5 at the top, shift through every chain | 4, 4 and 5 chains, no clock mixed, none ending on a synchronizer's first stage; shift passes through every chain of every level | shift passes through every chain of B's bank and top | met |
-| Port-register skew | +-30 ps of the mean arrival | bank +19.6 ps, load +4.2 ps, top clk -22.3 ps, ring_clk +14.9 ps | bank +19.5 ps, top clk -22.3 ps, ring_clk +14.9 ps | met |
-| Flat timing across the hierarchy | slack >= 0 at SS and FF, both modes | setup +38.0 ps at SS, hold +7.9 ps at FF (functional); shift +517.3 ps, +7.9 ps | not run | A met |
-| Four-state reset run | no control output unknown after reset | passes | passes in B's bench mode | met |
-| Coverage | 90% of lines and branches | lines 96.7%, branches 93.7% (merged bench); sign-off at the top 97.1% and 94.3% | not measured | A met |
-| Mutants caught | 85% of 30, 70% of 20 in control | bank 86.7% / 95%, load 90% / 85%, top 90.0% / 90% | not run | A met |
-| DRC | no marker beyond the stock ones | bank 0, load 0, top 0 (133,376 stock markers; the deck ran on 237 of the die's 1,184 windows) | not run; no XOR below V1 against A | A met |
-| A to B comparison | same instances, no change below V1 | | bank and top: no instance added, removed, resized or moved, no XOR on layers 1 to 19 | met |
-| Cells | about 111,000 placed | 149,378 logic cells over all levels (bank 21,162 four times, load 22,106, top 42,624); placed 27,962, 26,338 and 59,824 at each level | same | over the estimate, within the size check |
-| Power | no limit | bank 42.2 mW, load 6.2 mW, top 201.1 mW with each partition counted at its own run's figure (Q12, the levels and power groups with S14 and S15's reports in place) on the workload at TT, estimates | not run | reported |
+| SLVT share | <= 35% of cells | bank 5.1%, load 12.5%, top 11.2% | same cells | met |
+| Spare cells | >= 1.5% of cell area, <= 30 um | bank 1.61%, 20.1 um; load 1.84%, 9.0 um; top 1.66%, 16.0 um | bank 1.59% of unused spares with 8 in use, 20.1 um; top 1.66% | met |
+| Scan | 4 chains a partition, 5 at the top, shift through every chain | 4, 4 and 5 chains, no clock mixed, none ending on a synchronizer's first stage; shift passes through every chain of every level | the same chains; shift passes through every chain of B's bank and top | met |
+| Port-register skew | +-30 ps of the mean arrival | bank +19.6 ps, load +4.2 ps, top clk -20.1 ps, ring_clk +13.5 ps | bank +19.5 ps, top clk -20.1 ps, ring_clk +13.5 ps | met |
+| Flat timing across the hierarchy | slack >= 0 at SS and FF, both modes | setup +44.5 ps at SS, hold +7.3 ps at FF (functional); shift +494.8 ps, +7.3 ps | setup -3.9 ps at SS (functional, 15.4 ps in all, on the sweep's path through slot 0's AO22 in each bank); hold +7.3 ps; shift +494.8 ps, +7.3 ps | A met; B missed |
+| Four-state reset run | no control output unknown after reset | passes | passes on B's sources | met |
+| Coverage | 90% of lines and branches | lines 96.7%, branches 93.7% (merged bench); sign-off at the top 97.1% and 94.3% | bank 98.9% and 98.5% | met |
+| Mutants caught | 85% of 30, 70% of 20 in control | bank 86.7% / 95%, load 90% / 85%, top 90% / 90% | bank 90% / 95% | met |
+| DRC | no marker beyond the stock ones | bank 0, load 0, top 0 (the deck ran on 237 of the top's 1,184 windows) | bank 0 | met |
+| A to B comparison | same instances, no change below V1 | | bank and top: no instance added, removed, resized or moved (55,497 and 219,095), no XOR on GDS layers 1 to 19 | met |
+| Cells | about 111,000 placed | 149,378 logic cells over all levels; placed 27,962, 26,338 and 61,239 at each level | same, and 25 slew buffers at the top in both | over the estimate, within the size check |
+| Power | no limit | bank 42.2 mW, load 6.2 mW, top 201.2 mW with each partition counted at its own run's figure, on the workload at TT, estimates | bank 42.2 mW | reported |
 
 ## Closed and open
 
@@ -99,62 +100,60 @@ Closed since S13:
   one row flush east with one logic region west of it, the bank is 165.672 x
   98.280 um, the load unit takes its height, and the top is 4.81:1
   (`runs/logic_region.rst`, design review findings F1 to F5 in
-  `doc/design_review.rst`). The floorplan check measures channels between
-  SRAMs, the logic region and the pin side that faces it.
+  `doc/design_review.rst`).
 - The four-state reset run passes, since the tracker's bank field was given
   a reset.
 - Hash-decided flows keep their port past the old filter's 16 entries: the
   aged filter of signature bits (plan, section 4.1) and the testbench run
   `hash_pinned`, which fails on the 16-entry filter.
-- The top's mutant score after the filter change (90% of the draw), with new
-  checks for two survivors (`doc/testbench.rst`).
-- One make signoff on a clean checkout gave SIGNOFF PASS at the bank and the
-  load unit (S14, S15). The top's two electrical misses in that run (four
-  port buffers rebuilt into logic, one scan-enable repeater's slew) were
-  mended at the top alone, and the rebuilt top passed every check of S16 but
-  the levels check, which found no partition run in its checkout's build
-  folder; with S14 and S15's reports copied in, that check passed with the
-  power group
-  (Q12, `runs/closure.rst`).
-- Stepping B: its RTL and bench lists are patches in `eco/`; the metal-only
-  ECO stage (`eco/stepping_b.tcl`, plan section 12) connects only spares
-  (one AO22 a slot in the bank, a tie-low at the top's rebind OR, which the
-  floorplan hook holds from repair), and B's netlists are proved equal to
-  B's RTL. The project's comparison finds no changed instance and no XOR
-  below V1 at either level, and B's own checks (routed targets, scan shift,
-  port-register skew, four-state run) pass (`runs/stepping_b.rst`).
-- The hand-off views of stepping A (`make handoff`, `doc/integration.rst`,
-  run H1).
+- Stepping A is signed off at every level (S21, S22, S27). The top's IR drop
+  failed (1.28% and 1.30% against 1.2%) once a whole run counted the
+  partitions' power: its M7 straps are now 0.288 um at 4.32 um pitch, which
+  gave 0.57%. Its last slew miss, a detoured wire in the south strip, is
+  mended by a routed ECO that splits wires over 80% of the slew limit, and a
+  new floorplan now makes every later build stage run again
+  (`runs/top_grid.rst`).
+- Stepping B: its RTL and bench lists are patches in `eco/`, the metal-only
+  ECO stage (`eco/stepping_b.tcl`, plan section 12) connects only spares, and
+  B's netlists are proved equal to B's RTL. The bank's spares are chosen by
+  trial in place and paired by their worst estimated slack (Q11, Q13, Q14 in
+  `runs/stepping_b.rst`), and B's bank is signed off (S25).
 - `make model` passes. The message model's full search ends without error in
-  49,030,440 states (1,036 s on three threads), with its tracker entries
+  49,030,440 states (965 s on three threads), with its tracker entries
   symmetric and its dead fields cleared (Sealane-FLB table-protocol model,
   section 2.1). The COPY rule as first written, at the sizes of case 1, still
   stops it on P3 (bad-input case `model-copy-rule`).
+- The hand-off sets of both steppings, written from the layouts of S21 to
+  S28 (`make handoff`, run H2, `doc/integration.rst`).
 
-Open, each in `signoff/pending`:
-- The top's whole sign-off run (S16 failed only its levels check, as above).
-- Stepping B has passed no whole sign-off run. On the new floorplan its
-  bank misses setup at SS by 6.3 ps (run Q11, the slack group alone): the
-  ECO's pairing of slots and spares left slot 1 an AO22 30 um from its
-  driver. On the earlier floorplan its slack, electrical, layout and frozen
-  groups passed on their own (B3, B4).
+Open:
+- Stepping B's top fails one item (S28, in `signoff/pending`): B's bank view,
+  written from the router's extraction, gives a minimum period of 1,141.8 ps
+  against 1.12 ns, while B's bank sign-off gives +2.7 ps on its own
+  extraction. Flat timing of B misses setup by 3.9 ps at SS on the same
+  sweep paths (`signoff/pending`). The spare AO22 on each sweep path costs
+  more than A's layout left, so B needs an A layout that keeps headroom on
+  those paths.
 - The release runs (`signoff run --release` at each level) have not been
-  made, and B's hand-off set is not written.
+  made. The hand-off sets of both steppings are written (run H2), B's with
+  its top not signed off.
 
 Weaknesses that stand: the mutants 0 and 15 change only a slot's stored pin
 bit, which stepping A never reads, and 18 and 101 need ten or more tracker
 entries in use at a moment the ports cannot set; the filter's turn is
 reached by no run (the first comes 1,654,784 cycles after a core reset); the
 bank's hold at FF is +2.6 ps, less than flat timing is known to lose inside a
-block, although flat timing gave +7.9 ps; the bank sits at 50.1% placed and
-53.9% routed, near both ends of its band. The DRC of the top samples its
-windows, as the sign-off command does on a large die.
+block, although flat timing gave +7.3 ps at the top; the bank sits at 50.1%
+placed and 53.9% routed, near both ends of its band; B's bank has +2.7 ps of
+setup, and the ECO's placement estimates were 4 to 40 ps optimistic; the
+message model's reductions other than the tracker symmetry rest on
+reasoning, not on a machine check, and its own sizes cannot show the COPY
+error, which the bad-input case reaches at larger sizes. The DRC of the top
+samples its windows, as the sign-off command does on a large die.
 
-Stepping A's bank and load unit are signed off (SIGNOFF PASS), and the
-project's own scripts pass on all three of its layouts. Its top has not had
-one whole sign-off run with SIGNOFF PASS: S16 failed only the levels check
-for the reason above, and it is listed in `signoff/pending` until a whole
-run passes. Stepping B is not signed off.
+Stepping A is signed off (SIGNOFF PASS at `flb_bank`, `flb_load` and
+`flb_top`), and the project's own scripts pass on its layouts. Stepping B's
+bank is signed off; B's top is not.
 
 ## Building and testing
 
