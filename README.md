@@ -49,7 +49,8 @@ needed two fixes, its M7 straps for the IR drop and a routed slew ECO, and
 was judged with stepping B's top by `make signoff` limited to those two
 levels on a clean checkout at a9b1ccc (S27, S28), in the same build folder,
 so that the top's levels check read S21 and S22. B's bank was judged alone at
-0153d4f (S25), whose files for B's bank equal those of a9b1ccc. Short
+0153d4f (S25), whose files for B's bank equal those of a9b1ccc. Commits
+after a9b1ccc change only records, documents and the pending list. Short
 excerpts are in `runs/signoff_*.txt` and the main figures in
 `runs/signoff.csv`. Figures marked as estimates rest on the typical-only
 SRAM views.
@@ -134,8 +135,10 @@ Open:
   sweep paths (`signoff/pending`). The spare AO22 on each sweep path costs
   more than A's layout left, so B needs an A layout that keeps headroom on
   those paths.
-- The release runs (`signoff run --release` at each level) have not been
-  made. The hand-off sets of both steppings are written (run H2), B's with
+- No single `make signoff` has judged all five levels at one commit since
+  the top's fixes: the partitions were judged at 5f2aa3a and the tops at
+  a9b1ccc, with equal inputs for the partitions. The release runs
+  (`signoff run --release` at each level) have not been made. The hand-off sets of both steppings are written (run H2), B's with
   its top not signed off.
 
 Weaknesses that stand: the mutants 0 and 15 change only a slot's stored pin
