@@ -125,7 +125,7 @@ figures were not kept. P3 was a trial with the core height set on the command
 line, and no file of the project holds that setting. The pictures in this
 folder are of the present layouts: ``flb_bank_cells.png``, the placed bank of
 C7 with every standard cell drawn, and ``flb_top_route.png``, the routed top
-of S16.
+of S27.
 
 2 Records
 =========
