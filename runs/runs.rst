@@ -118,6 +118,8 @@ S26    flb_top   1273bce   whole run, stopped          passed     passed    pass
 S27    flb_top   a9b1ccc   whole run, SIGNOFF PASS     +59.6      0.0       +13.1     177       0      61,239 cells; 25 slew buffers; IR 0.57%
 S28    flb_top   a9b1ccc   stepping B, SIGNOFF FAIL    +59.6      0.0       +13.1     n/a       0      bank view's min. period -21.8 ps
 H2     all       a9b1ccc   hand-off views, A and B     n/a        n/a       n/a       n/a       n/a    38 files a stepping, read back
+R1     flb_load  74a2e30   release run, SIGNOFF PASS   +44.8      0.0       +7.4      n/a       0      record: 25 figures within 2%
+R2     flb_bank  74a2e30   release run, SIGNOFF PASS   +20.6      0.0       +2.6      n/a       0      record: 25 figures within 2%
 =====  ========  ========  ==========================  =========  ========  ========  ========  =====  ==============================
 
 P1 to P5 were run before the stage scripts kept every report, so some of their
@@ -141,6 +143,7 @@ The runs that changed the design have a record of their own:
 * ``top_routing.rst``: G1 to G15, the top's strips, fences and routing.
 * ``first_signoff.rst``: D1 and Q1 to Q6, the misses of the first sign-off
   runs traced and cured, and S4 to S6.
+* ``release.rst``: R1 and R2, the first release runs.
 * ``top_grid.rst``: S17 to S27, the top's IR drop once the partitions'
   power was counted, its M7 straps, and its slew after routing.
 * ``top_targets.rst``: T1, E1 and S8 to S13, the top's pins, spare reach and

@@ -137,8 +137,10 @@ Open:
   those paths.
 - No single `make signoff` has judged all five levels at one commit since
   the top's fixes: the partitions were judged at 5f2aa3a and the tops at
-  a9b1ccc, with equal inputs for the partitions. The release runs
-  (`signoff run --release` at each level) have not been made. The hand-off sets of both steppings are written (run H2), B's with
+  a9b1ccc, with equal inputs for the partitions. Of the release runs
+  (`signoff run --release`), those of the load unit and the bank passed
+  (R1, R2, `runs/release.rst`); those of the top and of B's levels have not
+  been made. The hand-off sets of both steppings are written (run H2), B's with
   its top not signed off.
 
 Weaknesses that stand: the mutants 0 and 15 change only a slot's stored pin
