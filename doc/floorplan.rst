@@ -325,6 +325,20 @@ top, grid points on a partition are dropped, because each partition is
 covered by its own groups, and the coverage is measured over the core less the
 partitions and the blocked gaps.
 
+The bank has seven more small groups, one for each slot of the aging sweep,
+for stepping B (plan, section 12). Each holds one AO22, one inverter, one
+tie-high and one tie-low, and is placed after global placement at the right
+edge of the cell that drives the slot's ``evict_n``, on its row, before
+detailed placement makes it legal, and is then held as firm. The repair
+after the clock tree places cells again for wire length, which moved
+most spare cells by up to 30 um and three of these groups to the core's
+west edge before they were held. A grid group lies 30 to 60 um from those
+drivers, and the detour through it cost the sweep's paths to ``ed_bind``
+about 1.8 ps an um in the ECO's trials, which B's top could not afford. The
+seven groups are named ``spare_b0`` to ``spare_b6``, are spares like the
+others (inputs tied low, output open, kept from optimization), and are not
+counted in the grid's share or reach.
+
 The groups of each placed level are given in the following table. The share
 is measured by the spare check on the placed design, after repair.
 

@@ -650,8 +650,11 @@ unchanged on a new floorplan:
   ``hit_link_down`` over the same samples, the pin on the synthesized
   ``hit_disabled`` net first.
 * Spares as kept cells with an open output and every input on a tie-low net.
-  Each slot's eight AO22 nearest to its ``evict_n`` driver and readers are
-  tried in place. A trial joins the AO22 between driver and readers,
+  Besides the grid's groups, A's bank places one small group (AO22,
+  inverter, tie-high, tie-low) at the right edge of each slot's ``evict_n``
+  driver after global placement, so that B's AO22 adds a stage but no
+  detour. Each slot's eight AO22 nearest to its ``evict_n`` driver and
+  readers are tried in place. A trial joins the AO22 between driver and readers,
   estimates the wires from placement and reads the worst setup slack at the
   slow corner through the AO22, and is then undone. Slots and AO22 are
   paired so that the least of those slacks is as large as any pairing

@@ -53,7 +53,7 @@ export POST_FLOORPLAN_TCL  = $(FLB_SCRIPTS)/post_floorplan.tcl
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(FLB_SCRIPTS)/post_global_place.tcl
-export POST_DETAIL_PLACE_TCL  = $(FLB_SCRIPTS)/write_placed_def.tcl
+export POST_DETAIL_PLACE_TCL  = $(FLB_SCRIPTS)/post_detail_place.tcl
 
 # Repair settings of the router beyond OpenROAD's commands
 export PRE_RESIZE_TCL                   = $(FLB_ROUTER_SETTINGS)

@@ -46,6 +46,11 @@ export FLB_PIN_SPAN = 62
 export FLB_UTILIZATION_TARGET = 0.52
 export PLACE_DENSITY          = 0.62
 
+# Stepping B puts one spare AO22 on each slot's eviction term (plan,
+# section 12). A group of the cells it needs stands beside each term's
+# driver, so that the change adds a cell but no detour.
+export FLB_B_SPARE_TERMS = u_sweep.g_slot[%].evict_n
+
 # ----------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------
