@@ -120,6 +120,11 @@ S28    flb_top   a9b1ccc   stepping B, SIGNOFF FAIL    +59.6      0.0       +13.
 H2     all       a9b1ccc   hand-off views, A and B     n/a        n/a       n/a       n/a       n/a    38 files a stepping, read back
 R1     flb_load  74a2e30   release run, SIGNOFF PASS   +44.8      0.0       +7.4      n/a       0      record: 25 figures within 2%
 R2     flb_bank  74a2e30   release run, SIGNOFF PASS   +20.6      0.0       +2.6      n/a       0      record: 25 figures within 2%
+Q15    flb_bank  6fe29de+  slack group, trial          +17.4      0.0       +10.2     n/a       n/a    B groups moved; not committed
+Q16    flb_bank  c3cc1aa   slack group                 +12.7      0.0       +9.4      n/a       n/a    B groups held beside drivers
+Q17    flb_bank  c3cc1aa   stepping B, slack group     +12.2      0.0       +9.2      n/a       n/a    view's min. period 1,107.0 ps
+Q18    flb_top   c3cc1aa   slack group                 +77.8      0.0       +7.8      n/a       n/a    36 of 36 items
+Q19    flb_top   c3cc1aa   stepping B, slack group     +77.8      0.0       +7.8      n/a       n/a    min. period met; stale row failed
 =====  ========  ========  ==========================  =========  ========  ========  ========  =====  ==============================
 
 P1 to P5 were run before the stage scripts kept every report, so some of their
@@ -154,7 +159,8 @@ The runs that changed the design have a record of their own:
 * ``handoff.rst``: H1, the hand-off views of stepping A and what was read
   back from them.
 * ``stepping_b.rst``: B1 to B4, the metal-only ECO runs of stepping B and
-  their checks.
+  their checks, Q11 to Q14 and S25 to S28 on the redrawn floorplan, and
+  Q15 to Q19, the spare cells placed beside the bank's eviction terms.
 * ``closure.rst``: S14 to S16, stepping A judged on the redrawn floorplan,
   and the top's two misses mended between S16a and S16.
 * ``signoff_flb_bank.txt``, ``signoff_flb_load.txt``, ``signoff_flb_top.txt``:

@@ -315,3 +315,63 @@ shift through every chain, the four-state reset run, and the A to B
 comparison (55,497 and 219,095 instances, none added, removed, resized or
 moved, and no XOR on GDS layers 1 to 19).
 
+
+8 Spare cells beside the eviction terms
+=======================================
+
+Section 7 left B's top 21.8 ps short of its bank view's minimum period,
+since the nearest grid groups stood 30 to 60 um from the seven ``evict_n``
+drivers. The trials of S25 show the cost of that distance: for slot 0,
+26.7 ps of estimated slack at 35.8 um of detour and -5.1 ps at 53.6 um,
+about 1.8 ps an um. The cure was taken in A's bank layout, not in B's
+script: a small group of the cells that B needs (one AO22, one inverter,
+one tie-high, one tie-low) is placed at the right edge of each slot's
+``evict_n`` driver after global placement (``flow/scripts/spares_b.tcl``).
+A's logic and constraints are unchanged, and the groups are spares like
+every other.
+
+The first layout (Q15, not committed) placed the groups but did not hold
+them. The repair after the clock tree places cells again for wire length:
+it moved 570 of the bank's 730 spare cells by more than 2 um, up to
+30 um, and carried three of the seven groups to the core's west edge. B's
+trials then gave at best 40 ps on slot 0. The groups are now held as
+firm once detailed placement has made them legal
+(``flow/scripts/post_detail_place.tcl``), and the drivers, which stay
+movable, ended 0.6 to 6.6 um from the AO22 chosen for them.
+
+=====  ==============  ============  ============  =====================
+Slot   Spare           From driver   To readers    Estimated slack
+=====  ==============  ============  ============  =====================
+0      spare_b3_ao0    0.6 um        2.7 um        +105 ps (grid: +46)
+1      spare_b1_ao0    6.6 um        8.6 um        +35 ps (grid: -4)
+2      spare_b2_ao0    3.3 um        6.8 um        +63 ps (grid: +22)
+3      spare_b6_ao0    5.8 um        6.8 um        +174 ps (grid: +136)
+4      spare_b4_ao0    4.2 um        6.1 um        +59 ps (grid: +16)
+5      spare_b5_ao0    3.7 um        28.4 um       +100 ps (grid: +72)
+6      spare_b0_ao0    4.1 um        5.6 um        +143 ps (grid: +98)
+=====  ==============  ============  ============  =====================
+
+The figure in brackets is the trial of the nearest grid AO22 on the same
+layout. The pairing still takes any free AO22, so slots 0 and 6 took the
+group beside another slot's driver, which was nearer to their readers.
+
+Runs on the rebuilt layouts at c3cc1aa, sign-off's slack group alone:
+
+=====  ==========  =========  =========  ==============================
+Run    Level       Setup SS   Hold FF    Note
+=====  ==========  =========  =========  ==============================
+Q15    flb_bank    +17.4 ps   +10.2 ps   groups not held; not committed
+Q16    flb_bank    +12.7 ps   +9.4 ps    groups held
+Q17    flb_bank_b  +12.2 ps   +9.2 ps    view's minimum period 1,107.0 ps
+                                         (A's: 1,065.7 ps)
+Q18    flb_top     +77.8 ps   +7.8 ps    36 of 36 items
+Q19    flb_top_b   +77.8 ps   +7.8 ps    36 of 37 items; the one failure
+                                         is the pending row of the
+                                         minimum period, which no longer
+                                         fails and was removed
+=====  ==========  =========  =========  ==============================
+
+B's minimum period at the top went from 1,141.8 ps to 1,107.0 ps, within
+the 1,120 ps clock. Both pending rows of B, the top's minimum period and
+the project's flat timing of B, were removed; the whole runs that follow
+judge both again.
