@@ -240,8 +240,7 @@ abstract ones.
 ~~~~~~~~~~~~
 
 ``make handoff`` writes the views of stepping A into ``build/handoff/A``, and
-those of stepping B into ``build/handoff/B`` once the rules of B stand in the
-Makefile. It takes the routed levels as they are built, writes the timing
+those of stepping B into ``build/handoff/B``. It takes the routed levels as they are built, writes the timing
 views that are not current (the top's own included), and stops with an error
 if any input is missing. The folders are listed below, for every level
 (``flb_top``, ``flb_bank`` and ``flb_load``).
@@ -324,7 +323,9 @@ specification, section 12.
    never aged out.
 
 The bank change is made once and serves all four instances, and the load unit
-does not change. B therefore has the pins, outline, placement and LEF of A,
+does not change. Besides its grid of spare groups, A's bank holds one small
+group (AO22, inverter, tie-high, tie-low) beside the driver of each slot's
+``evict_n``, placed for this change; in A these cells are unused spares. B therefore has the pins, outline, placement and LEF of A,
 and its GDS differs from A's only on V1 and above. Its netlists, SPEF and
 Liberty views are written again from its own routed databases, and each view
 of B replaces the one of A. ``ID`` reads the same value in both steppings.
@@ -354,9 +355,9 @@ A, B      A hash-decided flow idle for longer than the         architecture plan
           filter's turn period is treated as new, and so may   section 4.1
           change port when it is learned; with aging off
           the filter turns as at the reset values.
-B         The top is not signed off. B's bank view gives a     runs S25, S28,
-          minimum period of 1,141.8 ps against 1.12 ns, and    pending list
-          flat timing misses setup by 3.9 ps at SS on the
-          sweep's paths through the spare AO22 cells, while
-          the bank judged alone passes with +2.7 ps.
+B         Each slot's sweep path to ``ed_bind`` carries one    run Q17,
+          more cell, the spare AO22 beside its ``evict_n``     runs/stepping_b.rst
+          driver. B's bank view gives a minimum period of      section 8
+          1,107.0 ps against A's 1,065.7 ps, 13 ps inside
+          the 1.12 ns clock.
 ========  ===================================================  ======================
