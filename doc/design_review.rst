@@ -204,19 +204,23 @@ The state of each covering item is listed below.
 Item                                 State
 ===================================  ===========================================
 Testbench runs                       twelve runs, all passing on stepping A
-                                     (run S27), and stepping B's twelve on
-                                     B's RTL (runs S25, S28)
+                                     (run R5), and stepping B's twelve on
+                                     B's RTL (runs R6, R7)
 Message model                        full search, no error in 49,030,440
                                      states; ``make model`` passes
 Pipeline model                       passes, exhaustive at its size
 Floorplan checks                     channels 11.90 um between SRAMs, one
                                      33.37 um logic region, outline 4.81:1,
-                                     spare share 1.61% to 1.84% within
-                                     20.1 um: pass (runs S21 to S27)
-Stepping B                           bank signed off (S25); top fails the
-                                     bank view's minimum period by 21.8 ps
-                                     (S28), and flat timing misses by 3.9 ps
+                                     spare share 1.62% to 1.84% within
+                                     19.0 um: pass (release run, R3 to R5)
+Stepping B                           bank and top signed off with the
+                                     release bars (R6, R7); the ECO on the
+                                     routed A databases rewires spares only,
+                                     the eviction term through one AO22 a
+                                     slot rather than the NOR2 first
+                                     planned (plan, section 12)
 ===================================  ===========================================
 
 R10's channel fix holds, and its outline is met on the redrawn floorplan
-(4.81:1, F2). Every finding's covering item has run and passed, except R8's.
+(4.81:1, F2). Every finding's covering item has run and passed, R8's by the
+stepping-B runs R6 and R7.

@@ -205,15 +205,16 @@ block from M8.
 The static IR drop inside the block is held to 2% of the supply per rail,
 shared between the levels as listed below (Sealane-FLB architecture plan,
 section 9), so the chip's grid must deliver the nominal supply at the M7 pins
-within its own budget. The measured drops are those of the sign-off runs S21,
-S22 and S27, in which the top's drop counts the partitions' power.
+within its own budget. The measured drops are those of the release runs R3,
+R4 and R5, in which the top's drop counts the partitions' power; B's runs
+R6 and R7 gave the same figures.
 
 ==============  ======  =========  ===========================
-Level           Share   At 0.63 V  Measured, runs S21 to S27
+Level           Share   At 0.63 V  Measured, runs R3 to R5
 ==============  ======  =========  ===========================
-``flb_bank``    0.8%    5.0 mV     0.34%
+``flb_bank``    0.8%    5.0 mV     0.42%
 ``flb_load``    0.8%    5.0 mV     0.26%
-``flb_top``     1.2%    7.6 mV     0.57%
+``flb_top``     1.2%    7.6 mV     0.58%
 Total           2.0%    12.6 mV
 ==============  ======  =========  ===========================
 
@@ -228,7 +229,7 @@ Macro                  Count  Each         Total
 =====================  =====  ===========  ==========
 
 The logic's power comes from the workload run's activity on the routed netlist
-at the typical corner. In runs S21, S22 and S27 the bank drew 42.2 mW and
+at the typical corner. In runs R3, R4 and R5 the bank drew 42.2 mW and
 the load unit 6.2 mW, and the top 201.2 mW with each partition counted at its
 own run's figure. These are estimates while the SRAM models are the kit's
 abstract ones.
@@ -339,12 +340,14 @@ run that shows them.
 ========  ===================================================  ======================
 Stepping  Limit                                                Source
 ========  ===================================================  ======================
-A         The DRC of the top ran on 237 of its 1,184           run S27
+A, B      The DRC of the top ran on 237 of its 1,184           runs R5, R7
           windows, as the sign-off command samples a large
           die.
-A         The bank's hold at FF is +2.6 ps on input-port       run S21
-          paths, less than flat timing can lose inside a
-          block (flat timing gave +7.3 ps at the top).
+A, B      The bank's hold at FF is +9.4 ps (B: +9.2 ps),       runs R3, R6
+          little more than the 4 to 6 ps that flat timing
+          can lose inside a block (flat timing gave +7.3 ps
+          at the top), and its setup at SS +12.7 ps (B:
+          +12.2 ps).
 A, B      Timing and power that rest on the SRAMs are          architecture plan,
           estimates, because the kit's SRAM models are         section 11
           abstract and typical only.

@@ -116,3 +116,27 @@ B's bank view gives a minimum period of 1,141.8 ps at the slow corner
 (A's 1,065.1 ps), which is the one item that B's top fails (S28). The B set
 is therefore handed off with its top not signed off.
 
+
+6 Run H3: both steppings at the release commit
+===============================================
+
+``make handoff THREADS=8`` ran on the clean checkout and build folder of the
+release runs R3 to R7 (c04e141), after them. It wrote 38 files for each
+stepping into ``build/handoff/A`` and ``build/handoff/B``, read every view
+back, and the manifests name c04e141 as the source, with no uncommitted
+change. The clock-to-output arcs read back as follows (ps, late), the same
+in both steppings.
+
+==========  ============================  ======  ========  ======
+Level       Arc                           Slow    Typical   Fast
+==========  ============================  ======  ========  ======
+flb_top     ``clk`` to ``dec_valid``      718.9   511.6     394.2
+flb_bank    ``clk`` to ``rs_hit``         346.8   248.2     192.5
+flb_load    ``clk`` to ``pick_done``      234.6   168.3     130.2
+==========  ============================  ======  ========  ======
+
+The bank's arc is 49 ps shorter than in H2 and the top's 22 ps longer, from
+the rebuilt bank (spare groups beside the eviction terms) and the top built
+again on its views. B's bank view gives a minimum period of 1,107.0 ps at
+the slow corner (A's 1,065.7 ps), within the clock, and both sets are handed
+off signed off.

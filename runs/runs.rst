@@ -125,6 +125,11 @@ Q16    flb_bank  c3cc1aa   slack group                 +12.7      0.0       +9.4
 Q17    flb_bank  c3cc1aa   stepping B, slack group     +12.2      0.0       +9.2      n/a       n/a    view's min. period 1,107.0 ps
 Q18    flb_top   c3cc1aa   slack group                 +77.8      0.0       +7.8      n/a       n/a    36 of 36 items
 Q19    flb_top   c3cc1aa   stepping B, slack group     +77.8      0.0       +7.8      n/a       n/a    min. period met; stale row failed
+R3     flb_bank  c04e141   release run, SIGNOFF PASS   +12.7      0.0       +9.4      n/a       0      53.6%, 27,454 cells
+R4     flb_load  c04e141   release run, SIGNOFF PASS   +44.8      0.0       +7.4      n/a       0      56.9%, 26,338 cells
+R5     flb_top   c04e141   release run, SIGNOFF PASS   +77.8      0.0       +7.8      n/a       0      61,116 cells; IR 0.58%
+R6     flb_bank  c04e141   stepping B, release, PASS   +12.2      0.0       +9.2      n/a       0      15 spare cells in use
+R7     flb_top   c04e141   stepping B, release, PASS   +77.8      0.0       +7.8      n/a       0      views' min. period +13.0 ps
 =====  ========  ========  ==========================  =========  ========  ========  ========  =====  ==============================
 
 P1 to P5 were run before the stage scripts kept every report, so some of their
@@ -148,7 +153,9 @@ The runs that changed the design have a record of their own:
 * ``top_routing.rst``: G1 to G15, the top's strips, fences and routing.
 * ``first_signoff.rst``: D1 and Q1 to Q6, the misses of the first sign-off
   runs traced and cured, and S4 to S6.
-* ``release.rst``: R1 and R2, the first release runs.
+* ``release.rst``: R1 and R2, the first release runs of the partitions,
+  and R3 to R7, the release runs of all five levels in one ``make signoff``
+  at the release commit.
 * ``top_grid.rst``: S17 to S27, the top's IR drop once the partitions'
   power was counted, its M7 straps, and its slew after routing.
 * ``top_targets.rst``: T1, E1 and S8 to S13, the top's pins, spare reach and

@@ -375,3 +375,17 @@ B's minimum period at the top went from 1,141.8 ps to 1,107.0 ps, within
 the 1,120 ps clock. Both pending rows of B, the top's minimum period and
 the project's flat timing of B, were removed; the whole runs that follow
 judge both again.
+
+9 Release runs
+==============
+
+B was judged whole in the release run at c04e141 (R6, R7 in
+``runs/release.rst``), after A's levels in the same build folder. Both
+levels gave SIGNOFF PASS with the release bars: the bank with +12.2 ps of
+setup at SS and +9.2 ps of hold at FF, its frozen table unchanged from A in
+every item; the top with +77.8 ps and +7.8 ps and a minimum period of its
+views 13.0 ps inside the clock. The project's checks of B all passed in the
+same run, flat timing with +30.2 ps of setup at SS and +7.3 ps of hold at FF
+in the functional mode, where S25 and S28 had left it 3.9 ps short. The ECO
+used 15 of the 28 cells beside the eviction terms (7 AO22, 7 tie-high, one
+inverter) in the bank, and one grid tie-low at the top.

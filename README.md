@@ -13,12 +13,26 @@ table holds 7,168 flows (four banks of 256 buckets of 7 slots).
 
 ![Routed top level](runs/flb_top_route.png)
 
-The routed top (run S27), 737.532 x 153.360 um: from west to east `u_bank0`,
-`u_bank1`, `u_load`, `u_bank2`, `u_bank3`, between a north strip (key unit,
-lookup broadcast) and a wider south strip (hit merge, tracker, insert
-controller, decision stage, event log, ring station). Each bank holds its
-SRAMs in one row flush east, with one logic region west of it
+The routed top of the release (built at c3cc1aa), 737.532 x 153.360 um: from
+west to east `u_bank0`, `u_bank1`, `u_load`, `u_bank2`, `u_bank3`, between a
+north strip (key unit, lookup broadcast) and a wider south strip (hit merge,
+tracker, insert controller, decision stage, event log, ring station). Each
+bank holds its SRAMs in one row flush east, with one logic region west of it
 (`runs/flb_bank_cells.png`).
+
+## Release 1.0
+
+Release 1.0 is commit c04e141. One `make signoff THREADS=8 SIGNOFF_JOBS=14
+SIGNOFF_FLAGS=--release` on a clean checkout of it gave SIGNOFF PASS with the
+release bars at all five levels, `flb_bank`, `flb_load` and `flb_top` of
+stepping A and `flb_bank_b` and `flb_top_b` of stepping B (runs R3 to R7),
+and every own check of both steppings passed in the same run. Nothing is
+open: `signoff/pending` holds no item. The layouts were built from empty in
+a clean clone of c3cc1aa, whose build inputs equal c04e141's, and the
+record of main figures (`runs/signoff.csv`) was written from them before the
+run (`runs/release.rst`). Commits after c04e141 change records, documents
+and pictures only. Short excerpts of the five reports are in
+`runs/signoff_*.txt`.
 
 ## RTL freeze
 
@@ -40,50 +54,38 @@ are built from them.
 
 ## Targets and results
 
-The figures come from the whole sign-off runs S21 to S28 and the project's
-own scripts on their layouts (`runs/closure.rst`, `runs/top_grid.rst`,
-`runs/stepping_b.rst`). `make signoff SIGNOFF_FLAGS=--record` on a clean
-checkout at 5f2aa3a judged the bank (S21) and the load unit (S22) on the
-layouts built for S14 and S15, whose inputs are unchanged since. The top then
-needed two fixes, its M7 straps for the IR drop and a routed slew ECO, and
-was judged with stepping B's top by `make signoff` limited to those two
-levels on a clean checkout at a9b1ccc (S27, S28), in the same build folder,
-so that the top's levels check read S21 and S22. B's bank was judged alone at
-0153d4f (S25), whose files for B's bank equal those of a9b1ccc. Commits
-after a9b1ccc change only records, documents and the pending list. Short
-excerpts are in `runs/signoff_*.txt` and the main figures in
-`runs/signoff.csv`. Figures marked as estimates rest on the typical-only
-SRAM views.
-
-The targets are listed below with the figure measured for each stepping.
+Every figure below comes from the release run at c04e141: the sign-off
+command's reports of R3 to R7 and the project's own checks that the same
+`make signoff` ran after them (`runs/release.rst`). Figures marked as
+estimates rest on the typical-only SRAM views.
 
 | Target | Limit | Stepping A | Stepping B | State |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS at every level | bank PASS (S21), load unit PASS (S22), top PASS (S27) | bank PASS (S25); top FAIL (S28) on one item, below | A signed off; B's top open |
-| Core clock at SS, setup | 1.12 ns, slack >= 0 | bank +20.6 ps, load +44.8 ps, top +59.6 ps | bank +2.7 ps, top +59.6 ps | met |
-| Partition views at the top | minimum period within 1.12 ns | met (bank view 1,065.1 ps) | B's bank view 1,141.8 ps, -21.8 ps (in `signoff/pending`) | B missed |
-| Hold at FF | >= 0 | bank +2.6 ps, load +7.4 ps, top +13.1 ps | bank +2.6 ps, top +13.1 ps | met |
-| Scan shift at 100 MHz | slack >= 0 | setup +2.24 ns (bank), +2.28 ns (load), +0.50 ns (top) | bank +2.24 ns; shift passes through every chain | met |
-| Throughput | <= 1.5 cycles per descriptor | 1.4999 (workload) | 1.4999 (B's bench at the bank) | met |
+| Sign-off verdict | SIGNOFF PASS at every level, release bars | bank PASS (R3), load unit PASS (R4), top PASS (R5) | bank PASS (R6), top PASS (R7) | met |
+| Core clock at SS, setup | 1.12 ns, slack >= 0 | bank +12.7 ps, load +44.8 ps, top +77.8 ps | bank +12.2 ps, top +77.8 ps | met |
+| Partition views at the top | minimum period within 1.12 ns | +38.0 ps (load view; bank view 1,065.7 ps) | +13.0 ps (B's bank view 1,107.0 ps) | met |
+| Hold at FF | >= 0 | bank +9.4 ps, load +7.4 ps, top +7.8 ps | bank +9.2 ps, top +7.8 ps | met |
+| Scan shift at 100 MHz | slack >= 0 | setup +2.23 ns (bank), +2.28 ns (load), +0.51 ns (top); shift passes through every chain | bank +2.23 ns, top +0.51 ns; shift passes through every chain | met |
+| Throughput | <= 1.5 cycles per descriptor | 1.4999 (workload) | 1.4999 | met |
 | Descriptor to decision | <= 15 cycles, in order | 14 cycles in every run | 14 cycles | met |
-| Static IR drop | 2% per rail (partitions 0.8%, top 1.2%) | bank 0.34%, load 0.26%, top 0.57% | bank 0.34%, top 0.57% | met |
-| Utilization, bank / load unit | 52% / 57% (+-2) | 53.9% / 56.9% routed | 53.9% (same placement) | met |
-| Channels | <= 12 um | bank 11.90 um between SRAMs beside one 33.37 um logic region, top 7.06 um between partitions | same placement | met |
+| Static IR drop | 2% per rail (partitions 0.8%, top 1.2%) | bank 0.42%, load 0.26%, top 0.58% | bank 0.42%, top 0.58% | met |
+| Utilization, bank / load unit | 52% / 57% (+-2) | 53.6% / 56.9% routed | 53.6% (same placement) | met |
+| Channels | <= 12 um | bank 11.90 um between SRAMs beside one logic region, top 7.06 um between partitions | same placement | met |
 | Outline | about 5:1 (4.5 to 5.5) | 737.532 x 153.360 um, 4.81:1 | same outline | met |
 | Die area goals | bank 16,000 to 17,200 um2, load 6,500 to 7,100 um2, top <= 122,000 um2 | 16,282, 6,804 and 113,108 um2 | same | met |
 | Routing layers | partitions M6, top M7 | M6, M7 | M6, M7 | met |
-| SLVT share | <= 35% of cells | bank 5.1%, load 12.5%, top 11.2% | same cells | met |
-| Spare cells | >= 1.5% of cell area, <= 30 um | bank 1.61%, 20.1 um; load 1.84%, 9.0 um; top 1.66%, 16.0 um | bank 1.59% of unused spares with 8 in use, 20.1 um; top 1.66% | met |
-| Scan | 4 chains a partition, 5 at the top, shift through every chain | 4, 4 and 5 chains, no clock mixed, none ending on a synchronizer's first stage; shift passes through every chain of every level | the same chains; shift passes through every chain of B's bank and top | met |
-| Port-register skew | +-30 ps of the mean arrival | bank +19.6 ps, load +4.2 ps, top clk -20.1 ps, ring_clk +13.5 ps | bank +19.5 ps, top clk -20.1 ps, ring_clk +13.5 ps | met |
-| Flat timing across the hierarchy | slack >= 0 at SS and FF, both modes | setup +44.5 ps at SS, hold +7.3 ps at FF (functional); shift +494.8 ps, +7.3 ps | setup -3.9 ps at SS (functional, 15.4 ps in all, on the sweep's path through slot 0's AO22 in each bank); hold +7.3 ps; shift +494.8 ps, +7.3 ps | A met; B missed |
+| SLVT share | <= 35% of cells | bank 3.5%, load 12.5%, top 10.6% | same cells | met |
+| Spare cells | >= 1.5% of cell area, <= 30 um | bank 1.62%, 19.0 um; load 1.84%, 9.0 um; top 1.66%, 16.0 um | the same grid groups, their gates unused; B uses 15 of the 28 spare cells beside the bank's eviction terms, and one grid tie-low at the top | met |
+| Scan | 4 chains a partition, 5 at the top | 4, 4 and 5 chains, no clock mixed, none ending on a synchronizer's first stage | the same chains | met |
+| Port-register skew | +-30 ps of the mean arrival | bank +14.0 ps, load +4.2 ps, top clk -13.7 ps, ring_clk +16.7 ps | bank +14.0 ps, top clk -13.7 ps, ring_clk +16.7 ps | met |
+| Flat timing across the hierarchy | slack >= 0 at SS and FF, both modes | setup +44.5 ps at SS, hold +7.3 ps at FF (functional); shift +511.2 ps, +7.3 ps | setup +30.2 ps, hold +7.3 ps; shift +508.6 ps, +7.3 ps | met |
 | Four-state reset run | no control output unknown after reset | passes | passes on B's sources | met |
-| Coverage | 90% of lines and branches | lines 96.7%, branches 93.7% (merged bench); sign-off at the top 97.1% and 94.3% | bank 98.9% and 98.5% | met |
-| Mutants caught | 85% of 30, 70% of 20 in control | bank 86.7% / 95%, load 90% / 85%, top 90% / 90% | bank 90% / 95% | met |
-| DRC | no marker beyond the stock ones | bank 0, load 0, top 0 (the deck ran on 237 of the top's 1,184 windows) | bank 0 | met |
-| A to B comparison | same instances, no change below V1 | | bank and top: no instance added, removed, resized or moved (55,497 and 219,095), no XOR on GDS layers 1 to 19 | met |
-| Cells | about 111,000 placed | 149,378 logic cells over all levels; placed 27,962, 26,338 and 61,239 at each level | same, and 25 slew buffers at the top in both | over the estimate, within the size check |
-| Power | no limit | bank 42.2 mW, load 6.2 mW, top 201.2 mW with each partition counted at its own run's figure, on the workload at TT, estimates | bank 42.2 mW | reported |
+| Coverage | 90% of lines and branches | lines 96.7%, branches 93.7% (merged bench); sign-off at the top 97.1% and 94.3% | bank 98.9% and 98.5%, top 97.1% and 94.3% | met |
+| Mutants caught | 85% of 30, 70% of 20 in control | bank 86.7% / 95%, load 90% / 85%, top 90% / 90% | bank 90% / 95%, top 93.3% / 90% | met |
+| DRC | no marker beyond the stock ones | 0 at every level (the deck ran on 36 of the bank's 170 windows, 36 of the load unit's 70 and 237 of the top's 1,184) | 0 | met |
+| A to B comparison | same instances, no change below V1 | | bank and top: no instance added, removed, resized or moved, no XOR on GDS layers 1 to 19 | met |
+| Cells | about 111,000 placed | 149,378 logic cells over all levels; placed 27,454, 26,338 and 61,116 at each level | same placed cells | over the estimate, within the size check |
+| Power | no limit | bank 42.2 mW, load 6.2 mW, top 201.2 mW with each partition counted at its own run's figure, on the workload at TT, estimates | the same | reported |
 
 ## Closed and open
 
@@ -107,58 +109,47 @@ Closed since S13:
 - Hash-decided flows keep their port past the old filter's 16 entries: the
   aged filter of signature bits (plan, section 4.1) and the testbench run
   `hash_pinned`, which fails on the 16-entry filter.
-- Stepping A is signed off at every level (S21, S22, S27). The top's IR drop
-  failed (1.28% and 1.30% against 1.2%) once a whole run counted the
-  partitions' power: its M7 straps are now 0.288 um at 4.32 um pitch, which
-  gave 0.57%. Its last slew miss, a detoured wire in the south strip, is
-  mended by a routed ECO that splits wires over 80% of the slew limit, and a
-  new floorplan now makes every later build stage run again
+- The top's IR drop (1.28% and 1.30% against 1.2% once a whole run counted
+  the partitions' power): its M7 straps are 0.288 um at 4.32 um pitch, which
+  gave 0.58%. Its last slew miss, a detoured wire in the south strip, is
+  mended by a routed ECO that splits wires over 80% of the slew limit
   (`runs/top_grid.rst`).
 - Stepping B: its RTL and bench lists are patches in `eco/`, the metal-only
   ECO stage (`eco/stepping_b.tcl`, plan section 12) connects only spares, and
-  B's netlists are proved equal to B's RTL. The bank's spares are chosen by
-  trial in place and paired by their worst estimated slack (Q11, Q13, Q14 in
-  `runs/stepping_b.rst`), and B's bank is signed off (S25).
+  B's netlists are proved equal to B's RTL. B's top had failed its bank
+  view's minimum period by 21.8 ps (S28), since the nearest grid AO22 stood
+  30 to 60 um from the sweep's eviction terms. A's bank now places a small
+  group of spare cells beside each term's driver and holds it there, and B's
+  view gives 1,107.0 ps (`runs/stepping_b.rst`, section 8).
 - `make model` passes. The message model's full search ends without error in
   49,030,440 states (965 s on three threads), with its tracker entries
   symmetric and its dead fields cleared (Sealane-FLB table-protocol model,
   section 2.1). The COPY rule as first written, at the sizes of case 1, still
   stops it on P3 (bad-input case `model-copy-rule`).
-- The hand-off sets of both steppings, written from the layouts of S21 to
-  S28 (`make handoff`, run H2, `doc/integration.rst`).
+- One `make signoff` of all five levels at one commit, with the release bars
+  (R3 to R7), and the hand-off sets of both steppings written from those
+  layouts (`make handoff`, run H3, `doc/integration.rst`).
 
-Open:
-- Stepping B's top fails one item (S28, in `signoff/pending`): B's bank view,
-  written from the router's extraction, gives a minimum period of 1,141.8 ps
-  against 1.12 ns, while B's bank sign-off gives +2.7 ps on its own
-  extraction. Flat timing of B misses setup by 3.9 ps at SS on the same
-  sweep paths (`signoff/pending`). The spare AO22 on each sweep path costs
-  more than A's layout left, so B needs an A layout that keeps headroom on
-  those paths.
-- No single `make signoff` has judged all five levels at one commit since
-  the top's fixes: the partitions were judged at 5f2aa3a and the tops at
-  a9b1ccc, with equal inputs for the partitions. Of the release runs
-  (`signoff run --release`), those of the load unit and the bank passed
-  (R1, R2, `runs/release.rst`); those of the top and of B's levels have not
-  been made. The hand-off sets of both steppings are written (run H2), B's with
-  its top not signed off.
+Open: nothing is open against the targets, and the pending list is empty.
 
 Weaknesses that stand: the mutants 0 and 15 change only a slot's stored pin
 bit, which stepping A never reads, and 18 and 101 need ten or more tracker
 entries in use at a moment the ports cannot set; the filter's turn is
 reached by no run (the first comes 1,654,784 cycles after a core reset); the
-bank's hold at FF is +2.6 ps, less than flat timing is known to lose inside a
-block, although flat timing gave +7.3 ps at the top; the bank sits at 50.1%
-placed and 53.9% routed, near both ends of its band; B's bank has +2.7 ps of
-setup, and the ECO's placement estimates were 4 to 40 ps optimistic; the
-message model's reductions other than the tracker symmetry rest on
-reasoning, not on a machine check, and its own sizes cannot show the COPY
-error, which the bad-input case reaches at larger sizes. The DRC of the top
-samples its windows, as the sign-off command does on a large die.
+bank's setup slack is +12.7 ps in A and +12.2 ps in B, and its hold +9.4 ps,
+which is more than the 4 to 6 ps that flat timing is known to lose inside a
+block but not by much; the bank sits at 53.6% routed, near the top of its
+band; the ECO's placement estimates were 4 to 47 ps optimistic against
+routed timing, and B's view leaves 13.0 ps of minimum period; the partitions'
+views are written from the router's extraction, which differs from the
+sign-off command's; the message model's reductions other than the tracker
+symmetry rest on reasoning, not on a machine check, and its own sizes cannot
+show the COPY error, which the bad-input case reaches at larger sizes. The
+DRC samples its windows, as the sign-off command does.
 
-Stepping A is signed off (SIGNOFF PASS at `flb_bank`, `flb_load` and
-`flb_top`), and the project's own scripts pass on its layouts. Stepping B's
-bank is signed off; B's top is not.
+Both steppings are signed off: SIGNOFF PASS with the release bars at
+`flb_bank`, `flb_load` and `flb_top` for A, and `flb_bank_b` and `flb_top_b`
+for B, and the project's own scripts pass on both.
 
 ## Building and testing
 
@@ -178,7 +169,7 @@ sign-off of every level, and the floorplan and scan target checks.
 | `make synth`, `make place`, `make route`, `make final`, `make views` | synthesis, placement, routing, the routed ECO stage with GDS, and the partitions' views (`make views-LEVEL` for any level) |
 | `make handoff` | GDS, netlists, abstracts, timing views, parasitics and constraints of each stepping in `build/handoff`, with a pin map and a manifest (`doc/integration.rst`) |
 | `make targets TARGET_LEVEL=.. TARGET_DEF=..` | the project's floorplan, scan and spare checks |
-| `make signoff` | every level of both steppings built to GDS and judged by the sign-off command, then the project's own scripts; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` |
+| `make signoff` | every level of both steppings built to GDS and judged by the sign-off command, then the project's own scripts; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make stepping-b`, `make stepping-b-checks` | stepping B's patched sources, ECO and bank views; B's own checks and the A to B comparison |
 | `make equiv-b-flb_bank`, `make equiv-b-flb_top` | the equivalence check of B's ECO netlists against B's patched RTL |
 | `make coverage` | line and branch coverage of the RTL from the bench (also in CI) |
