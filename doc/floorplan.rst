@@ -345,7 +345,7 @@ is measured by the spare check on the placed design, after repair.
 ===========  =======  ======  ======  ==============
 Level        Grid     Groups  Share   Farthest point
 ===========  =======  ======  ======  ==============
-flb_bank     9 x 6    54      1.75%   12.4 um
+flb_bank     9 x 6    54      1.76%   12.4 um
 flb_load     6 x 8    48      1.91%   9.0 um
 flb_top      34 x 7   102     1.79%   16.0 um
 ===========  =======  ======  ======  ==============

@@ -800,7 +800,7 @@ figure is its standard-cell area over the strips' area.
 ===========  ===================  ===================  ===========  ==========
 Level        Die (um)             Core (um)            Utilization  Target
 ===========  ===================  ===================  ===========  ==========
-flb_bank     165.672 x 98.280     164.592 x 97.200     53.9%        52%
+flb_bank     165.672 x 98.280     164.592 x 97.200     53.6%        52%
 flb_load     69.228 x 98.280      68.148 x 97.200      56.9%        57%
 flb_top      737.532 x 153.360    736.452 x 152.280    22.5%        none
 ===========  ===================  ===================  ===========  ==========
@@ -809,4 +809,6 @@ The bank was 144.180 x 109.350 um while each of its five SRAM columns had a
 channel on its pin side. That fixed its width, so its routed utilization
 reached 56.5% and the top's outline 3.91 to 1 (runs S11 to S13). With the
 SRAM row flush east and one logic region west of it, both lie within their
-targets, and the top is 4.81 to 1. Its die area is 113,108 um2.
+targets, and the top is 4.81 to 1. Its die area is 113,108 um2. The bank's
+figure is that of the release layout (release run R3), which added the spare
+groups of section 12 beside the eviction terms; it was 53.9% in C7.
