@@ -54,7 +54,20 @@
     "data": [],
     "seconds": 30,
     "instance": "dut.u_bank0",
-    "plusargs": ["+test=workload", "+test=all_miss", "+test=mixed", "+test=all_hit", "+test=backpressure", "+test=port_down", "+test=table_full", "+test=core_reset", "+test=ring_reset", "+test=ring_log", "+test=table_race"]
+    "plusargs": [
+      "+test=workload",
+      "+test=all_miss",
+      "+test=mixed",
+      "+test=all_hit",
+      "+test=backpressure",
+      "+test=port_down",
+      "+test=table_full +then=hash_pinned",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=ring_log",
+      "+test=table_race",
+      "+test=table_move"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "tb/flb_ref_pkg.sv",
