@@ -1540,6 +1540,47 @@ module flb_tb;
     measure_stop();
     wait_drained();
     phase_expect = EXPECT_ANY;
+    sweep_chase();
+  endtask
+
+  // Bank 0 rows looked up just ahead of a sweep at AGE_PERIOD = 1. The stream takes every row
+  // in turn, each twice, at random gaps, so it drifts against the sweep and runs a few rows ahead
+  // of it now and then. A row the sweep finds buffered must not be read in a second time, and
+  // new flows must still be learned and their inserts finish after the stream.
+  localparam int CHASE_PASSES = 4;
+
+  task automatic sweep_chase();
+    flow_t by_row [256];
+    int hits_before;
+    int hits;
+
+    phase = "sweep chase: learn";
+    for (int r = 0; r < 256; r++) begin
+      by_row[r] = flow_maker::flow_at(0, r, $urandom_range(3));
+      send(by_row[r], 1, EXPECT_LEARNED);
+    end
+    wait_idle();
+
+    phase = "sweep chase";
+    reg_write(REG_AGE_LIMIT, 32'd0);
+    reg_write(REG_AGE_PERIOD, 32'd1);
+    hits_before = ref_model::count_kind[0];
+    for (int n = 0; n < CHASE_PASSES * 256; n++) begin
+      send(by_row[n % 256], $urandom_range(2, 6), EXPECT_HIT);
+      if (n > 0) send(by_row[(n - 1) % 256], $urandom_range(2, 6), EXPECT_HIT);
+      if (source_queue.size() > 64) wait (source_queue.size() < 32);
+    end
+    wait_drained();
+    hits = ref_model::count_kind[0] - hits_before;
+    $display("NOTE %s: %0d hits on bank 0 rows with the sweep at AGE_PERIOD 1", test_name, hits);
+    if (hits != 2 * CHASE_PASSES * 256 - 1)
+      fail($sformatf("%0d hits in the sweep chase, %0d descriptors sent", hits, 2 * CHASE_PASSES * 256 - 1));
+
+    phase = "sweep chase: learn after";
+    learn_flows(16, 1);
+    wait_idle();
+    reg_write(REG_AGE_PERIOD, 32'd64);
+    reg_write(REG_AGE_LIMIT, 32'd100);
   endtask
 
   // ----------------------------------------------------------------
