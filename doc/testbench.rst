@@ -163,14 +163,17 @@ because the sign-off command allows twelve entries. table_full is the
 natural host, since both runs fill rows under equal bank seeds and check the
 filter from the ports.
 
-With the default seed the twelve runs simulate 326,548 core cycles in all,
-of which table_full and hash_pinned take 33,089 and all_miss 36,250, its
-aging phases included. The lone AGE records of all_miss and the near misses
+With the default seed the twelve runs simulate 340,075 core cycles in all,
+of which table_full and hash_pinned take 33,089, all_miss 36,250, its
+aging phases included, and all_hit 25,044, of which the sweep chase takes
+13,527. The lone AGE records of all_miss and the near misses
 of hash_pinned added 4,759 cycles to the 321,789 of the runs before them. On
 the RTL with the 16-entry filter, table_full and hash_pinned both stop at the
 filter checks of section 7. In the sign-off bench check of ``make bench`` on
 a shared machine, the runs' own Verilator wall times added up to 38.2 s
-(build excluded). The simulator's time goes mostly into the banks on every
+(build excluded), before the sweep chase was added. In the bank's bench
+check with the sweep chase, they added up to 27.7 s from a start of zeros,
+of which all_hit took 2.2 s. The simulator's time goes mostly into the banks on every
 core cycle, so the cycle count is the figure to keep down. The near-miss
 draws add about 0.3 s of their own. The longest run is core_reset (60,348
 cycles, of which the paired refreshes take about 15,000). The directed runs
@@ -196,7 +199,8 @@ mixed          random WEIGHT per port, 300 flows learned, 3,000 descriptors    R
                then DECAY = 1 for 2,560 cycles (40 decay steps), after which
                every LOAD must read 1 if the model's sum is non-zero and 0
                otherwise
-all_hit        256 flows learned, then 3,000 descriptors that must all hit     R5
+all_hit        256 flows learned, then 3,000 descriptors that must all hit;    R5
+               then the sweep chase (below)
 backpressure   source at 80%, sink at 60%, 10% and 85%, each phase followed
                by 200 descriptors into a ready sink; the sink stopped until
                ``desc_ready`` falls; RUN cleared under traffic
@@ -328,6 +332,18 @@ Queue moves                   Seven move searches with the sweep off
                               its LEARN record must name the attempt's bank,
                               row and slot, CNT_MOVE_OK must count it, and
                               afterwards every flow hits on its port.
+Sweep chase                   One flow for each bank 0 row is learned. With
+                              AGE_LIMIT = 0 and AGE_PERIOD = 1 the 256 flows
+                              are then sent in row order, four times over, each
+                              row once more right after the next one, at random
+                              gaps of 2 to 6 cycles. The stream drifts against
+                              the sweep, so now and then it reads a row into the
+                              row buffer a few rows ahead of the sweep, which
+                              must then use the buffered row and not read it in
+                              a second time. Every descriptor of the stream must
+                              hit, and 16 new flows after it must be learned
+                              and their tracker entries must clear (CSTATUS
+                              idle).
 Paired refreshes              Two flows of one bank 0 row are hit back to back
                               every 1.5 sweeps at AGE_PERIOD = 6 and
                               AGE_LIMIT = 3, five times. Each hit then finds
