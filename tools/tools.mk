@@ -52,6 +52,9 @@ SCAN_SHIFT = THREADS=$(THREADS) $(TOOLS_DIR)/sim_scan_shift.sh
 # Four-state run from reset, control outputs known
 SIM_RESET_XCHECK = $(TOOLS_DIR)/sim_reset_xcheck.sh
 
+# Two-state run past the filter's first turn
+SIM_FILTER_TURN = $(TOOLS_DIR)/sim_filter_turn.sh
+
 # --------------------------------------------------------------------
 # Equivalence
 # --------------------------------------------------------------------
