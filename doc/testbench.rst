@@ -126,7 +126,8 @@ Counter                                 Expected
 ``CNT_MOVE_OK`` plus ``CNT_MOVE_FAIL``  learn_pending decisions
 ``CNT_FAILOVER``                        at most the rebound decisions
 ``CNT_PARITY``                          0
-``CNT_AGED``                            0, except in all_miss, table_race and core_reset
+``CNT_AGED``                            0, except in all_miss, table_race, core_reset and
+                                        filter_turn
 ======================================  ======================================================
 
 While the log has been cleared by no reset, ``STATUS[10:4]`` plus
@@ -247,7 +248,23 @@ table_race     C3 (one five-tuple in two groups), two inserts on one row with  R
                of its row ages out (AGE_LIMIT = 3, AGE_PERIOD = 1)
 table_move     three successful move searches with default seeds, each raced   R3, R6
                by counterexample 1, then counterexamples 3 and 4 (below)
+filter_turn    AGE_LIMIT = 2, equal bank seeds, four rows filled with 28       R4, R6
+               flows each; 64 flows of those rows decided by the hash; every
+               8,000 cycles the fillers of two rows hit and 32 of the 64
+               flows sent again, while the fillers of the other two rows age
+               out; 8 idle flows sent in the first period, 24 after the
+               second turn; ends one round after the third turn (section 7)
 =============  ==============================================================  ==========
+
+filter_turn is not an entry of the design file, because it must pass the
+filter's first turn, 1,654,784 cycles after the core reset (section 7). It
+simulates 1,768,919 core cycles with the default seed, against the 30 s that
+the sign-off command allows an entry. ``make filter-turn`` runs it through
+the tools' script, which builds the bench in the simulator's two-state mode
+from the design file's sources and starts every variable at all ones. The
+script passes only on ``BENCH PASS`` with exit status 0, and took 109 s
+(106 s of simulation) on a shared machine. ``make filter-turn-b`` runs it on
+stepping B's patched copy with ``+stepping=b``.
 
 At DECAY = 1 a counter of value L becomes L - (L >> 1), which takes any 32-bit
 value above 0 to 1 within 32 decay steps and then holds it, so the final check
@@ -462,27 +479,37 @@ not, and by no learned decision. The filter's turn period is
 
 with the reset values standing in while aging is off, and ``R`` = 64 cycles,
 the sweep's longest row as the architecture plan, section 4.1, gives it. The
-bench records every write of AGE_LIMIT and AGE_PERIOD, and a setting is
-counted from 200 cycles before its write, to cover the register's way into
-the core. Each decision is judged against two sets, as listed below.
+bench records every write of AGE_LIMIT and AGE_PERIOD, and a write is taken
+to reach the core within 200 cycles of the bench's call.
+
+The turn timer starts from the reset values when a core reset is released
+and takes new settings only at a turn. The first turn therefore comes
+101 x 256 x 64 = 1,654,784 cycles (1.85 ms) after the release, whatever
+``AGE_LIMIT`` and ``AGE_PERIOD`` hold, and every later turn follows the one
+before it by T of the settings in force at that turn. The bench notes the
+cycle at which it first samples ``rst_n`` high, and the model places each
+turn as a window of accept cycles that reaches 32 cycles to either side. The
+32 cycles cover the reset synchronizer and the filter's read five edges
+ahead of the decision. A write within 200 cycles of a window gives the next
+turn the periods of both settings. A put stays in its array until the second
+turn after it, so each decision is judged against the two sets listed below.
 
 ============  ================================================================
 Set           A flow is in it when
 ============  ================================================================
 held          its own last put is less than T cycles old, T taken with the
-              smallest setting in force since the put
-may match     each of its four way bits was put less than 2T + 200 cycles
-              ago, T taken with the largest setting in force since that put
+              smallest setting in force since the put, or the earliest
+              second turn after that put is still ahead
+may match     for each of its four way bits, the latest second turn after
+              the bit's last put is still ahead
 ============  ================================================================
 
 A flow that is held must be decided by the filter rule: never learn_pending,
 and learned or not_learned only on its rendezvous port. A flow that cannot
 match must not be decided by the filter: a learned decision must be a
-least-loaded pick. Between the two, the turn phase and the other flows' bits
-decide, and the model accepts either outcome. The array that each put entered
-and the cycle of each turn are not modelled, because the turn's phase is
-internal. This loosens three checks, each only for flows that may
-match and are not held:
+least-loaded pick. Between the two, the turn's exact cycle and the other
+flows' bits decide, and the model accepts either outcome. This loosens three
+checks, each only for flows that may match and are not held:
 
 - a learned decision on the rendezvous port is accepted without the
   least-loaded check, as a false match, and its load add is counted as an
@@ -492,15 +519,17 @@ match and are not held:
 - ``CNT_NOT_LEARNED`` may be higher than the count of not_learned decisions
   that cannot match, by at most the not_learned decisions of such flows.
 
-A false match is rare in the runs. The turn timer starts from the reset
-values at every core reset and takes new settings only at a turn, so the
-first turn comes 1,654,784 cycles (1.85 ms) after the reset, whatever
-``AGE_LIMIT`` and ``AGE_PERIOD`` are. No run gets that far, and every put of a
-run stays in the first array. With 64 puts a new flow matches with a
-probability of about 0.5% (plan, section 4.1). Note that the model's bound of
-2T + 200 cycles does not allow for the first turn period, so it would reject
-a match of a flow left idle for longer than that under short settings. No run
-leaves a hash-decided flow idle that long.
+A false match is rare in the runs. With 64 puts a new flow matches with a
+probability of about 0.5% (plan, section 4.1). Only filter_turn gets past the
+first turn, and in every other run each put stays in the first array.
+
+The model first bounded the second set by 2T + 200 cycles after each bit's
+last put, with T of the largest setting in force since that put. That bound
+holds after the first turn but not within the first period, which runs at
+the reset values. On the bench of filter_turn with that bound (and without
+the bench's own check that the model still holds the flow), the first idle
+flow of the first period failed at cycle 203,344 as learned on its
+rendezvous port and not least loaded, although the filter had to match it.
 
 hash_pinned also checks that a bit is never set without a put. After its 64
 puts it draws new flows from the generator (at most 160,000 draws) and sends
@@ -511,6 +540,62 @@ set without a put shows as a decision on the rendezvous port. A flow whose
 rendezvous port is the least-loaded port of its group at the draw is passed
 over, and so is a flow of the three full rows. The run prints how many of the
 bits never put were reached.
+
+filter_turn checks the turns themselves. It writes ``AGE_LIMIT`` = 2 before
+its first flow, so that T is 3 x 256 x 64 = 49,152 cycles from the first turn
+on, and an idle binding ages out within 32,768 cycles. Under equal bank seeds
+it fills four rows and then makes 64 hash-decided flows in them. Each flow is
+placed as listed below.
+
+===========  ========  ========================================================
+Rows         Flows     Use
+===========  ========  ========================================================
+two kept     16 live   fillers hit every round, so the rows stay full and the
+                       flows stay not_learned, put again at each decision
+two aged     16 live   fillers left idle, so the flows are learned on their
+                       rendezvous port once the rows have room
+two aged     8 idle    sent once at 4T after their put, inside the first period
+two aged     24 idle   sent once after the second turn, one at a time
+===========  ========  ========================================================
+
+A round, every 8,000 cycles, hits the 56 fillers of the kept rows and sends
+the 32 live flows with the rendezvous port expected. The run counts the cases
+below and fails when a count is 0 or when fewer than 16 live flows of the aged
+rows are learned. An idle flow whose rendezvous port is the least-loaded port
+at the send is not counted, because it cannot tell a match from a pick.
+
+=============================  ====================================================  ======
+Figure                         Case                                                  Seed 1
+=============================  ====================================================  ======
+``turn_N_kept`` (N = 1 to 3)   decisions of live flows of the kept rows made by the  16
+                               filter after turn N, their last put before it
+``turn_freed_learned``         live flows of the aged rows learned on their          16
+                               rendezvous port
+``turn_first_period_held``     idle flows learned on their rendezvous port after     8
+                               2T + 200 cycles, inside the first period
+``turn_idle_picked``           idle flows learned by a least-loaded pick after the   23
+                               second turn since their put
+=============================  ====================================================  ======
+
+The run prints the turn windows that it relies on, which are listed below
+for seed 1. The bench first sampled ``rst_n`` high at cycle 294.
+
+====  ========================  ==========================
+Turn  Window (cycles)           After the release (cycles)
+====  ========================  ==========================
+1     1,655,046 to 1,655,110    1,654,752 to 1,654,816
+2     1,704,198 to 1,704,262    1,703,904 to 1,703,968
+3     1,753,350 to 1,753,414    1,753,056 to 1,753,120
+====  ========================  ==========================
+
+The run ends at cycle 1,768,919 (1.98 ms), within the 4 ms watchdog. It
+passed from a start of all ones, from a random start (seed 7) and on stepping
+B's copy with ``+stepping=b``. A filter that clears both arrays at every turn
+(tests/cases/filter_turn_both) failed at cycle 1,659,147, in the first round
+after the first turn, with a live flow learn_pending although the filter held
+it. A filter that never clears an array (tests/cases/filter_turn_uncleared)
+failed at cycle 1,707,386 on the first idle flow after the second turn, which
+was learned on port 41 where the least-loaded port 33 was expected.
 
 8 Stepping B
 ------------
@@ -589,10 +674,6 @@ and pinned_aging at its CNT_AGED check (every flow aged, pinned ones too).
   flows refused an entry around it, and the run prints their count. The
   outcome of the counterexample 1 race depends on internal timing, so a seed
   covers one side of it.
-- The filter's turn, and with it the second array and a hash-decided flow
-  that stays idle for longer than 2T and is then treated as new. The first
-  turn comes 1,654,784 cycles after a core reset (section 7), which at about
-  8,000 simulated cycles per second would take over three minutes.
 - The ``pin`` bit in stepping A. It is stored with the binding and only the
   stepping B sweep reads it, and the slot's parity is formed with whatever
   value is stored, so no port shows it.

@@ -56,8 +56,16 @@ package flb_ref_pkg;
   localparam int FILTER_WAYS = 4;
 
   // Longest swept row assumed by the filter's turn period, in cycles
-  localparam int TURN_ROW_LOW  = 64;
-  localparam int TURN_ROW_HIGH = 64;
+  localparam int TURN_ROW = 64;
+
+  // Shortest turn period of any setting, AGE_LIMIT = 1
+  localparam longint TURN_SHORTEST = 2 * 256 * TURN_ROW;
+
+  // A turn is placed to within this many cycles of accept time. It covers the reset
+  // synchronizer and the filter's read five edges ahead of the decision.
+  localparam int TURN_SLACK = 32;
+
+  localparam longint NEVER = 64'h7FFF_FFFF_FFFF_FFFF;
 
   // Cycles a register write may take to reach the core
   localparam int SETTING_REACH = 200;
@@ -125,6 +133,10 @@ package flb_ref_pkg;
     int     limit;
     int     period;
   } aging_setting_t;
+  typedef struct {
+    longint lo;
+    longint hi;
+  } turn_t;
 
   // Model functions are static methods so that the simulator compiles them once
   class ref_model;
@@ -251,6 +263,7 @@ package flb_ref_pkg;
     static longint    filter_sig_put [bit [63:0]];
     static longint    filter_bit_put [FILTER_WAYS][256];
     static aging_setting_t aging_settings [$];
+    static turn_t     turns [$];
 
     static bit        stepping_b;
 
@@ -311,6 +324,7 @@ package flb_ref_pkg;
       count_decided = 0;
       count_picks_checked = 0;
       worst_pick_slack = -1;
+      turns.delete();
       model_reset(0);
     endfunction
 
@@ -361,9 +375,8 @@ package flb_ref_pkg;
     // ----------------------------------------------------------------
 
     // The array in use turns every T = (AGE_LIMIT + 1) x 256 x max(AGE_PERIOD, R) cycles, from the
-    // registers at the turn, with R = 64 from the plan. The model does not follow the first period
-    // after a core reset, which runs on the reset values. A setting counts from SETTING_REACH cycles
-    // before its write.
+    // registers at the turn, with R = 64 from the plan. A setting reaches the core within
+    // SETTING_REACH cycles of its write.
     static function void aging_set(longint now, int limit, int period);
       aging_setting_t a;
       a.at = now;
@@ -373,7 +386,7 @@ package flb_ref_pkg;
       if (aging_settings.size() > 64) void'(aging_settings.pop_front());
     endfunction
 
-    static function longint turn_period(aging_setting_t a, int row);
+    static function longint turn_period(aging_setting_t a);
       int limit;
       int period;
       limit = a.limit;
@@ -382,41 +395,128 @@ package flb_ref_pkg;
         limit = AGE_LIMIT_RESET;
         period = AGE_PERIOD_RESET;
       end
-      return longint'(limit + 1) * 256 * longint'(period > row ? period : row);
+      return longint'(limit + 1) * 256 * longint'(period > TURN_ROW ? period : TURN_ROW);
     endfunction
 
-    // Shortest or longest turn period of the settings in force from since to now
-    static function longint turn_bound(longint since, bit longest);
+    // Shortest turn period of the settings in force from since to now
+    static function longint turn_bound(longint since);
       longint bound;
       longint t;
       bound = -1;
       for (int i = aging_settings.size() - 1; i >= 0; i--) begin
-        t = turn_period(aging_settings[i], longest ? TURN_ROW_HIGH : TURN_ROW_LOW);
-        if (bound < 0 || (longest ? t > bound : t < bound)) bound = t;
+        t = turn_period(aging_settings[i]);
+        if (bound < 0 || t < bound) bound = t;
         if (aging_settings[i].at <= since - SETTING_REACH) break;
       end
       return bound;
+    endfunction
+
+    // ----------------------------------------------------------------
+    // Turns
+    // ----------------------------------------------------------------
+
+    // The turn timer starts at the release of a core reset with the reset values, whatever the
+    // registers hold, so the first turn is one reset-value period later. Each later turn follows
+    // by the period of the settings in force at the turn before it. Turns are kept in accept
+    // cycles as windows [lo, hi].
+    static function void turn_restart(longint released);
+      aging_setting_t reset_values;
+      turn_t first;
+      reset_values.at = released;
+      reset_values.limit = AGE_LIMIT_RESET;
+      reset_values.period = AGE_PERIOD_RESET;
+      first.lo = released + turn_period(reset_values) - TURN_SLACK;
+      first.hi = released + turn_period(reset_values) + TURN_SLACK;
+      turns.delete();
+      turns.push_back(first);
+    endfunction
+
+    // A turn's successor is placed once no later write can reach the turn
+    static function void settle_turns(longint now);
+      turn_t next;
+      longint t;
+      longint shortest;
+      longint longest;
+      if (turns.size() == 0) return;
+      while (turns[$].hi < now) begin
+        shortest = NEVER;
+        longest = 0;
+        for (int i = 0; i < aging_settings.size(); i++) begin
+          if (aging_settings[i].at > turns[$].hi) break;
+          if (i + 1 < aging_settings.size() && aging_settings[i + 1].at + SETTING_REACH < turns[$].lo - TURN_SLACK)
+            continue;
+          t = turn_period(aging_settings[i]);
+          if (t < shortest) shortest = t;
+          if (t > longest) longest = t;
+        end
+        if (longest == 0) begin
+          shortest = TURN_SHORTEST;
+          longest = NEVER / 4;
+        end
+        next.lo = turns[$].lo + shortest;
+        next.hi = turns[$].hi + longest;
+        turns.push_back(next);
+      end
+    endfunction
+
+    // Turn k from the reset, bounded where it is not placed yet
+    static function longint turn_lo(int k);
+      if (k < turns.size()) return turns[k].lo;
+      return turns[$].lo + longint'(k - turns.size() + 1) * TURN_SHORTEST;
+    endfunction
+
+    static function longint turn_hi(int k);
+      if (k < turns.size()) return turns[k].hi;
+      return NEVER;
+    endfunction
+
+    // A put stays in its array until the second turn after it. The first bound is the earliest
+    // that turn can come, the second the latest.
+    static function longint put_held_until(longint at);
+      int k;
+      if (turns.size() == 0) return NEVER;
+      k = 0;
+      while (k < turns.size() && turns[k].hi < at) k++;
+      return turn_lo(k + 1);
+    endfunction
+
+    static function longint put_gone_by(longint at);
+      int k;
+      if (turns.size() == 0) return NEVER;
+      k = 0;
+      while (turn_lo(k) <= at) k++;
+      return turn_hi(k + 1);
+    endfunction
+
+    // Number of the first turn that can come after a cycle
+    static function int turn_after(longint at);
+      int k;
+      k = 0;
+      while (k < turns.size() && turns[k].hi < at) k++;
+      return k;
     endfunction
 
     static function int filter_index(bit [63:0] sig, int way);
       return int'(sig[32 + 8*way +: 8]);
     endfunction
 
-    // Put within the shortest turn period: the filter must still match
+    // Own put not yet cleared: the filter must still match
     static function bit filter_sure(bit [63:0] sig, longint now);
       longint at;
       if (!filter_sig_put.exists(sig)) return 0;
       at = filter_sig_put[sig];
-      return (now - at) < turn_bound(at, 0);
+      settle_turns(now);
+      return (now - at) < turn_bound(at) || now < put_held_until(at);
     endfunction
 
-    // Every bit of the signature put within two of the longest turn periods: the filter may match,
-    // by the flow's own put or by a false match on the puts of others
+    // Every bit of the signature may still be set: the filter may match, by the flow's own put
+    // or by a false match on the puts of others
     static function bit filter_maybe(bit [63:0] sig, longint now);
       longint at;
+      settle_turns(now);
       for (int w = 0; w < FILTER_WAYS; w++) begin
         at = filter_bit_put[w][filter_index(sig, w)];
-        if (at < 0 || (now - at) >= 2 * turn_bound(at, 1) + SETTING_REACH) return 0;
+        if (at < 0 || now >= put_gone_by(at)) return 0;
       end
       return 1;
     endfunction

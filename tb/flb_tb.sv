@@ -284,10 +284,20 @@ module flb_tb;
                      p.accept, message));
   endtask
 
-  int reset_age;
+  int     reset_age;
+  bit     reset_low_seen;
+  longint core_release;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
+
+    // The release of a core reset starts the filter's turn timer
+    if (!rst_n) reset_low_seen = 1;
+    else if (reset_low_seen) begin
+      reset_low_seen = 0;
+      core_release = cycle;
+      ref_model::turn_restart(cycle);
+    end
 
     // Core reset seen: descriptors in flight are lost once it has acted
     if (!rst_n) reset_age = 1;
@@ -2972,6 +2982,185 @@ module flb_tb;
   endtask
 
   // ----------------------------------------------------------------
+  // filter_turn
+  // ----------------------------------------------------------------
+
+  localparam int TURN_LIMIT  = 2;
+  localparam int TURN_ROUND  = 8000;
+  localparam int TURN_LIVE   = 32;
+  localparam int TURN_IDLE   = 32;
+  localparam int TURN_PROBES = 8;
+  localparam int TURN_COUNT  = 3;
+
+  // Hash-decided flows made in the first period, half sent every round and half left idle.
+  // Two rows stay full, so their live flows go on being decided by the filter across every
+  // turn. The fillers of the other two age out, so their live flows are learned on the
+  // rendezvous port and their idle flows, sent after the second turn, get a pick.
+  task automatic run_filter_turn();
+    flow_t kept [$];
+    flow_t live [$];
+    flow_t idle [$];
+    flow_t f;
+    bit [63:0] sig;
+    bit [63:0] live_sig [TURN_LIVE];
+    bit [15:0] live_tag [TURN_LIVE];
+    longint live_put [TURN_LIVE];
+    bit [31:0] decision;
+    int rows [4];
+    int rendezvous_of [bit [63:0]];
+    bit learned_once [bit [63:0]];
+    int across [TURN_COUNT];
+    int freed_learned;
+    int probes_held;
+    int idle_picked;
+    int idle_sent;
+    int rounds;
+    int least;
+    longint round_start;
+    longint hash_end;
+    longint probe_at;
+    longint idle_at;
+    longint accept;
+
+    wait_init();
+    set_equal_seeds();
+    core_setup(1);
+    aging_used = 1;
+
+    // The new limit is taken at the first turn, which still comes at the reset values. Every
+    // put of the run comes well after the write, so the first period alone holds them.
+    reg_write(REG_AGE_LIMIT, 32'(TURN_LIMIT));
+
+    // Unpinned fillers, so that they age out in stepping B too
+    phase = "fill";
+    flow_maker::pin_choice = 0;
+    rows[0] = $urandom_range(255);
+    for (int r = 1; r < 4; r++) rows[r] = (rows[r - 1] + 1 + $urandom_range(60)) % 256;
+    for (int r = 0; r < 4; r++)
+      for (int i = 0; i < 4 * SLOTS; i++) begin
+        f = flow_maker::flow_in_row(rows[r], $urandom_range(3));
+        if (r < 2) kept.push_back(f);
+        send(f, 6, EXPECT_LEARNED);
+      end
+    wait_drained();
+    wait_cycles(200);
+
+    phase = "hash decided";
+    for (int i = 0; i < TURN_LIVE + TURN_IDLE; i++) begin
+      if (i < TURN_LIVE) begin
+        f = flow_maker::flow_in_row(rows[i % 4], $urandom_range(3));
+        live.push_back(f);
+      end else begin
+        f = flow_maker::flow_in_row(rows[2 + i % 2], $urandom_range(3));
+        idle.push_back(f);
+      end
+      sig = flow_maker::flow_sig(f);
+      rendezvous_of[sig] = ref_model::rendezvous_port(sig, int'(f.group));
+      send(f, 0, EXPECT_NO_LEARN, rendezvous_of[sig]);
+    end
+    wait_drained();
+    wait_move_idle();
+    hash_end = cycle;
+    probe_at = hash_end + 4 * ref_model::turn_bound(hash_end);
+    foreach (live[i]) live_sig[i] = flow_maker::flow_sig(live[i]);
+
+    foreach (across[k]) across[k] = 0;
+    freed_learned = 0;
+    probes_held = 0;
+    idle_picked = 0;
+    idle_sent = 0;
+    idle_at = -1;
+    rounds = 0;
+    forever begin
+      round_start = cycle;
+
+      // Kept fillers refreshed, live flows sent again
+      phase = "live";
+      foreach (kept[i]) send(kept[i], 3, EXPECT_BOUND);
+      foreach (live[i]) begin
+        live_put[i] = ref_model::filter_sig_put.exists(live_sig[i]) ? ref_model::filter_sig_put[live_sig[i]] : -1;
+        send(live[i], 3, EXPECT_ANY, rendezvous_of[live_sig[i]]);
+        live_tag[i] = last_tag;
+      end
+      wait_drained();
+
+      // Live flows decided by the filter across a turn, and learned once their rows had room
+      foreach (live[i]) begin
+        decision = decision_of[live_tag[i]];
+        accept = accept_at[live_tag[i]];
+        if (decision[DEC_NOT_LEARNED] && live_put[i] >= 0)
+          for (int k = 0; k < TURN_COUNT; k++)
+            if (live_put[i] < ref_model::turn_lo(k) && accept > ref_model::turn_hi(k)) across[k]++;
+        if (decision[DEC_LEARNED] && !learned_once.exists(live_sig[i])) begin
+          learned_once[live_sig[i]] = 1;
+          freed_learned++;
+        end
+      end
+
+      // Idle flows past twice the short period but inside the first period: still held
+      if (idle_sent == 0 && cycle >= probe_at) begin
+        phase = "first period";
+        for (int i = 0; i < TURN_PROBES; i++) begin
+          sig = flow_maker::flow_sig(idle[i]);
+          if (!ref_model::filter_sure(sig, cycle)) fail("bench: model filter lost an idle flow in the first period");
+          least = ref_model::least_port(int'(idle[i].group));
+          send(idle[i], 24, EXPECT_LEARNED, rendezvous_of[sig]);
+          wait_drained();
+          if (least != rendezvous_of[sig]) probes_held++;
+        end
+        idle_sent = TURN_PROBES;
+      end
+
+      // Idle flows past the second turn after their put: new flows, learned by a pick
+      if (idle_sent == TURN_PROBES && cycle > ref_model::turn_hi(1)) begin
+        phase = "idle";
+        idle_at = cycle;
+        for (int i = TURN_PROBES; i < idle.size(); i++) begin
+          sig = flow_maker::flow_sig(idle[i]);
+          if (ref_model::filter_maybe(sig, cycle)) begin
+            send(idle[i], 24, EXPECT_ANY);
+            wait_drained();
+            continue;
+          end
+          least = ref_model::least_port(int'(idle[i].group));
+          send(idle[i], 24, EXPECT_LEARNED, PORT_LEAST);
+          wait_drained();
+          if (least != rendezvous_of[sig]) idle_picked++;
+        end
+        idle_sent = idle.size();
+      end
+
+      rounds++;
+      if (ref_model::turns.size() > TURN_COUNT && cycle > ref_model::turn_hi(TURN_COUNT - 1) + TURN_ROUND) break;
+      while (cycle < round_start + TURN_ROUND) @(posedge clk);
+    end
+
+    // Sweep off, so that no record is made while the counters are read
+    reg_write(REG_AGE_PERIOD, 32'd0);
+    wait_cycles(200);
+    flow_maker::pin_choice = -1;
+
+    for (int k = 0; k < TURN_COUNT; k++)
+      $display("NOTE %s: turn %0d at cycles %0d to %0d, %0d to %0d after the core reset's release", test_name, k + 1,
+               ref_model::turn_lo(k), ref_model::turn_hi(k), ref_model::turn_lo(k) - core_release,
+               ref_model::turn_hi(k) - core_release);
+    for (int k = 0; k < TURN_COUNT; k++)
+      $display("FIGURE turn_%0d_kept %0d", k + 1, across[k]);
+    $display("FIGURE turn_freed_learned %0d", freed_learned);
+    $display("FIGURE turn_first_period_held %0d", probes_held);
+    $display("FIGURE turn_idle_picked %0d", idle_picked);
+    $display("NOTE %s: %0d rounds of %0d cycles, first period probed at cycle %0d, idle flows sent from cycle %0d",
+             test_name, rounds, TURN_ROUND, probe_at, idle_at);
+    for (int k = 0; k < TURN_COUNT; k++)
+      if (across[k] == 0) fail($sformatf("no live flow was decided by the filter across turn %0d", k + 1));
+    if (freed_learned < TURN_LIVE / 2)
+      fail($sformatf("%0d of %0d live flows of the aged rows learned on their rendezvous port", freed_learned,
+                     TURN_LIVE / 2));
+    if (probes_held == 0) fail("no idle flow of the first period could tell the filter from a pick");
+    if (idle_picked == 0) fail("no idle flow past the second turn was learned off its rendezvous port");
+  endtask
+
+  // ----------------------------------------------------------------
   // port_disabled (stepping B)
   // ----------------------------------------------------------------
 
@@ -3115,6 +3304,7 @@ module flb_tb;
       "table_race":    run_table_race();
       "table_move":    run_table_move();
       "hash_pinned":   run_hash_pinned();
+      "filter_turn":   run_filter_turn();
       "port_disabled": run_port_disabled();
       "pinned_aging":  run_pinned_aging();
       default:         fail($sformatf("unknown test %s", name));
