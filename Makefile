@@ -439,6 +439,11 @@ flat-timing:
 xcheck:
 	FLB_BUILD=$(abspath $(BUILD))/tb/xcheck $(SIM_RESET_XCHECK)
 
+# The bench's run past the filter's first turn, about two minutes
+.PHONY: filter-turn
+filter-turn:
+	FLB_BUILD=$(abspath $(BUILD))/tb/filter_turn $(SIM_FILTER_TURN)
+
 # --------------------------------------------------------------------
 # Sign-off
 # --------------------------------------------------------------------
@@ -623,6 +628,7 @@ help:
 	@echo "make views | views-LEVEL                LEF and Liberty from the routed partitions (or any level)"
 	@echo "make handoff | handoff-A | handoff-B    views for chip integration in build/handoff"
 	@echo "make routed-targets | scan-shift | flat-timing | xcheck | coverage   the project's own checks"
+	@echo "make filter-turn | filter-turn-b        the bench's run past the filter's first turn"
 	@echo "make targets TARGET_LEVEL=.. TARGET_DEF=..   floorplan, scan and spare targets"
 	@echo "make bench | early | signoff | model | ci"
 	@echo "levels: $(LEVELS)"

@@ -166,6 +166,12 @@ flat-timing-b:
 xcheck-b: $(STEPPING_B)/applied
 	cd $(STEPPING_B) && FLB_BUILD=$(abspath $(BUILD))/tb/xcheck_b FLB_XCHECK_PLUSARGS=+stepping=b tools/sim_reset_xcheck.sh
 
+# The script stays in the project and reads the design and bench of the copy
+.PHONY: filter-turn-b
+filter-turn-b: $(STEPPING_B)/applied
+	FLB_SOURCES=$(STEPPING_B) FLB_BUILD=$(abspath $(BUILD))/tb/filter_turn_b FLB_FILTER_TURN_PLUSARGS=+stepping=b \
+	    $(SIM_FILTER_TURN)
+
 compare-steppings: $(addprefix compare-steppings-,$(STEPPING_B_LEVELS))
 $(addprefix compare-steppings-,$(STEPPING_B_LEVELS)): compare-steppings-%: $(BUILD)/%_b/final/written
 	$(PYTHON_EXE) scripts/compare_steppings.py --def-a $(call final_of,$*).def --def-b $(call stepping_b_final,$*).def \

@@ -174,6 +174,7 @@ sign-off of every level, and the floorplan and scan target checks.
 | `make equiv-b-flb_bank`, `make equiv-b-flb_top` | the equivalence check of B's ECO netlists against B's patched RTL |
 | `make coverage` | line and branch coverage of the RTL from the bench (also in CI) |
 | `make routed-targets`, `make scan-shift`, `make flat-timing`, `make xcheck` | the project's own sign-off scripts |
+| `make filter-turn`, `make filter-turn-b` | the bench's run past the filter's first turn, about two minutes each (`doc/testbench.rst`, section 7); outside CI and sign-off |
 | `make -f tests/cases/Makefile` | the bad inputs on which the project's checks must fail |
 
 `build/` is the build folder; a link to a folder on a large disk is usual.
