@@ -343,3 +343,37 @@ model-copy-rule:
 # which breaks the premise of the symmetry reduction
 model-stale-reply:
 	$(call model_fails,stale_reply,-e '/^    pop_rp(b);$$/d',1,free tracker entry named nowhere)
+
+# ----------------------------------------------------------------
+# Filter turn
+# ----------------------------------------------------------------
+
+# The bench's run past the filter's first turn, on a copy of the filter
+# that clears both arrays at every turn and on one that clears neither.
+# Each case builds the bench and simulates about 1.7 million cycles, which
+# takes about two minutes.
+CASES += filter-turn-both filter-turn-uncleared
+.PHONY: filter-turn-both filter-turn-uncleared
+
+TURN_ROOT := $(abspath $(HERE)/../..)
+TURN_RUN   = FLB_BUILD=$(TURN_ROOT)/build/tb/cases/$@ $(TURN_ROOT)/tools/sim_filter_turn.sh
+
+# $(call turn_fails,CASE_DIR,LINE) passes only when the run fails and its
+# first error matches LINE (a grep pattern).
+define turn_fails
+@output=$$($(TURN_RUN) $(abspath $(HERE))/$1 2>&1); status=$$?; \
+if [ $$status -ne 0 ] && printf '%s\n' "$$output" | grep -m1 '^ERROR' | grep -qE '$2'; then \
+    echo "ok      $@: '$2' (exit $$status)"; \
+else \
+    echo "WRONG   $@: exit $$status, '$2' not seen"; \
+    printf '%s\n' "$$output" | tail -20; exit 1; \
+fi
+endef
+
+# Live flows put just before the first turn are lost with it
+filter-turn-both:
+	$(call turn_fails,filter_turn_both,^ERROR filter_turn \(live\): .*learn_pending for a flow that the filter holds)
+
+# Idle flows still match after the second turn since their put
+filter-turn-uncleared:
+	$(call turn_fails,filter_turn_uncleared,^ERROR filter_turn \(idle\): .*learned port [0-9]+. expected port [0-9]+)
