@@ -262,9 +262,9 @@ simulates 1,768,919 core cycles with the default seed, against the 30 s that
 the sign-off command allows an entry. ``make filter-turn`` runs it through
 the tools' script, which builds the bench in the simulator's two-state mode
 from the design file's sources and starts every variable at all ones. The
-script passes only on ``BENCH PASS`` with exit status 0, and took 109 s
-(106 s of simulation) on a shared machine. ``make filter-turn-b`` runs it on
-stepping B's patched copy with ``+stepping=b``.
+script passes only on ``BENCH PASS`` with exit status 0, and took 97 to
+109 s (94 to 106 s of simulation) on a shared machine. ``make filter-turn-b``
+runs it on stepping B's patched copy with ``+stepping=b``.
 
 At DECAY = 1 a counter of value L becomes L - (L >> 1), which takes any 32-bit
 value above 0 to 1 within 32 decay steps and then holds it, so the final check
