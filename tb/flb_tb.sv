@@ -192,9 +192,10 @@ module flb_tb;
 
   bit [15:0] last_tag;
 
-  task automatic send(flow_t f, int gap = 0, int expect_kind = EXPECT_ANY, int expect_port = PORT_ANY);
+  task automatic send(flow_t f, int gap = 0, int expect_kind = EXPECT_ANY, int expect_port = PORT_ANY,
+                     int length = -1);
     source_entry_t e;
-    e.data = flow_maker::make_desc(f, flow_maker::random_length(), next_tag);
+    e.data = flow_maker::make_desc(f, (length < 0) ? flow_maker::random_length() : 14'(length), next_tag);
     e.gap = gap;
     e.expect_kind = expect_kind;
     e.expect_port = expect_port;
@@ -1523,6 +1524,97 @@ module flb_tb;
     check_loads(0, 63);
     check_decay(3);
     settle_decay();
+    heavy_loads();
+  endtask
+
+  // Every counter is charged past HEAVY_MARK by hits, so that the update lane and the pick both
+  // work on counters with their upper bits set
+  localparam longint HEAVY_MARK  = 64'h2100_0000;
+  localparam int     CLOSE_MARGIN = 1 << 18;
+  localparam int     HEAVY_PICKS  = 48;
+
+  task automatic heavy_loads();
+    flow_t bound [64];
+    bit [63:0] holds;
+    longint planned [64];
+    longint charge;
+    longint least;
+    longint second;
+    int port;
+    int sent;
+    int close_picks;
+    flow_t f;
+
+    // Counters settled at DECAY = 1 hold 1 or 0 and keep that value, so the model follows exactly
+    phase = "heavy weights";
+    for (int p = 0; p < 64; p++) ref_model::load_total[p] = 64'(ref_model::load_total[p] != 0);
+    reg_write(REG_DECAY, 32'd0);
+    least_check = 1;
+    for (int p = 0; p < 64; p++) begin
+      ref_model::weight[p] = 8'(240 + p % 16);
+      reg_write(REG_WEIGHT + 11'(p), 32'(ref_model::weight[p]));
+    end
+    for (int p = 0; p < 64; p++)
+      reg_expect(REG_WEIGHT + 11'(p), '1, 32'(ref_model::weight[p]), $sformatf("WEIGHT(%0d)", p));
+
+    // One flow on each port
+    phase = "heavy binding";
+    holds = '0;
+    for (int i = 0; i < 16; i++) begin
+      for (int g = 0; g < 4; g++) begin
+        f = flow_maker::random_flow(g);
+        send(f, 0, EXPECT_LEARNED, PORT_LEAST);
+        wait_drained();
+        port = int'(decision_of[last_tag][21:16]);
+        if (holds[port]) fail($sformatf("port %0d picked twice while ports of its group held no flow", port));
+        holds[port] = 1;
+        bound[port] = f;
+      end
+    end
+
+    // Full-length hits until each counter has taken one above HEAVY_MARK
+    phase = "heavy hits";
+    for (int p = 0; p < 64; p++) planned[p] = longint'(ref_model::load_total[p]);
+    do begin
+      sent = 0;
+      for (int p = 0; p < 64; p++) begin
+        charge = 16383 * longint'(ref_model::weight[p]);
+        if (planned[p] >= HEAVY_MARK + charge) continue;
+        send(bound[p], 0, EXPECT_HIT, p, 16383);
+        planned[p] += charge;
+        sent++;
+        if (source_queue.size() > 64) wait (source_queue.size() < 32);
+      end
+    end while (sent > 0);
+    wait_drained();
+    for (int p = 0; p < 64; p++)
+      if (ref_model::load_total[p] < HEAVY_MARK + 16383 * longint'(ref_model::weight[p]))
+        fail($sformatf("LOAD(%0d) model %0d: no hit above %0d", p, ref_model::load_total[p], HEAVY_MARK));
+
+    // New flows picked one at a time in each group
+    phase = "heavy picks";
+    close_picks = 0;
+    for (int i = 0; i < HEAVY_PICKS; i++) begin
+      for (int g = 0; g < 4; g++) begin
+        least = -1;
+        second = -1;
+        for (int p = g * 16; p < g * 16 + 16; p++) begin
+          if (least < 0 || longint'(ref_model::load_total[p]) < least) begin
+            second = least;
+            least = longint'(ref_model::load_total[p]);
+          end else if (second < 0 || longint'(ref_model::load_total[p]) < second)
+            second = longint'(ref_model::load_total[p]);
+        end
+        if (second - least < CLOSE_MARGIN) close_picks++;
+        send(flow_maker::random_flow(g), 0, EXPECT_LEARNED, PORT_LEAST);
+      end
+      wait_drained();
+    end
+    $display("NOTE %s: %0d of %0d heavy picks within %0d of the next port", test_name, close_picks,
+             HEAVY_PICKS * 4, CLOSE_MARGIN);
+    if (close_picks == 0) fail("no heavy pick within a close margin of the next port");
+
+    // least_check stays set, so the end checks read every LOAD back against the model
   endtask
 
   // ----------------------------------------------------------------
