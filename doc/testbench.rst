@@ -163,19 +163,21 @@ because the sign-off command allows twelve entries. table_full is the
 natural host, since both runs fill rows under equal bank seeds and check the
 filter from the ports.
 
-With the default seed the twelve runs simulate 326,548 core cycles in all,
-of which table_full and hash_pinned take 33,089 and all_miss 36,250, its
-aging phases included. The lone AGE records of all_miss and the near misses
-of hash_pinned added 4,759 cycles to the 321,789 of the runs before them. On
-the RTL with the 16-entry filter, table_full and hash_pinned both stop at the
-filter checks of section 7. In the sign-off bench check of ``make bench`` on
-a shared machine, the runs' own Verilator wall times added up to 38.2 s
-(build excluded). The simulator's time goes mostly into the banks on every
-core cycle, so the cycle count is the figure to keep down. The near-miss
-draws add about 0.3 s of their own. The longest run is core_reset (60,348
-cycles, of which the paired refreshes take about 15,000). The directed runs
-spend most of their cycles waiting for register accesses over the ring,
-which is why the fill phases read the log while they learn.
+With the default seed the twelve runs simulate 355,691 core cycles in all,
+of which table_full and hash_pinned take 33,089, all_miss 36,250 with its
+aging phases, and mixed 58,089. The lone AGE records of all_miss and the
+near misses of hash_pinned take 4,759 of the total. The heavy loads of mixed
+take 29,143, most of them in 8,833 full-length hits, because a hit adds at
+most 16,383 x 255 to a counter and every counter must pass 2^29. On the RTL
+with the 16-entry filter, table_full and hash_pinned both stop at the filter
+checks of section 7. In a sign-off bench check of the load unit on a shared
+machine, the runs' own Verilator wall times added up to 36.7 s (build
+excluded), of which mixed took 7.1 s. The simulator's time goes mostly into
+the banks on every core cycle, so the cycle count is the figure to keep
+down. The near-miss draws add about 0.3 s of their own. The longest run is
+core_reset (60,348 cycles, of which the paired refreshes take about 15,000).
+The directed runs spend most of their cycles waiting for register accesses
+over the ring, which is why the fill phases read the log while they learn.
 
 =============  ==============================================================  ==========
 Run            Stimulus and run-specific checks                                Covers
@@ -195,7 +197,12 @@ mixed          random WEIGHT per port, 300 flows learned, 3,000 descriptors    R
                exactly, then DECAY = 3 and the decayed counters checked,
                then DECAY = 1 for 2,560 cycles (40 decay steps), after which
                every LOAD must read 1 if the model's sum is non-zero and 0
-               otherwise
+               otherwise; then heavy loads at DECAY = 0, with WEIGHT(p) =
+               240 + (p mod 16) written and read back, one flow learned on
+               each port, full-length hits until every counter has taken a
+               hit above 0x2100_0000, and 48 rounds of one pick in each
+               group, each on the exact least-loaded port (at least one
+               within 2^18 of the next port); every LOAD read back
 all_hit        256 flows learned, then 3,000 descriptors that must all hit     R5
 backpressure   source at 80%, sink at 60%, 10% and 85%, each phase followed
                by 200 descriptors into a ready sink; the sink stopped until
