@@ -474,8 +474,9 @@ SIGNOFF_JOBS   ?= 4
 # SIGNOFF_FLAGS=--record writes each level's main figures to runs/signoff.csv,
 # against which later runs' record check compares.
 SIGNOFF_FLAGS  ?=
-OWN_CHECKS     := routed-targets scan-shift flat-timing xcheck coverage \
-                  routed-targets-b scan-shift-b flat-timing-b xcheck-b compare-steppings
+OWN_CHECKS     := routed-targets scan-shift flat-timing xcheck filter-turn coverage \
+                  routed-targets-b scan-shift-b flat-timing-b xcheck-b filter-turn-b \
+                  compare-steppings
 
 LAYOUT_TARGETS_flb_bank   := final-flb_bank views-flb_bank
 LAYOUT_TARGETS_flb_load   := final-flb_load views-flb_load
@@ -596,7 +597,7 @@ include tb/coverage.mk
 # Every step runs, and a failed one does not stop the rest. A step that
 # hangs is stopped, so the whole stays within three hours. The bench gets
 # the longest time, because its simulator build alone takes minutes.
-CI_STEPS := bench coverage \
+CI_STEPS := bench filter-turn coverage \
             synth-flb_load synth-flb_bank synth-flb_top \
             gpl-flb_bank check-gpl-flb_bank equiv-flb_bank \
             early-flb_bank early-flb_load early-flb_top \

@@ -172,7 +172,10 @@ heavy loads of mixed take 29,143, most of them in 8,833 full-length hits,
 because a hit adds at most 16,383 x 255 to a counter and every counter must
 pass 2^29. The sweep chase of all_hit takes 13,527. On the RTL with the
 16-entry filter, table_full and hash_pinned both stop at the filter checks
-of section 7. The simulator's time goes mostly into the banks on
+of section 7. In the top's bench check of the sign-off command, four runs
+side by side on a shared machine, the runs' own Verilator wall times added
+up to 38.8 s (build excluded), of which mixed took 6.5 s and core_reset
+5.9 s. The simulator's time goes mostly into the banks on
 every core cycle, so the cycle count is the figure to keep down. The
 near-miss draws add about 0.3 s of their own. The longest run is core_reset
 (60,348 cycles, of which the paired refreshes take about 15,000). The
@@ -271,7 +274,8 @@ the tools' script, which builds the bench in the simulator's two-state mode
 from the design file's sources and starts every variable at all ones. The
 script passes only on ``BENCH PASS`` with exit status 0, and took 97 to
 109 s (94 to 106 s of simulation) on a shared machine. ``make filter-turn-b``
-runs it on stepping B's patched copy with ``+stepping=b``.
+runs it on stepping B's patched copy with ``+stepping=b``. Both are among
+the project's own checks of ``make signoff``, and A's run is a step of CI.
 
 At DECAY = 1 a counter of value L becomes L - (L >> 1), which takes any 32-bit
 value above 0 to 1 within 32 decay steps and then holds it, so the final check

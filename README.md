@@ -154,8 +154,9 @@ for B, and the project's own scripts pass on both.
 ## Building and testing
 
 The test command is `make ci`; CI runs it through `.ci/run`. It runs the
-sign-off command's lock, design, bench and mutants groups on the top, line
-and branch coverage from the bench, synthesis of
+sign-off command's lock, design, bench and mutants groups on the top, the
+bench's run past the filter's first turn, line and branch coverage from the
+bench, synthesis of
 every level, the flow through global placement of `flb_bank` with a gate for
 unconstrained endpoints, unmatched constraints, illegal macros and unconnected
 supplies, the equivalence check of that netlist against the RTL, the early
@@ -174,7 +175,7 @@ sign-off of every level, and the floorplan and scan target checks.
 | `make equiv-b-flb_bank`, `make equiv-b-flb_top` | the equivalence check of B's ECO netlists against B's patched RTL |
 | `make coverage` | line and branch coverage of the RTL from the bench (also in CI) |
 | `make routed-targets`, `make scan-shift`, `make flat-timing`, `make xcheck` | the project's own sign-off scripts |
-| `make filter-turn`, `make filter-turn-b` | the bench's run past the filter's first turn, about two minutes each (`doc/testbench.rst`, section 7); outside CI and sign-off |
+| `make filter-turn`, `make filter-turn-b` | the bench's run past the filter's first turn, about two minutes each (`doc/testbench.rst`, section 7); both among `make signoff`'s own checks, A's also in CI |
 | `make -f tests/cases/Makefile` | the bad inputs on which the project's checks must fail |
 
 `build/` is the build folder; a link to a folder on a large disk is usual.
