@@ -163,14 +163,15 @@ because the sign-off command allows twelve entries. table_full is the
 natural host, since both runs fill rows under equal bank seeds and check the
 filter from the ports.
 
-With the default seed the twelve runs simulate 326,548 core cycles in all,
-of which table_full and hash_pinned take 33,089 and all_miss 36,250, its
+With the default seed the twelve runs simulate 350,691 core cycles in all,
+of which table_full and hash_pinned take 57,232 and all_miss 36,250, its
 aging phases included. The lone AGE records of all_miss and the near misses
-of hash_pinned added 4,759 cycles to the 321,789 of the runs before them. On
-the RTL with the 16-entry filter, table_full and hash_pinned both stop at the
-filter checks of section 7. In the sign-off bench check of ``make bench`` on
-a shared machine, the runs' own Verilator wall times added up to 38.2 s
-(build excluded). The simulator's time goes mostly into the banks on every
+of hash_pinned added 4,759 cycles to the 321,789 of the runs before them, and
+the deep tracker phase of table_full added 24,857 more. On the RTL with the
+16-entry filter, table_full and hash_pinned both stop at the filter checks of
+section 7. Built with the sign-off's Verilator options and run three at a
+time on a shared machine, the runs' own wall times added up to 29.5 s (build
+excluded), and table_full with hash_pinned took 5.1 s. The simulator's time goes mostly into the banks on every
 core cycle, so the cycle count is the figure to keep down. The near-miss
 draws add about 0.3 s of their own. The longest run is core_reset (60,348
 cycles, of which the paired refreshes take about 15,000). The directed runs
@@ -204,13 +205,14 @@ port_down      C2 (below); 400 flows; links down, ports disabled over the      R
                ring, a whole group down (no_port), links changing under
                full-rate traffic, all restored
 table_full     all four bank seeds set equal so that a flow has one row        R4, R6, C1
-               index in every bank; two rows filled with 32 flows each; 40
+               index in every bank; two rows filled with 28 flows each; 40
                flows beyond them, each sent once CSTATUS[1] is clear and
                flagged learn_pending on its rendezvous port, then two at once
                (learn_pending, not_learned), then the last 16 hash-decided
                flows again, oldest first, with no search running (each
-               not_learned); all revisited four times; CNT_MOVE_OK 0 and
-               CNT_MOVE_FAIL one per learn_pending
+               not_learned); all revisited four times; then the deep tracker
+               (below); CNT_MOVE_OK 0 and CNT_MOVE_FAIL one per
+               learn_pending
 core_reset     core resets of 1, 3 and 600 cycles in mid-traffic; a core       R7, C5
                access during the long one must be RESP_NACK, STATUS[2] set;
                in the first cycle after each reset a descriptor is offered,
@@ -334,6 +336,26 @@ Paired refreshes              Two flows of one bank 0 row are hit back to back
                               the sweep has passed since the last refresh, so
                               each pair queues two refreshes, and neither flow
                               may age out. Every other flow of the table does.
+Deep tracker                  At the end of table_full, with AGE_PERIOD = 1,
+                              the flows of one bank other than bank 0 (from
+                              the LEARN records of the fill flows and of 48
+                              more flows of group 1, about 26 in all) are hit
+                              in 32 rounds of three waves. Each round starts
+                              with an idle tracker and a flow of a full row,
+                              which starts a move search. Each wave takes down
+                              ports 16 to 23 or 24 to 31 in turn, so that these
+                              flows are rebound again, and sends them back to
+                              back, the first after 0 to 12 idle cycles. From
+                              the eleventh on, a new flow of any group follows
+                              every second one, eight more end the wave, and
+                              every third new flow is followed by one of the
+                              six before it. At least one new flow must be
+                              refused an entry (not_learned with room in its
+                              rows, so all 12 entries were in use), and at
+                              least one move search must start. The decisions
+                              are held to the rules of section 3, CSTATUS must
+                              then read 1, and every flow of the phase is sent
+                              once more, each learned one to hit on its port.
 ============================  ===================================================
 
 The four-state check is run by the tools' reset script on ring_reset with
@@ -596,10 +618,10 @@ and pinned_aging at its CNT_AGED check (every flow aged, pinned ones too).
 - The ``pin`` bit in stepping A. It is stored with the binding and only the
   stepping B sweep reads it, and the slot's parity is formed with whatever
   value is stored, so no port shows it.
-- Tracker entries 9 to 11 (of 0 to 11) while their flow is hit again, and a
-  move search that takes its victim's entry while 10 or more entries are in
-  use. The all_miss run peaks at 10 or 11 entries, but the ports give no way
-  to time a hit or a move search against that peak.
+- Which tracker entry a flow or a move search's victim takes. The deep
+  tracker phase of table_full fills all 12 entries while their flows are hit
+  again and move searches take victim entries, but whether a given entry is
+  reached at a given moment is left to the seed.
 - The exact turn cycles of the filter and the exact set of false matches
   (section 7).
 - Parity errors, PARITY records and a non-zero ``CNT_PARITY``, because no

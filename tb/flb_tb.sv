@@ -1857,10 +1857,107 @@ module flb_tb;
       foreach (extra[i]) every.push_back(extra[i]);
       revisit(every, EXPECT_ANY);
     end
+    tracker_depth(fill, rows, short_run ? 4 : 32);
     wait_idle();
     print_counters();
     reg_expect(REG_CNT_MOVE_OK, '1, 32'd0, "CNT_MOVE_OK (every destination row is full)");
     reg_expect(REG_CNT_MOVE_FAIL, '1, 32'(kind_count(2)), "CNT_MOVE_FAIL (one per learn_pending decision)");
+  endtask
+
+  // Rebinds of flows of one bank outrun its maintenance cycles while every bank sweeps a row per
+  // cycle, so the tracker stays nearly full. Each wave takes down the half of group 1 that holds
+  // these flows, so all of them are rebound again, among new flows of every group and repeats of
+  // recent new flows. A move search on a full row runs through the three waves of a round. A new
+  // flow refused an entry found all 12 in use.
+  task automatic tracker_depth(flow_t fill [$], int rows [2], int rounds);
+    flow_t chosen [$];
+    flow_t made [$];
+    flow_t known_flow [bit [31:0]];
+    flow_t f;
+    bit [63:0] sig;
+    bit [63:0] record;
+    bit [63:0] links;
+    bit [15:0] fresh [$];
+    int bank;
+    int left;
+    int reads;
+    int refused;
+    int searches;
+
+    // Flows of one bank, other than bank 0 whose row each search reads first, from the fill
+    // flows' LEARN records, the oldest in the log, and from 48 more flows of group 1
+    phase = "deep tracker";
+    bank = $urandom_range(1, 3);
+    foreach (fill[i]) begin
+      sig = flow_maker::flow_sig(fill[i]);
+      known_flow[sig[31:0]] = fill[i];
+    end
+    foreach (fill[i]) begin
+      read_record(record);
+      if (record[63:60] != 4'd1 || !known_flow.exists(record[31:0]))
+        fail($sformatf("record %h: expected the LEARN record of a fill flow", record));
+      if (int'(record[59:58]) == bank) chosen.push_back(known_flow[record[31:0]]);
+    end
+    known_flow.delete();
+    for (int i = 0; i < 48; i++) begin
+      do f = flow_maker::random_flow(1);
+      while (flow_maker::row_of(f) == rows[0] || flow_maker::row_of(f) == rows[1]);
+      sig = flow_maker::flow_sig(f);
+      known_flow[sig[31:0]] = f;
+      send(f, 6, EXPECT_LEARNED);
+    end
+    wait_drained();
+    wait_cycles(100);
+    left = 48;
+    for (reads = 0; left > 0 && reads < 64; reads++) begin
+      read_record(record);
+      if (record[63:60] == 4'd1 && known_flow.exists(record[31:0])) begin
+        if (int'(record[59:58]) == bank) chosen.push_back(known_flow[record[31:0]]);
+        left--;
+      end
+    end
+    if (left > 0) fail($sformatf("%0d LEARN records of new flows missing", left));
+
+    searches = kind_count(2);
+    reg_write(REG_AGE_PERIOD, 32'd1);
+    for (int round = 0; round < rounds; round++) begin
+      wait_idle();
+
+      // The search takes its victim entries while the waves queue behind it
+      send(flow_maker::flow_in_row(rows[$urandom_range(1)], $urandom_range(3)));
+      for (int wave = 0; wave < 3; wave++) begin
+        links = '1;
+        links[16 + 8*((3*round + wave) % 2) +: 8] = '0;
+        set_links(links);
+        for (int k = 0; k < chosen.size() + 8; k++) begin
+          if (k < chosen.size()) send(chosen[k], k == 0 ? $urandom_range(0, 12) : 0, EXPECT_HIT);
+          if (k < 10 || (k % 2 == 0 && k < chosen.size())) continue;
+          do f = flow_maker::random_flow($urandom_range(3));
+          while (flow_maker::row_of(f) == rows[0] || flow_maker::row_of(f) == rows[1]);
+          made.push_back(f);
+          send(f);
+          fresh.push_back(last_tag);
+          if (made.size() % 3 == 0 && made.size() > 10) send(made[made.size() - 1 - $urandom_range(1, 6)]);
+        end
+        wait (source_queue.size() == 0);
+      end
+      wait_drained();
+    end
+    reg_write(REG_AGE_PERIOD, 32'd64);
+    set_links('1);
+    wait_idle();
+
+    refused = 0;
+    foreach (fresh[i]) if (decision_of[fresh[i]][DEC_NOT_LEARNED]) refused++;
+    searches = kind_count(2) - searches;
+    $display("NOTE %s: deep tracker on bank %0d with %0d flows: %0d of %0d new flows refused an entry, %0d move searches",
+             test_name, bank, chosen.size(), refused, fresh.size(), searches);
+    if (refused == 0) fail("tracker never full: no new flow was refused an entry");
+    if (searches == 0) fail("no move search started while the tracker was deep");
+
+    // Bindings written from deep entries
+    revisit(made, EXPECT_ANY);
+    revisit(chosen, EXPECT_HIT);
   endtask
 
   // ----------------------------------------------------------------
