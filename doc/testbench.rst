@@ -336,6 +336,8 @@ Paired refreshes              Two flows of one bank 0 row are hit back to back
                               the sweep has passed since the last refresh, so
                               each pair queues two refreshes, and neither flow
                               may age out. Every other flow of the table does.
+                              The queue moves and the pair are learned unpinned,
+                              so that stepping B ages them as A does.
 Deep tracker                  At the end of table_full, with AGE_PERIOD = 1,
                               the flows of one bank other than bank 0 (from
                               the LEARN records of the fill flows and of 48
@@ -553,10 +555,11 @@ Pinned slot in the sweep    ages like the others                    never aged o
 ==========================  ======================================  ======================================
 
 The model records the ``pin`` bit of the descriptor that learned each flow.
-The aging phases of all_miss and the C1 phase of table_race send unpinned
-flows only, because they need every flow to age out, and in stepping B the
-final CNT_AGED of all_miss must equal the unpinned flows learned. Other runs
-keep a random ``pin`` bit in both steppings.
+The aging phases of all_miss, the C1 phase of table_race and the queue moves
+and paired refreshes of core_reset send unpinned flows only, because they need
+every flow to age out, and in stepping B the final CNT_AGED of all_miss must
+equal the unpinned flows learned. Other runs keep a random ``pin`` bit in both
+steppings.
 
 Two runs belong to stepping B alone, and each fails at once without
 ``+stepping=b``.

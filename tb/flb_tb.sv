@@ -2051,8 +2051,12 @@ module flb_tb;
     wait_init();
     core_setup(1);
     reg_write(REG_AGE_PERIOD, 32'd0);
+
+    // Unpinned, so that stepping B ages the pair as A does
+    flow_maker::pin_choice = 0;
     moves_through_queue(row);
     refresh_pairs(0, row);
+    flow_maker::pin_choice = -1;
   endtask
 
   // ----------------------------------------------------------------
