@@ -169,9 +169,9 @@ aging phases included. The lone AGE records of all_miss and the near misses
 of hash_pinned added 4,759 cycles to the 321,789 of the runs before them, and
 the deep tracker phase of table_full added 24,857 more. On the RTL with the
 16-entry filter, table_full and hash_pinned both stop at the filter checks of
-section 7. Built with the sign-off's Verilator options and run three at a
-time on a shared machine, the runs' own wall times added up to 29.5 s (build
-excluded), and table_full with hash_pinned took 5.1 s. The simulator's time goes mostly into the banks on every
+section 7. In a sign-off bench check at three jobs on a shared machine, the
+runs' own Verilator wall times added up to 34.2 s (build excluded), of which
+table_full with hash_pinned took 5.2 s. The simulator's time goes mostly into the banks on every
 core cycle, so the cycle count is the figure to keep down. The near-miss
 draws add about 0.3 s of their own. The longest run is core_reset (60,348
 cycles, of which the paired refreshes take about 15,000). The directed runs
