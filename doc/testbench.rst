@@ -164,23 +164,24 @@ because the sign-off command allows twelve entries. table_full is the
 natural host, since both runs fill rows under equal bank seeds and check the
 filter from the ports.
 
-With the default seed the twelve runs simulate 369,218 core cycles in all,
-of which table_full and hash_pinned take 33,089, all_miss 36,250 with its
-aging phases, mixed 58,089 and all_hit 25,044. The lone AGE records of
-all_miss and the near misses of hash_pinned take 4,759 of the total. The
-heavy loads of mixed take 29,143, most of them in 8,833 full-length hits,
-because a hit adds at most 16,383 x 255 to a counter and every counter must
-pass 2^29. The sweep chase of all_hit takes 13,527. On the RTL with the
-16-entry filter, table_full and hash_pinned both stop at the filter checks
-of section 7. In the top's bench check of the sign-off command, four runs
-side by side on a shared machine, the runs' own Verilator wall times added
-up to 38.8 s (build excluded), of which mixed took 6.5 s and core_reset
-5.9 s. The simulator's time goes mostly into the banks on
-every core cycle, so the cycle count is the figure to keep down. The
-near-miss draws add about 0.3 s of their own. The longest run is core_reset
-(60,348 cycles, of which the paired refreshes take about 15,000). The
-directed runs spend most of their cycles waiting for register accesses over
-the ring, which is why the fill phases read the log while they learn.
+With the default seed the twelve runs simulate 393,361 core cycles in all, of
+which table_full and hash_pinned take 57,232, mixed 58,089, all_miss 36,250
+with its aging phases, and all_hit 25,044. The lone AGE records of all_miss
+and the near misses of hash_pinned take 4,759 of the total, and the deep
+tracker phase of table_full 24,143. The heavy loads of mixed take 29,143,
+most of them in 8,833 full-length hits, because a hit adds at most 16,383 x
+255 to a counter and every counter must pass 2^29. The sweep chase of all_hit
+takes 13,527. On the RTL with the 16-entry filter, table_full and hash_pinned
+both stop at the filter checks of section 7. In the top's bench check of the
+sign-off command at four jobs on an otherwise idle machine, the runs' own
+Verilator wall times added up to 36.0 s (build excluded), of which table_full
+with hash_pinned and core_reset took 5.7 s each. The simulator's time goes
+mostly into the banks on every core cycle, so the cycle count is the figure
+to keep down. The near-miss draws add about 0.3 s of their own. The longest
+run is core_reset (60,348 cycles, of which the paired refreshes take about
+15,000). The directed runs spend most of their cycles waiting for register
+accesses over the ring, which is why the fill phases read the log while they
+learn.
 
 =============  ==============================================================  ==========
 Run            Stimulus and run-specific checks                                Covers
@@ -215,13 +216,14 @@ port_down      C2 (below); 400 flows; links down, ports disabled over the      R
                ring, a whole group down (no_port), links changing under
                full-rate traffic, all restored
 table_full     all four bank seeds set equal so that a flow has one row        R4, R6, C1
-               index in every bank; two rows filled with 32 flows each; 40
+               index in every bank; two rows filled with 28 flows each; 40
                flows beyond them, each sent once CSTATUS[1] is clear and
                flagged learn_pending on its rendezvous port, then two at once
                (learn_pending, not_learned), then the last 16 hash-decided
                flows again, oldest first, with no search running (each
-               not_learned); all revisited four times; CNT_MOVE_OK 0 and
-               CNT_MOVE_FAIL one per learn_pending
+               not_learned); all revisited four times; then the deep tracker
+               (below); CNT_MOVE_OK 0 and CNT_MOVE_FAIL one per
+               learn_pending
 core_reset     core resets of 1, 3 and 600 cycles in mid-traffic; a core       R7, C5
                access during the long one must be RESP_NACK, STATUS[2] set;
                in the first cycle after each reset a descriptor is offered,
@@ -374,6 +376,28 @@ Paired refreshes              Two flows of one bank 0 row are hit back to back
                               the sweep has passed since the last refresh, so
                               each pair queues two refreshes, and neither flow
                               may age out. Every other flow of the table does.
+                              The queue moves and the pair are learned unpinned,
+                              so that stepping B ages them as A does.
+Deep tracker                  At the end of table_full, with AGE_PERIOD = 1,
+                              the flows of one bank other than bank 0 (from
+                              the LEARN records of the fill flows and of 48
+                              more flows of group 1, about 26 in all) are hit
+                              in 32 rounds of three waves. Each round starts
+                              with an idle tracker and a flow of a full row,
+                              which starts a move search. Each wave takes down
+                              ports 16 to 23 or 24 to 31 in turn, so that these
+                              flows are rebound again, and sends them back to
+                              back, the first after 0 to 12 idle cycles. From
+                              the eleventh on, a new flow of any group follows
+                              every second one, eight more end the wave, and
+                              every third new flow is followed by one of the
+                              six before it. At least one new flow must be
+                              refused an entry (not_learned with room in its
+                              rows, so all 12 entries were in use), and at
+                              least one move search must start. The decisions
+                              are held to the rules of section 3, CSTATUS must
+                              then read 1, and every flow of the phase is sent
+                              once more, each learned one to hit on its port.
 ============================  ===================================================
 
 The four-state check is run by the tools' reset script on ring_reset with
@@ -639,10 +663,11 @@ Pinned slot in the sweep    ages like the others                    never aged o
 ==========================  ======================================  ======================================
 
 The model records the ``pin`` bit of the descriptor that learned each flow.
-The aging phases of all_miss and the C1 phase of table_race send unpinned
-flows only, because they need every flow to age out, and in stepping B the
-final CNT_AGED of all_miss must equal the unpinned flows learned. Other runs
-keep a random ``pin`` bit in both steppings.
+The aging phases of all_miss, the C1 phase of table_race and the queue moves
+and paired refreshes of core_reset send unpinned flows only, because they need
+every flow to age out, and in stepping B the final CNT_AGED of all_miss must
+equal the unpinned flows learned. Other runs keep a random ``pin`` bit in both
+steppings.
 
 Two runs belong to stepping B alone, and each fails at once without
 ``+stepping=b``.
@@ -700,10 +725,10 @@ and pinned_aging at its CNT_AGED check (every flow aged, pinned ones too).
 - The ``pin`` bit in stepping A. It is stored with the binding and only the
   stepping B sweep reads it, and the slot's parity is formed with whatever
   value is stored, so no port shows it.
-- Tracker entries 9 to 11 (of 0 to 11) while their flow is hit again, and a
-  move search that takes its victim's entry while 10 or more entries are in
-  use. The all_miss run peaks at 10 or 11 entries, but the ports give no way
-  to time a hit or a move search against that peak.
+- Which tracker entry a flow or a move search's victim takes. The deep
+  tracker phase of table_full fills all 12 entries while their flows are hit
+  again and move searches take victim entries, but whether a given entry is
+  reached at a given moment is left to the seed.
 - The exact turn cycles of the filter and the exact set of false matches
   (section 7).
 - Parity errors, PARITY records and a non-zero ``CNT_PARITY``, because no
@@ -714,3 +739,91 @@ and pinned_aging at its CNT_AGED check (every flow aged, pinned ones too).
 - The saturation of a pinned slot's age at 127 in stepping B, and the order of
   records from different sources, which the specification leaves free.
 - The floorplan findings R9 and R10, which belong to the layout scripts.
+
+10 Surviving mutants
+--------------------
+
+The sign-off command's mutant check draws mutants from each level's RTL and
+runs the whole bench list on each (section 4). The release run left the
+survivors below. Each was then either given a test or traced through the
+RTL to the reason that no port shows it. For a test, the mutant was made by
+hand in a scratch copy of the RTL, and the run was seen failing on it and
+passing on the RTL, from a start of zeros and from one of ones. The reasons
+are argued from the RTL, and no proof of equivalence was run. The figures of
+the mutant check after the new tests are in the README.
+
+The bank's and the load unit's survivors are listed in the table below.
+
+=====  =====  ==============================================  =================================================
+Level  No.    Change                                          Outcome
+=====  =====  ==============================================  =================================================
+bank   0      ``init_write`` stuck at 1 as the condition of   Not shown. It differs only if a lookup or a
+              the row initialization's write                  write-back reaches the bank while its rows are
+                                                              initialized. Commands wait for the end of the
+                                                              initialization, the sweep is off until then, and
+                                                              admission opens only on ``init_done``.
+bank   13     ``ed_op == MT_READ`` with bit 1 of ``ed_op``    Not shown at the top. It changes ``rs_m_bind``
+              stuck at 1                                      only in the DONE reply of a REBIND, which the top
+                                                              reads only for a move search's own READ and for
+                                                              AGE replies. A REBIND carries its own tracker
+                                                              entry, freed only by that DONE.
+bank   23     ``filling[5]`` stuck at 0 in the row buffer's   Not caught. It needs a pop while a second command
+              second match                                    waits, entry 5 filling in the same cycle and no
+                                                              fill in the next. Flood runs of 8,000 to 12,000
+                                                              descriptors met that 0 to 2 times, only for
+                                                              REFRESH commands, whose wrong row is hidden by the
+                                                              next refresh of the flow.
+bank   29     the row buffer's tag compare for the sweep's    Caught by the sweep chase of all_hit.
+              next row stuck at 0
+bank   99     bit 3 of ``held_time``'s reload on a release    Equivalent from reset. ``held_time`` stays within
+              stuck at 0                                      0 to 8, and bit 3 is 1 only at 8 in the cycle of
+                                                              a release, which clears ``held`` in both designs
+                                                              before the next hold reloads the count.
+load   1, 10  a bit of the pick's quad key stuck at 0         Caught by the heavy loads of mixed.
+              (bits 24 and 18 of a load)
+load   2      bit 29 of a counter stuck at 0 where its        Caught by the heavy loads of mixed.
+              weight is added
+load   95,    ``cfg_addr_q == p`` stuck at 0 for the WEIGHT   Caught by the heavy loads of mixed, which write
+       108    write of one port                               and read back every WEIGHT(p) with a value other
+                                                              than the reset value.
+load   98     ``a_none`` of the pick stuck at 0               Not shown at the top. A pick is valid only when a
+                                                              port is eligible, so ``a_none`` is already 0
+                                                              whenever the pick is read. It changes
+                                                              ``pick_port`` and ``pick_none`` only in cycles
+                                                              without ``pick_done``, which no reader takes.
+=====  =====  ==============================================  =================================================
+
+The top's survivors and the one of stepping B's top are listed in the table
+below.
+
+=====  =====  ==============================================  =================================================
+Level  No.    Change                                          Outcome
+=====  =====  ==============================================  =================================================
+top    0      ``fold_pin`` of the key unit inverted           Not shown in stepping A. The pin bit is stored
+                                                              with the binding, only stepping B's sweep reads
+                                                              it, and the slot's parity is formed with the
+                                                              stored value (section 9).
+top    15     the ``MT_INSERT`` case of a bank's command      Not shown in stepping A. The case feeds only the
+              unit stuck at 0 for ``new_bind``                pin bit of ``new_bind``, so an insert keeps the
+                                                              free slot's old pin bit, as for mutant 0.
+top    18     ``mv_index == 4'(e)`` compares entry 1 with     Caught by the deep tracker phase of table_full.
+              the constant for entry 0                        The catch needs a move search to take its
+                                                              victim's entry while entries 2 to 11 are in use,
+                                                              which the ports cannot time. It was caught with
+                                                              10 of 12 seeds in scratch runs, and with the
+                                                              bench's default seed.
+top    91     ``!busy`` stuck at 1 in the register bridge's   Not shown. The core-side request stays high for
+              core-side request                               two or three more cycles, so one access is made
+                                                              up to three times. Every core register write
+                                                              loads the frame's data, no core register read
+                                                              has a side effect, and the data returned is
+                                                              that of the first access. The next request comes
+                                                              at least 18 core cycles later.
+top    101    ``trk_port`` of entry 9 loaded from the load    Caught by the deep tracker phase of table_full,
+              unit's pick in every cycle                      in which a flow held in entry 9 gets a wrong
+                                                              port.
+top B  1      bit 92 of the insert's queued request           Caught by core_reset, whose paired refreshes now
+              inverted                                        use unpinned flows. In stepping B a pinned flow
+                                                              never ages out, so a lost refresh of a pinned
+                                                              pair went unseen.
+=====  =====  ==============================================  =================================================
