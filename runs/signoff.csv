@@ -9,6 +9,7 @@ flb_bank,bench_log_drop,2936
 flb_bank,bench_move_fail,0
 flb_bank,bench_move_ok,0
 flb_bank,bench_not_learned,0
+flb_bank,bench_pinned_learned,64
 flb_bank,bench_tracker_peak,10
 flb_bank,cell_area_um2,4706.04
 flb_bank,core_area_um2,15998.3
@@ -56,6 +57,7 @@ flb_load,bench_log_drop,2936
 flb_load,bench_move_fail,0
 flb_load,bench_move_ok,0
 flb_load,bench_not_learned,0
+flb_load,bench_pinned_learned,64
 flb_load,bench_tracker_peak,10
 flb_load,cell_area_um2,3738.2
 flb_load,core_area_um2,6623.99
