@@ -4,12 +4,78 @@
    Record: release runs of the sign-off command
    --------------------------------------------------------------------
 
-====================
-Release 1.0 runs
-====================
-
-1 What was run
 ==============
+Release runs
+==============
+
+Release 1.0.1 is the design of release 1.0 judged with a stronger bench. Its
+runs R8 to R12 are described first; the runs of release 1.0, R3 to R7,
+follow in sections 1 to 6, as they were recorded.
+
+0 Release 1.0.1: runs R8 to R12
+===============================
+
+What changed. Since c04e141 only the bench, its records and the sign-off
+configurations' bench lists changed: new phases of all_hit, mixed,
+table_full and core_reset (``doc/testbench.rst``, section 10), the run
+``filter_turn`` past the filter's first turn among the own checks of both
+steppings (new make targets and its simulation script), the partitions'
+bench lists made equal to the top's, and ``runs/signoff.csv`` given the
+partitions' ``bench_pinned_learned``. No file of ``rtl/``, ``constraints/``
+or ``flow/`` changed, and ``eco/`` gained only the make target of B's
+``filter_turn``.
+
+What was run. A clean clone of e71aafc on an empty build folder. ``make``
+built every layout of both steppings from empty, bank and load unit side by
+side, then the top beside B's bank stages, then B's top, all at 8 threads
+(11:22 to 11:34). Then one ``make signoff THREADS=8 SIGNOFF_JOBS=14
+SIGNOFF_FLAGS=--release``, in which every layout stage was found up to date,
+ran the sign-off command with ``--release -j 14`` on all five
+configurations and then the project's own checks of both steppings (11:34
+to 13:32, 1 h 58 min). The pending list was empty for the whole run.
+
+==========  ======  ================  ===========  =============================
+Level       Run     Verdict           Checks       Record check
+==========  ======  ================  ===========  =============================
+flb_bank    R8      SIGNOFF PASS      29 passed    26 of 26 items
+flb_load    R9      SIGNOFF PASS      28 passed    26 of 26 items
+flb_top     R10     SIGNOFF PASS      30 passed    27 of 27 items
+flb_bank_b  R11     SIGNOFF PASS      30 passed    26 of 26 items
+flb_top_b   R12     SIGNOFF PASS      31 passed    27 of 27 items
+==========  ======  ================  ===========  =============================
+
+Figures. The layouts' figures are those of R3 to R7 in section 3 (setup,
+hold, shift, IR drop, power, placed cells; wire length 312,782.56 um at the
+bank, 251,939.93 um at the load unit and 1,123,937.9 um at the top). The
+bench's figures changed:
+
+=====================================  =========  =========  =========  =========  =========
+Figure                                 flb_bank   flb_load   flb_top    B bank     B top
+=====================================  =========  =========  =========  =========  =========
+Mutants caught, all / control (%)      90/95      100/95     93.3/95    90/95      100/95
+Lines / branches covered (%)           98.9/98.5  100/94     97.4/95.0  98.9/98.5  97.4/95.0
+Survivors                              0, 13,     98         0, 15, 91  0, 13,     91
+                                       23, 99                           23, 99
+=====================================  =========  =========  =========  =========  =========
+
+The survivors' outcomes and reasons are in ``doc/testbench.rst``, section 10.
+At the top the bench's runs took 42 s at A and 41 s at B, and the command
+noted that over 40 s makes its gate-level simulation and mutant checks slow;
+nothing failed on it.
+
+Own checks. Every own check passed in the same run: routed targets, scan
+shift through every chain, flat timing (A functional: setup +44.5 ps at SS,
+hold +7.3 ps at FF; shift +511.2 ps and +7.3 ps), the four-state reset run,
+``filter_turn`` (1,768,919 cycles, three turns, 16 flows kept at each) and
+coverage (merged bench: lines 97.0%, branches 94.6%) for A; the same for B
+and the A to B comparison.
+
+Not run. The hand-off sets were not written again: their inputs, the
+layouts, are those of H3 (``runs/handoff.rst``).
+
+
+1 Release 1.0: what was run
+===========================
 
 ``signoff run signoff/LEVEL.toml --release`` judges a level with the release
 bars: nothing may be open, and the record check compares the run's main

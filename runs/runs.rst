@@ -130,6 +130,11 @@ R4     flb_load  c04e141   release run, SIGNOFF PASS   +44.8      0.0       +7.4
 R5     flb_top   c04e141   release run, SIGNOFF PASS   +77.8      0.0       +7.8      n/a       0      61,116 cells; IR 0.58%
 R6     flb_bank  c04e141   stepping B, release, PASS   +12.2      0.0       +9.2      n/a       0      15 spare cells in use
 R7     flb_top   c04e141   stepping B, release, PASS   +77.8      0.0       +7.8      n/a       0      views' min. period +13.0 ps
+R8     flb_bank  e71aafc   release run, SIGNOFF PASS   +12.7      0.0       +9.4      n/a       0      layout of R3; mutants 90/95%
+R9     flb_load  e71aafc   release run, SIGNOFF PASS   +44.8      0.0       +7.4      n/a       0      layout of R4; mutants 100/95%
+R10    flb_top   e71aafc   release run, SIGNOFF PASS   +77.8      0.0       +7.8      n/a       0      layout of R5; mutants 93.3/95%
+R11    flb_bank  e71aafc   stepping B, release, PASS   +12.2      0.0       +9.2      n/a       0      layout of R6; mutants 90/95%
+R12    flb_top   e71aafc   stepping B, release, PASS   +77.8      0.0       +7.8      n/a       0      layout of R7; mutants 100/95%
 =====  ========  ========  ==========================  =========  ========  ========  ========  =====  ==============================
 
 P1 to P5 were run before the stage scripts kept every report, so some of their
@@ -154,7 +159,8 @@ The runs that changed the design have a record of their own:
 * ``first_signoff.rst``: D1 and Q1 to Q6, the misses of the first sign-off
   runs traced and cured, and S4 to S6.
 * ``release.rst``: R1 and R2, the first release runs of the partitions,
-  and R3 to R7, the release runs of all five levels in one ``make signoff``
+  and R3 to R7 and R8 to R12, the release runs of all five levels, each
+  set in one ``make signoff``,
   at the release commit.
 * ``top_grid.rst``: S17 to S27, the top's IR drop once the partitions'
   power was counted, its M7 straps, and its slew after routing.

@@ -20,6 +20,19 @@ tracker, insert controller, decision stage, event log, ring station). Each
 bank holds its SRAMs in one row flush east, with one logic region west of it
 (`runs/flb_bank_cells.png`).
 
+## Release 1.0.1
+
+Release 1.0.1 is the design of release 1.0 with a stronger bench, judged at
+e71aafc. One `make signoff THREADS=8 SIGNOFF_JOBS=14 SIGNOFF_FLAGS=--release`
+on a clean checkout of e71aafc, with every layout built from empty, gave
+SIGNOFF PASS with the release bars at all five levels (runs R8 to R12), and
+every own check of both steppings passed in the same run, `filter_turn` of
+both steppings among them. No file of `rtl/`, `constraints/` or `flow/`
+changed since release 1.0, and the layouts' figures are those of R3 to R7;
+the mutant and coverage figures below come from R8 to R12
+(`runs/release.rst`, section 0). Short excerpts of the five reports of R8
+to R12 are in `runs/signoff_*.txt`.
+
 ## Release 1.0
 
 Release 1.0 is commit c04e141. One `make signoff THREADS=8 SIGNOFF_JOBS=14
@@ -30,8 +43,8 @@ and every own check of both steppings passed in the same run. Nothing is
 open: `signoff/pending` holds no item. The layouts were built from empty in
 a clean clone of c3cc1aa, whose build inputs equal c04e141's, and the
 record of main figures (`runs/signoff.csv`) was written from them before the
-run (`runs/release.rst`). Commits after c04e141 change records, documents
-and pictures only. Short excerpts of the five reports are in
+run (`runs/release.rst`). Commits after c04e141 change records, documents,
+pictures and the bench (release 1.0.1 above), and no design input. Short excerpts of the five reports are in
 `runs/signoff_*.txt`.
 
 ## RTL freeze
@@ -56,7 +69,8 @@ are built from them.
 
 Every figure below comes from the release run at c04e141: the sign-off
 command's reports of R3 to R7 and the project's own checks that the same
-`make signoff` ran after them (`runs/release.rst`). Figures marked as
+`make signoff` ran after them (`runs/release.rst`), except the coverage and
+mutant rows, which come from R8 to R12 at e71aafc and its own checks. Figures marked as
 estimates rest on the typical-only SRAM views.
 
 | Target | Limit | Stepping A | Stepping B | State |
@@ -80,8 +94,8 @@ estimates rest on the typical-only SRAM views.
 | Port-register skew | +-30 ps of the mean arrival | bank +14.0 ps, load +4.2 ps, top clk -13.7 ps, ring_clk +16.7 ps | bank +14.0 ps, top clk -13.7 ps, ring_clk +16.7 ps | met |
 | Flat timing across the hierarchy | slack >= 0 at SS and FF, both modes | setup +44.5 ps at SS, hold +7.3 ps at FF (functional); shift +511.2 ps, +7.3 ps | setup +30.2 ps, hold +7.3 ps; shift +508.6 ps, +7.3 ps | met |
 | Four-state reset run | no control output unknown after reset | passes | passes on B's sources | met |
-| Coverage | 90% of lines and branches | lines 96.7%, branches 93.7% (merged bench); sign-off at the top 97.1% and 94.3% | bank 98.9% and 98.5%, top 97.1% and 94.3% | met |
-| Mutants caught | 85% of 30, 70% of 20 in control | bank 86.7% / 95%, load 90% / 85%, top 90% / 90% | bank 90% / 95%, top 93.3% / 90% | met |
+| Coverage | 90% of lines and branches | lines 97.0%, branches 94.6% (merged bench); sign-off: bank 98.9% and 98.5%, load 100% and 94%, top 97.4% and 95.0% (R8 to R10) | bank 98.9% and 98.5%, top 97.4% and 95.0% (R11, R12) | met |
+| Mutants caught | 85% of 30, 70% of 20 in control | bank 90% / 95%, load 100% / 95%, top 93.3% / 95% (R8 to R10) | bank 90% / 95%, top 100% / 95% (R11, R12) | met |
 | DRC | no marker beyond the stock ones | 0 at every level (the deck ran on 36 of the bank's 170 windows, 36 of the load unit's 70 and 237 of the top's 1,184) | 0 | met |
 | A to B comparison | same instances, no change below V1 | | bank and top: no instance added, removed, resized or moved, no XOR on GDS layers 1 to 19 | met |
 | Cells | about 111,000 placed | 149,378 logic cells over all levels; placed 27,454, 26,338 and 61,116 at each level | same placed cells | over the estimate, within the size check |
@@ -129,27 +143,40 @@ Closed since S13:
 - One `make signoff` of all five levels at one commit, with the release bars
   (R3 to R7), and the hand-off sets of both steppings written from those
   layouts (`make handoff`, run H3, `doc/integration.rst`).
+- A stronger bench: the sweep chase of all_hit, heavy loads at the end of
+  mixed, the deep tracker phase of table_full, core_reset's unpinned
+  refresh pair, and `filter_turn`, the run past the filter's first turn
+  (1,768,919 cycles), among the own checks of both steppings. The partition
+  configurations run the top's bench list. Release run R8 to R12 at e71aafc
+  passed at every level.
 
 Open: nothing is open against the targets, and the pending list is empty.
 
-Weaknesses that stand: the mutants 0 and 15 change only a slot's stored pin
-bit, which stepping A never reads, and 18 and 101 need ten or more tracker
-entries in use at a moment the ports cannot set; the filter's turn is
-reached by no run (the first comes 1,654,784 cycles after a core reset); the
-bank's setup slack is +12.7 ps in A and +12.2 ps in B, and its hold +9.4 ps,
-which is more than the 4 to 6 ps that flat timing is known to lose inside a
-block but not by much; the bank sits at 53.6% routed, near the top of its
-band; the ECO's placement estimates were 4 to 47 ps optimistic against
-routed timing, and B's view leaves 13.0 ps of minimum period; the partitions'
-views are written from the router's extraction, which differs from the
-sign-off command's; the message model's reductions other than the tracker
-symmetry rest on reasoning, not on a machine check, and its own sizes cannot
-show the COPY error, which the bad-input case reaches at larger sizes. The
-DRC samples its windows, as the sign-off command does.
+Weaknesses that stand: the mutant survivors of R8 to R12 are not caught
+(`doc/testbench.rst`, section 10): bank 23 (a row-buffer match that the
+floods met 0 to 2 times, only for refreshes) is a real miss of the bench;
+bank 0, 13 and 99, load 98 and top 0, 15 and 91 are argued from the RTL to
+be unseen at the ports, and no equivalence proof was run for them; the top's
+18 is caught in 10 of 12 seeds of the deep tracker phase, not in all; the
+top's bench runs took 41 to 42 s, over the 40 s that the command advises;
+the bench's model places each of the filter's turns in a window of 32
+cycles to either side, computed from the turn period and the reset
+synchronizer rather than read from the RTL, and accepts either outcome for
+flows that may match within it (`doc/testbench.rst`, section 7); the bank's setup slack is
++12.7 ps in A and +12.2 ps in B, and its hold +9.4 ps, which is more than
+the 4 to 6 ps that flat timing is known to lose inside a block but not by
+much; the bank sits at 53.6% routed, near the top of its band; the ECO's
+placement estimates were 4 to 47 ps optimistic against routed timing, and
+B's view leaves 13.0 ps of minimum period; the partitions' views are written
+from the router's extraction, which differs from the sign-off command's;
+the message model's reductions other than the tracker symmetry rest on
+reasoning, not on a machine check, and its own sizes cannot show the COPY
+error, which the bad-input case reaches at larger sizes. The DRC samples
+its windows, as the sign-off command does.
 
 Both steppings are signed off: SIGNOFF PASS with the release bars at
 `flb_bank`, `flb_load` and `flb_top` for A, and `flb_bank_b` and `flb_top_b`
-for B, and the project's own scripts pass on both.
+for B (R8 to R12 at e71aafc), and the project's own scripts pass on both.
 
 ## Building and testing
 
