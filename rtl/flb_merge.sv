@@ -146,7 +146,9 @@ module flb_merge
   // The matched entry's port is registered with the match, as it will
   // stand after this edge, so the link check at edge 8 starts from a flop.
   // A cycle without a lookup at edge 6 lends the compare to the move
-  // search's victim.
+  // search's victim. The port of the entry that the edge-7 descriptor
+  // allocates is taken only when that descriptor allocates one: an empty
+  // edge-7 stage or a plain table hit there leaves the victim's port.
   logic [63:0]    cmp_sig;
   logic [TRK-1:0] t_match;
   logic [5:0]     match_port;
@@ -168,7 +170,7 @@ module flb_merge
 
   always_ff @(posedge clk) begin
     t_early        <= t_match;
-    t_port_q       <= |t_match ? match_port : match_prev ? al_port : mv_port;
+    t_port_q       <= |t_match ? match_port : (match_prev && al_valid) ? al_port : mv_port;
     same_prev      <= match_prev;
     same_victim    <= d6_sig == mv_sig;
     alloc_index_q  <= al_index;
