@@ -94,14 +94,22 @@ module flb_evlog (
   logic [6:0] wptr;
   logic [6:0] wptr_next;
   logic       core_hold;
+  logic       wptr_clear;
   logic       log_full;
   logic       write_record;
 
+  // A pointer that jumps by several steps crosses only while the other
+  // side is known to hold: each side clears its own pointer once it has
+  // seen the other side's answer (the ring's acknowledge or request, the
+  // core's acknowledge or request), never at its reset, and drops its own
+  // request only in a later cycle, once the cleared pointer stands.
+
   // Own clear request, set by reset and held until the ring acknowledges
+  // and the write pointer has been cleared
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       core_clear_req <= 1'b1;
-    end else if (ring_clear_ack_core) begin
+    end else if (ring_clear_ack_core && wptr == 7'd0) begin
       core_clear_req <= 1'b0;
     end
   end
@@ -119,19 +127,18 @@ module flb_evlog (
   assign core_hold = core_clear_req | ring_clear_ack_core | ring_clear_req_core | core_clear_ack;
   assign core_discard = core_clear_req | ring_clear_req_core | core_clear_ack;
 
+  // The ring holds while its acknowledge of the core's request or its own
+  // request is seen here.
+  assign wptr_clear   = ring_clear_ack_core | ring_clear_req_core;
   assign log_full     = ((wptr ^ from_gray(rptr_gray_core)) == 7'b1000000);
   assign write_record = rec_valid && !core_hold && !log_full;
   assign rec_drop     = rec_valid && !write_record;
-  assign wptr_next    = core_hold ? 7'd0 : wptr + {6'd0, write_record};
+  assign wptr_next    = wptr_clear ? 7'd0 : !rst_n ? wptr : wptr + {6'd0, write_record};
 
+  // No reset: a core reset keeps the pointer until the ring holds.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      wptr      <= 7'd0;
-      wptr_gray <= 7'd0;
-    end else begin
-      wptr      <= wptr_next;
-      wptr_gray <= to_gray(wptr_next);
-    end
+    wptr      <= wptr_next;
+    wptr_gray <= to_gray(wptr_next);
   end
 
   // ----------------------------------------------------------------
@@ -139,14 +146,16 @@ module flb_evlog (
   // ----------------------------------------------------------------
   logic [6:0] rptr;
   logic [6:0] rptr_next;
+  logic       rptr_clear;
   logic       core_req_seen;
   logic [6:0] fill;
 
   // Own clear request, set by reset and held until the core acknowledges
+  // and the read pointer has been cleared
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
       ring_clear_req <= 1'b1;
-    end else if (core_clear_ack_ring) begin
+    end else if (core_clear_ack_ring && rptr == 7'd0) begin
       ring_clear_req <= 1'b0;
     end
   end
@@ -167,19 +176,18 @@ module flb_evlog (
   assign ring_hold       = ring_clear_req | core_clear_ack_ring | core_reset_busy;
   assign ring_clear_open = ring_clear_req;
 
-  assign fill      = ring_hold ? 7'd0 : from_gray(wptr_gray_ring) - rptr;
-  assign log_empty = (fill == 7'd0);
-  assign log_count = fill;
-  assign rptr_next = ring_hold ? 7'd0 : rptr + {6'd0, pop && !log_empty};
+  // The core holds while its acknowledge of the ring's request or its own
+  // request is seen here.
+  assign rptr_clear = core_clear_ack_ring | core_clear_req_ring;
+  assign fill       = ring_hold ? 7'd0 : from_gray(wptr_gray_ring) - rptr;
+  assign log_empty  = (fill == 7'd0);
+  assign log_count  = fill;
+  assign rptr_next  = rptr_clear ? 7'd0 : !ring_rst_n ? rptr : rptr + {6'd0, pop && !log_empty};
 
+  // No reset: a ring reset keeps the pointer until the core holds.
   always_ff @(posedge ring_clk) begin
-    if (!ring_rst_n) begin
-      rptr      <= 7'd0;
-      rptr_gray <= 7'd0;
-    end else begin
-      rptr      <= rptr_next;
-      rptr_gray <= to_gray(rptr_next);
-    end
+    rptr      <= rptr_next;
+    rptr_gray <= to_gray(rptr_next);
   end
 
   // ----------------------------------------------------------------
