@@ -22,6 +22,11 @@ set top     flb_top
 set levels  {flb_bank flb_load flb_top}
 set blocks  {u_bank0 flb_bank u_bank1 flb_bank u_bank2 flb_bank u_bank3 flb_bank u_load flb_load}
 
+# Macros with a typical view only, which every corner reads. Each level's
+# constraints derate the ones it holds by 10% each way; the flat run gives
+# that derate to every instance of them, whichever level holds it.
+set typical_only [setting FLB_TYPICAL_ONLY "fakeram_256x128 fakeram_256x64 fakeregfile_64x64"]
+
 # Development only: no SPEF, or ideal clocks on a netlist without a tree
 set no_parasitics [expr {[setting FLB_NO_PARASITICS 0] eq "1"}]
 set ideal_clocks  [expr {[setting FLB_IDEAL_CLOCKS 0] eq "1"}]
@@ -284,6 +289,35 @@ foreach mode $modes {
   read_sdc $root/constraints/$top.$mode.sdc
   if {!$ideal_clocks} {
     set_propagated_clock [all_clocks]
+  }
+
+  # Typical-only macros: 10% early and late on each, as in the levels' own
+  # runs. Every one listed must be present, and every leaf cell that is
+  # not one of the kit's standard cells must be listed.
+  set macro_count [dict create]
+  set unlisted {}
+  foreach instance $leaves {
+    set cell [$instance liberty_cell]
+    if {$cell eq "NULL"} continue
+    set name [$cell name]
+    if {$name in $typical_only} {
+      dict incr macro_count $name
+    } elseif {![string match asap7sc7p5t_* [[$cell liberty_library] name]]} {
+      lappend unlisted "[sta::get_full_name $instance] ($name)"
+    }
+  }
+  foreach name $typical_only {
+    set count [expr {[dict exists $macro_count $name] ? [dict get $macro_count $name] : 0}]
+    puts "typical-only macro $name: $count instances derated 0.90 early, 1.10 late"
+    if {$count == 0} {
+      fail "$mode: no instance of the typical-only macro $name"
+      continue
+    }
+    set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$name]
+    set_timing_derate -late  1.10 -cell_delay [get_lib_cells */$name]
+  }
+  if {[llength $unlisted]} {
+    fail "$mode: [llength $unlisted] macro instances without a typical-only derate, first [lrange $unlisted 0 4]"
   }
 
   # Spare flops keep their clock tied off until a change uses them,

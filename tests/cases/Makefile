@@ -56,9 +56,9 @@ scan-bad:
 # Flat timing
 # ----------------------------------------------------------------
 
-# Each case runs the top's flat-timing target at the slow corner. The
-# placed netlists stand in for the final ones, without parasitics.
-CASES += flat-missing-partition flat-wrong-spef flat-unlinked-bank flat-cut-clock
+# Each case runs the top's flat-timing target at the slow corner, on the
+# routed netlists without parasitics where a case changes one of them.
+CASES += flat-missing-partition flat-wrong-spef flat-unlinked-bank flat-cut-clock flat-typical-only
 
 FLAT_HERE   := $(abspath $(HERE))
 FLAT_ROOT   := $(abspath $(HERE)/../..)
@@ -68,11 +68,11 @@ FLAT_EXPECT := $(FLAT_HERE)/flat_bad/expect_fail.sh
 FLAT_MAKE   ?= $(MAKE) --no-print-directory -C $(FLAT_ROOT)
 FLAT_TIMING  = $(FLAT_MAKE) flat-timing FLAT_CORNERS=slow THREADS=2 FLAT_DIR=$(FLAT_CASES)/$@
 FLAT_PLACED  = FLB_NO_PARASITICS=1 FLB_MODES=func \
-               FLB_NETLIST_flb_top=$(FLAT_BUILD)/flb_top/place.v \
-               FLB_NETLIST_flb_bank=$(FLAT_BUILD)/flb_bank/place.v \
-               FLB_NETLIST_flb_load=$(FLAT_BUILD)/flb_load/place.v
+               FLB_NETLIST_flb_top=$(FLAT_BUILD)/flb_top/final/flb_top.v \
+               FLB_NETLIST_flb_bank=$(FLAT_BUILD)/flb_bank/final/flb_bank.v \
+               FLB_NETLIST_flb_load=$(FLAT_BUILD)/flb_load/final/flb_load.v
 
-.PHONY: flat-missing-partition flat-wrong-spef flat-unlinked-bank flat-cut-clock
+.PHONY: flat-missing-partition flat-wrong-spef flat-unlinked-bank flat-cut-clock flat-typical-only
 
 flat-missing-partition:
 	@FLB_NETLIST_flb_load=$(FLAT_HERE)/flat_bad/no_such_file.v \
@@ -84,13 +84,18 @@ flat-wrong-spef:
 
 # The load's netlist in place of the bank's leaves u_bank0..3 as boxes
 flat-unlinked-bank:
-	@$(FLAT_PLACED) FLB_NETLIST_flb_bank=$(FLAT_BUILD)/flb_load/place.v \
+	@$(FLAT_PLACED) FLB_NETLIST_flb_bank=$(FLAT_BUILD)/flb_load/final/flb_load.v \
 	    $(FLAT_EXPECT) $@ 'u_bank0 is not linked to the netlist of flb_bank' $(FLAT_TIMING)
+
+# The top's own list alone leaves the banks' 24 SRAMs at the cells' 5%
+flat-typical-only:
+	@$(FLAT_PLACED) FLB_TYPICAL_ONLY=fakeregfile_64x64 \
+	    $(FLAT_EXPECT) $@ '24 macro instances without a typical-only derate' $(FLAT_TIMING)
 
 # link_up_q[0], the pin register of link_up[0], loses its clock
 flat-cut-clock:
 	@mkdir -p $(FLAT_CASES)
-	@sed -f $(FLAT_HERE)/flat_bad/cut_clock.sed $(FLAT_BUILD)/flb_top/place.v > $(FLAT_CASES)/cut_clock.v
+	@sed -f $(FLAT_HERE)/flat_bad/cut_clock.sed $(FLAT_BUILD)/flb_top/final/flb_top.v > $(FLAT_CASES)/cut_clock.v
 	@$(FLAT_PLACED) FLB_NETLIST_flb_top=$(FLAT_CASES)/cut_clock.v \
 	    $(FLAT_EXPECT) $@ 'unclocked register pins.*link_up_q' $(FLAT_TIMING)
 
