@@ -139,6 +139,7 @@ module flb_ctrl (
   // Event log
   // ----------------------------------------------------------------
   logic        core_discard;
+  logic        core_discard_ack;
   logic        log_pop;
   logic        log_empty;
   logic [6:0]  log_count;
@@ -148,21 +149,22 @@ module flb_ctrl (
   logic        ring_hold;
 
   flb_evlog u_evlog (
-    .clk             (clk),
-    .rst_n           (rst_n),
-    .rec_valid       (grant_valid),
-    .rec_data        (record),
-    .rec_drop        (record_drop),
-    .core_discard    (core_discard),
-    .ring_clk        (ring_clk),
-    .ring_rst_n      (ring_rst_n),
-    .pop             (log_pop),
-    .log_empty       (log_empty),
-    .log_count       (log_count),
-    .log_head        (log_head),
-    .core_reset_busy (core_reset_busy),
-    .ring_clear_open (ring_clear_open),
-    .ring_hold       (ring_hold)
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .rec_valid        (grant_valid),
+    .rec_data         (record),
+    .rec_drop         (record_drop),
+    .core_discard     (core_discard),
+    .core_discard_ack (core_discard_ack),
+    .ring_clk         (ring_clk),
+    .ring_rst_n       (ring_rst_n),
+    .pop              (log_pop),
+    .log_empty        (log_empty),
+    .log_count        (log_count),
+    .log_head         (log_head),
+    .core_reset_busy  (core_reset_busy),
+    .ring_clear_open  (ring_clear_open),
+    .ring_hold        (ring_hold)
   );
 
   // ----------------------------------------------------------------
@@ -236,6 +238,7 @@ module flb_ctrl (
     .clk             (clk),
     .rst_n           (rst_n),
     .discard         (core_discard),
+    .discard_ack     (core_discard_ack),
     .cr_req          (cr_req),
     .cr_write        (cr_write),
     .cr_addr         (cr_addr),

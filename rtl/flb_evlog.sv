@@ -10,6 +10,7 @@ module flb_evlog (
   input  logic [63:0] rec_data,
   output logic        rec_drop,
   output logic        core_discard,
+  output logic        core_discard_ack,
 
   // Ring side
   input  logic        ring_clk,
@@ -126,6 +127,10 @@ module flb_evlog (
   // The read pointer is ignored until both handshakes have closed.
   assign core_hold = core_clear_req | ring_clear_ack_core | ring_clear_req_core | core_clear_ack;
   assign core_discard = core_clear_req | ring_clear_req_core | core_clear_ack;
+
+  // Discarded register requests are acknowledged only while the ring holds,
+  // so that during a core reset the ring sees the reset before the answer.
+  assign core_discard_ack = (core_clear_req & ring_clear_ack_core) | ring_clear_req_core | core_clear_ack;
 
   // The ring holds while its acknowledge of the core's request or its own
   // request is seen here.

@@ -18,6 +18,7 @@ module flb_reg_bridge (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        discard,
+  input  logic        discard_ack,
   output logic        cr_req,
   output logic        cr_write,
   output logic [10:0] cr_addr,
@@ -82,15 +83,17 @@ module flb_reg_bridge (
   assign pending = (req_toggle_core != ack_toggle);
 
   // While either log clear is open, requests are acknowledged without being
-  // executed, and the ring side answers them with a NACK. The discard starts one
-  // cycle after the core's clear request rises, so the ring never sees this
-  // acknowledge before the request.
+  // executed, and the ring side answers them with a NACK. During a core reset
+  // the acknowledge waits until the ring has acknowledged the core's clear
+  // request, so the ring never sees it before the reset.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       busy   <= 1'b0;
       cr_req <= 1'b0;
     end else if (discard) begin
-      ack_toggle <= req_toggle_core;
+      if (discard_ack) begin
+        ack_toggle <= req_toggle_core;
+      end
       busy       <= 1'b0;
       cr_req     <= 1'b0;
     end else begin
