@@ -134,10 +134,10 @@ set.
 Exception                              Modes    Reason
 =====================================  =======  ===========================================
 ``set_case_analysis`` on scan_en       both     Selects the functional or the shift path.
-``set_max_delay 1120`` from rst_n      func     The pin is asynchronous and enters a
+``set_max_delay 1120`` from rst_n      both     The pin is asynchronous and enters a
                                                 two-flop synchronizer. A zero input
                                                 delay gives the bound its start.
-``set_false_path -hold`` from rst_n    func     Hold is not defined for that input.
+``set_false_path -hold`` from rst_n    both     Hold is not defined for that input.
 ``set_max_delay 1120`` between clk     both     Crossings pass synchronizers, Gray pointers
 and ring_clk, each way                          or data held behind a synchronized
                                                 handshake, so their bits must arrive within

@@ -138,8 +138,8 @@ Reset           Clock         Returns to reset values
 
 The two resets may be released in either order, and each has a defined effect
 alone (interface specification, section 9), so the chip may reset the ring of
-one pipe without stopping its traffic. When ``rst_n`` rises after
-``ring_rst_n`` at power-on, ``STATUS[0]`` reads 1 and records the core reset.
+one pipe without stopping its traffic. After a power-on reset, in either order
+of release, ``STATUS[0]`` reads 1 and records the core reset.
 After the core reset the banks write every row, which takes 256 ``clk``
 cycles, and ``desc_ready`` stays low until the host sets the run bit.
 

@@ -112,8 +112,8 @@ descriptor's group, computed from the descriptor's signature.
 
 1. The flow has an entry in the in-flight tracker: ``hit``, and the entry's port.
    If the entry's port is known and is down: ``rebound`` and port R, and no
-   binding is written. A flow whose least-loaded pick is still in flight gets
-   that pick's port without a check.
+   binding is written. A descriptor accepted up to 5 cycles after the one that
+   made a least-loaded pick gets that pick's port without a check.
 2. The flow is bound in the table: ``hit``, and the bound port. If the bound
    port is down: ``rebound`` and port R, and the binding is rewritten to R when
    a tracker entry is free.
@@ -124,6 +124,11 @@ descriptor's group, computed from the descriptor's signature.
 5. All candidate slots are full and a move search can start: ``learn_pending``
    and port R.
 6. Otherwise: ``not_learned`` and port R.
+
+An entry is freed at most 256 cycles after the edge that accepted its
+descriptor, and a move search ends at most 4,096 cycles after the edge that
+accepted its ``learn_pending`` descriptor, while no bank's command queue is
+full. The entry of a ``learn_pending`` decision is held until its search ends.
 
 Whenever a port has to be chosen and no port of the group is up, the decision
 is ``no_port`` with port 0. Cases 1 to 6 are the decision rules 4 to 10 of the
@@ -147,9 +152,11 @@ load counter (section 7.3).
 4.3 Flow control, latency and order
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Decisions leave in descriptor order, one for each accepted descriptor. With an
-empty output buffer and ``dec_ready`` high, ``dec_valid`` rises 14 cycles after
-the edge that accepted the descriptor. The specified limit is 15 cycles.
+Decisions leave in descriptor order, one for each accepted descriptor. While
+``dec_ready`` stays high from a time when no decision is waiting, every
+decision is offered 14 cycles after the edge that accepted its descriptor,
+also at the full rate. The specified limit is 15 cycles. At most 24
+descriptors are accepted whose decisions are not yet taken.
 
 ``desc_ready`` is 1 in a cycle only when all the following hold, and it may
 be 0 at other times as well:
@@ -221,9 +228,11 @@ frame is forwarded. A frame sampled at ``ring_in`` at edge n is driven on
 
 The station serves one request at a time. Its response carries ``op`` RESP_OK or
 RESP_NACK, ``station`` = ``ring_id`` and the request's address. The data of a
-RESP_OK is the read data of a READ, or the written data of a WRITE. The data of
-a RESP_NACK has no meaning. Responses wait in a queue of two and leave in the
-first cycle with no frame to forward.
+RESP_OK is the read data of a READ, or the data of the WRITE request, unmasked.
+The data of a RESP_NACK has no meaning. Responses wait in a queue of two and
+leave in the first cycle with no frame to forward. A response has left the
+queue at the edge that drives it on ``ring_out``, so a request sampled at that
+edge is served.
 
 A request gets RESP_NACK, and is not executed, in these cases:
 
@@ -231,21 +240,26 @@ A request gets RESP_NACK, and is not executed, in these cases:
   queued,
 * it addresses a core register (address 0x100 or above) while the core is in
   reset as seen by the ring side,
-* it is a core-register access that was open when the core reset started.
+* it is a core-register access that the core had not answered when its logic
+  entered reset (see below).
 
 A request that would get RESP_NACK is dropped without a response when the
 response queue has no room for it. While an access is open, one place of the
 queue is kept for that access's response. The host must therefore time out an
 access that gets no response.
-Every RESP_NACK leaves the registers unchanged, except that a write open when
-the core reset starts may or may not have landed before the reset returned the
-register to its reset value.
+A core access that the core has not answered when its logic enters reset ends
+with RESP_NACK. One that the core has answered ends with RESP_OK and the value
+from before the reset if the ring side sees the answer before it sees the
+reset, and with RESP_NACK otherwise. Every RESP_NACK leaves the registers
+unchanged, except that a write open when the core's logic enters reset may or
+may not have landed before the reset returned the register to its reset value.
 
 Addresses below 0x100 are served in the ring domain, and the response is queued
-in the cycle after the request is sampled. Addresses from 0x100 are served in
-the core domain through a handshake and take a few ring cycles more. Unmapped
-addresses read 0, writes to them and to read-only registers are ignored, and
-both get RESP_OK.
+in the cycle after the request is sampled and is driven on ``ring_out`` from
+edge n + 2 at the earliest, for a request sampled at edge n. Addresses from
+0x100 are served in the core domain through a handshake and take a few ring
+cycles more. Unmapped addresses read 0, writes to them and to read-only
+registers are ignored, and both get RESP_OK.
 
 7 Registers
 -----------
@@ -294,9 +308,8 @@ Address          Name                 Domain  Access  Reset         Bits
 ===============  ===================  ======  ======  ============  =========================================
 
 ``STATUS[0]`` is set in every ring cycle in which the ring side sees the core in
-reset, so after a power-on reset in which ``rst_n`` rises after ``ring_rst_n``
-it reads 1. It is cleared by writing 1 to it, and stays set if the core is
-still in reset. ``STATUS[2]`` is the core's reset state as seen by the ring
+reset, so after a power-on reset, in either order of release, it reads 1. It
+is cleared by writing 1 to it, and stays set if the core is still in reset. ``STATUS[2]`` is the core's reset state as seen by the ring
 side. ``LOG_LO`` and ``LOG_HI`` read 0 when the log is empty, and a ``LOG_HI``
 read of an empty log removes nothing.
 
@@ -317,7 +330,8 @@ Setting         Effect of a write
 ``ENABLE``      ports disabled or enabled for decisions after the response
 ``AGE_LIMIT``   used from the next swept row
 ``AGE_PERIOD``  used from the next swept row
-``WEIGHT(p)``   used by load updates after the response
+``WEIGHT(p)``   used by every charge, a pick's own included, of descriptors
+                accepted after the response
 ``DECAY``       used by the decay steps after the response
 ``RSEED``       changes R of flows decided by the hash and of rebinds. Must be
                 written only while ``CTRL.RUN`` is 0.
@@ -336,6 +350,14 @@ counter being decayed and ``adds`` is the sum of every charge to p in that
 cycle. Two charges to one counter in one cycle (a pick's own charge and a load
 update) are both added. ``WEIGHT(p)`` of 0 makes port p's charges 0.
 
+The charge of a decision that is not a pick is added between 13 and 21 cycles
+after its descriptor was accepted: the counter holds it from the edge 13
+cycles after the accepting edge where the hit merge knows the port, and up to
+8 cycles later where the port comes from a pick still in flight or earlier
+charges wait. Port 0 is decayed at the fourth rising edge of ``clk`` after the
+first one at which ``rst_n`` is sampled high, and port p at the edges
+p + 64k cycles after that one.
+
 8 Event log and interrupt
 -------------------------
 
@@ -353,7 +375,8 @@ Bits     Field         Meaning
 59:58    ``bank``      bank of the slot
 57:50    ``row``       row of the slot
 49:47    ``slot``      slot in the row
-46:41    ``port``      the flow's port (FAILOVER: the new port)
+46:41    ``port``      the flow's port (FAILOVER: the new port, MOVE_FAIL: the
+                       port of its ``learn_pending`` decision)
 40:35    ``old_port``  FAILOVER: the port that went down
 34:32                  0
 31:0     ``sig``       bits 31:0 of the flow's signature
@@ -370,12 +393,13 @@ FAILOVER         a rebind write is sent                               yes
 PARITY           the sweep or a lookup finds a slot with bad parity   yes
 NOT_LEARNED      a miss that did not match the filter is decided by   no
                  the hash and put in it (rule 9)
-MOVE_FAIL        a move search ends without a free slot               no
+MOVE_FAIL        a move search ends without a free slot, or without   no
+                 a free tracker entry for its victim
 ===============  ===================================================  ============
 
-Records of one source keep their order. The sources are each bank's sweep, the
-insert controller and the hit merge, and records that they produce in one cycle
-enter the log in a free order. A record that finds its source queue (4 records)
+Records of one source keep their order, and records of different sources can
+enter the log in any order. The sources are each bank's sweep, the insert
+controller and the hit merge. A record that finds its source queue (4 records)
 or the log full is dropped and counted in ``CNT_LOG_DROP``.
 
 8.2 Reading and interrupt
@@ -411,10 +435,12 @@ transfer while the logic behind it is in reset.
   and ``desc_ready`` stays 0 until the host writes ``CTRL.RUN`` = 1.
 * The ring side sets ``STATUS[0]``, which raises ``irq`` when enabled. Frames to
   core registers get RESP_NACK while the core is in reset as seen by the ring
-  side, and a core access open when the reset starts ends with RESP_NACK. The
-  ring side sees the release within 4 ring cycles after ``rst_n`` rises. A
-  core-register frame in that window gets RESP_NACK or is executed, and one
-  after it is executed.
+  side, and a core access that the core has not answered when its logic
+  enters reset ends with RESP_NACK (section 6.2). The ring side sees the
+  release within 8 ring cycles and 7 ``clk`` cycles after ``rst_n`` rises,
+  for a reset of any length, which is within 9 ring cycles at the nominal
+  clock rates. A core-register frame in that window gets RESP_NACK or is
+  executed, and one after it is executed.
 * Frames to ring-side registers and frames for other stations are served and
   forwarded as usual throughout.
 * The event log is emptied.
@@ -553,12 +579,14 @@ A ring write to a setting while      Section 7.2.
 traffic runs
 A second ring request while one is   RESP_NACK, or dropped when the response
 open                                 queue is full.
-A register access during a core      RESP_NACK (section 9.1).
-reset
+A register access during a core      RESP_NACK, unless the core answered it
+reset                                before its logic entered reset and the
+                                     ring side saw the answer first (section
+                                     6.2).
 Records arriving as the host drains  Appended behind the records being read.
 the log                              ``irq`` stays or goes high again.
-Records from several sources in one  Free order between sources, arrival order
-cycle                                within a source.
+Records from several sources         Free order between sources, production
+                                     order within a source.
 ===================================  ==========================================
 
 12 Stepping B

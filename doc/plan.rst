@@ -283,12 +283,14 @@ Moves and aging:
     that slot has become free, the new flow is inserted there. A valid slot whose
     flow has a tracker entry, or a reserved slot, is skipped, so a flow with an
     entry is never moved. The victim takes a tracker entry under its own
-    signature and port, so its lookups are tracker matches meanwhile. It is
-    copied into its row of the first other bank with room
-    (COPY), and only then is its old slot overwritten with the new flow
-    (REPLACE, checked against the victim's signature). If the REPLACE is dropped,
-    the copy stays, since a signature in two banks with equal bindings is one
-    flow. After four failed attempts the new flow stays on its rendezvous port.
+    signature and port, so its lookups are tracker matches meanwhile. If no
+    entry is free for the victim, the search ends with MOVE_FAIL. The victim
+    is copied into its row of the first of banks k + 1, k + 2 and k + 3
+    (mod 4) with room (COPY), and only then is its old slot overwritten with
+    the new flow (REPLACE, checked against the victim's signature). If the
+    REPLACE is dropped, the copy stays, since a signature in two banks with
+    equal bindings is one flow. After four failed attempts the new flow stays
+    on its rendezvous port.
 14. The aging sweep takes one row per ``AGE_PERIOD`` cycles. It increments the
     age of every valid slot, saturating at 127, and invalidates a slot whose age
     reaches ``AGE_LIMIT``, logging an age record. A slot found with bad parity is
@@ -368,6 +370,30 @@ read of their row can still fill the tracker. The misses refused meanwhile are d
 filter and learned with the same port once an entry is free (rule 6). The
 all-miss testbench run reports the peak occupancy and the count of flows not
 learned.
+
+The bounds on an entry's life and on a move search that the interface
+specification gives (section 4.2) hold while no bank's command queue is full,
+so that the sender can give every bank a command. A command then finds at most
+4 of its bank's commands ahead of it. Its reply is back within 112 cycles of
+its send, counted in maintenance cycles of its bank, which come at least one in
+three under a full lookup stream: 8 write-backs of a fully dirty row buffer, a
+write-back, a fill read and an edit for itself and for each command ahead, one
+yield to the sweep and 8 cycles of a sweep row in the edit stage make 32
+maintenance cycles (96 cycles), and a held row (9 cycles) and the transport to
+the bank and back (7 cycles) add 16. An entry other than a move's waits at most
+34 cycles at the sender, since the entries ahead of it are sent one a cycle and
+new ones arrive at two in three cycles, and the move search takes one cycle of
+the sender a command. With its allocation at edge 8, its pick result at edge
+13, its free cycle and 5 cycles for its LEARN report behind the other record
+sources, it is freed at most 13 + 34 + 112 + 1 + 5 = 165 cycles after its
+descriptor was accepted, given as 256. A move search makes at most 4 attempts
+of at most 5 commands (READ, three COPYs and the REPLACE), each sent in the
+cycle it is ready and waited for, and at most 8 more cycles an attempt in its
+other states and in waiting for a free tracker compare: 9 + 4 x (5 x 113 + 8) =
+2,301 cycles from the accepting edge, given as 4,096. These bounds rest on this
+count, not on a machine check. The longest seen in the testbench runs were 27
+cycles for an entry and 181 for a search, with the first ``learn_pending``
+accept counted as the start.
 
 5.3 Cell counts and SLOTS
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -486,10 +512,14 @@ behaves as follows:
 * Ring reset: the ring station, the ring-side registers and ``irq`` return to
   their reset values, and ``ring_out_valid`` is low. The core keeps deciding.
 * Either reset empties the event log through a request and acknowledge
-  handshake. The side in reset holds its pointer at zero and its request high
-  until the other side's acknowledge returns, and neither side uses the other's
-  pointer while the handshake is open, so a short reset is never missed by the
-  other domain.
+  handshake. The side in reset holds its request high until the other side's
+  acknowledge returns, and neither side uses the other's pointer while the
+  handshake is open, so a short reset is never missed by the other domain.
+  Each side clears its own pointer only once it sees the other side's
+  acknowledge or request, so a pointer jumps only while the other side holds,
+  and it drops its request a cycle after the cleared pointer stands. Register
+  requests that the core discards during its reset are acknowledged only once
+  the ring's acknowledge is seen, so the ring side sees the reset first.
 
 The exact port behaviour is given in the Sealane-FLB interface specification,
 section 9.
