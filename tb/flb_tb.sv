@@ -3004,6 +3004,113 @@ module flb_tb;
     else hashed.push_back(contender);
   endtask
 
+  // One move search whose victim is looked up back to back, from the cycle after the target until
+  // CSTATUS[1] reads the search finished. Its lookups meet the READ, the victim entry's allocation
+  // and the REPLACE, and each must hit on the victim's own port. The victim is chosen off its
+  // rendezvous port, so that a decision taken from the wrong source shows as a port.
+  task automatic victim_stream(int offset, ref flow_t placed [$]);
+    flow_t target;
+    flow_t victim;
+    bit [63:0] target_sig;
+    bit [63:0] victim_sig;
+    bit [63:0] sig;
+    bit [31:0] data;
+    bit [15:0] target_tag;
+    bit [15:0] first_tag;
+    bit searching;
+    int rows [4];
+    int avoid [4];
+    int need [4];
+    int full_row;
+    int victim_slot;
+    int victim_port;
+    int victim_rendezvous;
+    int dest;
+    int row;
+    int slot;
+    int sent;
+    int polls;
+    longint at;
+
+    // Target on a bank 0 row that the races left full
+    phase = "victim stream fill";
+    full_row = -1;
+    for (int r = 0; r < 256 && full_row < 0; r++) if (row_full(0, r)) full_row = r;
+    if (full_row < 0) fail("bench: no full row in bank 0");
+    do begin
+      target = flow_maker::flow_at(0, full_row, flow_maker::rand_range(3));
+      target_sig = flow_maker::flow_sig(target);
+      victim_slot = int'(target_sig[2:0]) % SLOTS;
+      victim_sig = table_sig[0][full_row][victim_slot];
+      victim = flow_by_sig[victim_sig];
+      victim_port = int'(ref_model::flow_last[victim_sig]);
+      victim_rendezvous = ref_model::rendezvous_port(victim_sig, int'(victim.group));
+    end while (victim_rendezvous == victim_port || flow_by_sig.exists(target_sig) ||
+               ref_model::filter_maybe(target_sig, cycle));
+
+    // Other three rows of the target, clear of the victim's rows
+    for (int b = 0; b < 4; b++) begin
+      rows[b] = flow_maker::row_in(target, ref_model::default_seed[b]);
+      avoid[b] = b == 0 ? -1 : flow_maker::row_in(victim, ref_model::default_seed[b]);
+      need[b] = SLOTS;
+    end
+    fill_rows(rows, need, avoid, placed);
+    dest = -1;
+    for (int j = 1; j < 4 && dest < 0; j++)
+      if (!row_full(j, flow_maker::row_in(victim, ref_model::default_seed[j]))) dest = j;
+    if (dest < 0) fail("bench: the victim has no room in a later bank");
+    wait_idle();
+
+    // Target, then the victim at every slot the source may take
+    phase = "victim stream";
+    flow_by_sig[target_sig] = target;
+    awaiting[target_sig[31:0]] = target_sig;
+    send(target, 0, EXPECT_PENDING, ref_model::rendezvous_port(target_sig, int'(target.group)));
+    target_tag = last_tag;
+    send(victim, offset, EXPECT_BOUND, victim_port);
+    first_tag = last_tag;
+    sent = 1;
+    searching = 1;
+    fork
+      while (searching) begin
+        if (source_queue.size() < 2) begin
+          send(victim, 0, EXPECT_BOUND, victim_port);
+          sent++;
+        end
+        @(posedge clk);
+      end
+      begin
+        wait_accepted(target_tag, at);
+        wait_cycles(16);
+        polls = 0;
+        do begin
+          reg_read(REG_CSTATUS, data);
+          polls++;
+          if (polls > 50) fail("move search never finished (CSTATUS[1])");
+        end while (data[1]);
+        searching = 0;
+      end
+    join
+    wait_idle();
+    $display("NOTE %s: victim %h on port %0d, rendezvous port %0d: %0d descriptors, the first at target + %0d cycles",
+             test_name, victim_sig, victim_port, victim_rendezvous, sent, accept_at[first_tag] - accept_at[target_tag]);
+
+    // The target took the victim's slot and the victim its first later row with room
+    table_used[0][full_row][victim_slot] = 0;
+    take_learn(0, sig);
+    if (sig != target_sig || place_bank[sig] != 0 || place_row[sig] != full_row || place_slot[sig] != victim_slot)
+      fail($sformatf("move of %h wrote %h to bank %0d row %0d slot %0d, expected bank 0 row %0d slot %0d", target_sig,
+                     sig, place_bank[sig], place_row[sig], place_slot[sig], full_row, victim_slot));
+    row = flow_maker::row_in(victim, ref_model::default_seed[dest]);
+    slot = lowest_free(dest, row);
+    table_used[dest][row][slot] = 1;
+    table_sig[dest][row][slot] = victim_sig;
+    place_bank[victim_sig] = dest;
+    place_row[victim_sig] = row;
+    place_slot[victim_sig] = slot;
+    placed.push_back(target);
+  endtask
+
   task automatic run_table_move();
     flow_t placed [$];
     flow_t hashed [$];
@@ -3019,6 +3126,7 @@ module flb_tb;
     moves = 0;
     first_gap = $urandom_range(0, 3);
     for (int k = 0; k < 3; k++) move_race(first_gap + 4*k, placed, hashed, moves);
+    victim_stream(first_gap % 3, placed);
 
     // Every flow keeps its port
     phase = "after move";
