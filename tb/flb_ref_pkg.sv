@@ -77,6 +77,13 @@ package flb_ref_pkg;
   localparam int STATE_EARLY = 2;
   localparam int STATE_LATE  = 10;
 
+  // Event log crossing held one cycle late by the bench
+  localparam int SKEW_NONE          = 0;
+  localparam int SKEW_CORE_REQUEST  = 1;
+  localparam int SKEW_WRITE_POINTER = 2;
+  localparam int SKEW_RING_REQUEST  = 3;
+  localparam int SKEW_READ_POINTER  = 4;
+
   // Adds that a pick must have seen: its own kind 3 cycles back, others 10
   localparam int SEEN_PICK   = 3;
   localparam int SEEN_UPDATE = 10;

@@ -2515,6 +2515,120 @@ module flb_tb;
     reg_expect(address, '1, leave, $sformatf("register %h restored", address));
   endtask
 
+  // ----------------------------------------------------------------
+  // Event log pointers across resets
+  // ----------------------------------------------------------------
+
+  // Records made and read before each reset, so that both pointers stand
+  // away from 0 on an empty log whose next slot holds a record already read
+  localparam int SKEW_RECORDS = 3;
+
+  // Reads go out every 5 ring cycles, so five start offsets put one read in
+  // every ring cycle after the reset
+  localparam int SKEW_OFFSETS = 5;
+
+  // Ring cycles of reads after the reset starts, past the end of the clear
+  localparam int SKEW_READS_AFTER = 16;
+
+  // Crossing that tb/flb_log_skew.sv holds late, and whether that model is bound
+  int log_skew;
+  bit log_skew_bound = 0;
+
+  task automatic log_at_pointer(int count);
+    flow_t made [$];
+    bit [63:0] seen [$];
+    bit [63:0] record;
+    learn_logged(count, made);
+    wait_records(count);
+    for (int i = 0; i < count; i++) begin
+      read_record(record);
+      check_learn_record(record, seen);
+    end
+  endtask
+
+  // The log was empty before the reset, which empties it, and nothing is
+  // learned meanwhile
+  task automatic empty_log_read(bit [10:0] address, longint start);
+    bit [1:0] op;
+    bit [31:0] data;
+    string name;
+    name = address == REG_STATUS ? "STATUS" : address == REG_LOG_LO ? "LOG_LO" : "LOG_HI";
+    ring_put(frame(OP_READ, RING_ID, address, $urandom), 0);
+    ring_wait_response(address, op, data);
+    if (op != OP_OK)
+      fail($sformatf("%s read sent %0d ring cycles after the reset began answered op %0d", name,
+                     ring_put_at - start, op));
+    if (address == REG_STATUS && (data[10:4] != 0 || data[1]))
+      fail($sformatf("STATUS %h read sent %0d ring cycles after the reset began: %0d records in a log that was empty",
+                     data, ring_put_at - start, data[10:4]));
+    if (address != REG_STATUS && data != 0)
+      fail($sformatf("%s reads %h, sent %0d ring cycles after the reset began on an empty log", name, data,
+                     ring_put_at - start));
+  endtask
+
+  // STATUS, LOG_LO and LOG_HI in turn, from before a core reset to past the end of its clear
+  task automatic reads_across_core_reset(int skew, int offset, int length);
+    bit [10:0] address [3];
+    longint start;
+    bit done;
+    address = '{REG_STATUS, REG_LOG_LO, REG_LOG_HI};
+    start = ring_cycle + offset;
+    done = 0;
+    log_skew = skew;
+    fork
+      begin
+        ring_take();
+        for (int n = 0; !done; n++) empty_log_read(address[n % 3], start);
+        ring_give();
+      end
+      begin
+        repeat (offset) @(posedge ring_clk);
+        core_reset(length);
+        repeat (SKEW_READS_AFTER) @(posedge ring_clk);
+        done = 1;
+      end
+    join
+    wait_init();
+    log_skew = SKEW_NONE;
+    core_setup(1);
+  endtask
+
+  // The ring side answers nothing in its own reset, so the reads follow it
+  task automatic reads_after_ring_reset(int skew, int length);
+    bit [10:0] address [3];
+    longint start;
+    address = '{REG_STATUS, REG_LOG_LO, REG_LOG_HI};
+    start = ring_cycle;
+    log_skew = skew;
+    ring_reset(length, 0);
+    ring_take();
+    for (int n = 0; n < 6; n++) empty_log_read(address[n % 3], start);
+    ring_give();
+    log_skew = SKEW_NONE;
+  endtask
+
+  // Each crossing of the two clear handshakes is held a cycle late in turn
+  task automatic log_skew_resets();
+    if (log_skew_bound) $display("NOTE %s: event log skew model bound", test_name);
+    else $display("NOTE %s: event log skew model absent, resets without skew", test_name);
+    phase = "core reset, clear request late";
+    for (int offset = 0; offset < SKEW_OFFSETS; offset++) begin
+      log_at_pointer(SKEW_RECORDS);
+      reads_across_core_reset(SKEW_CORE_REQUEST, offset, 1 + offset % 3);
+    end
+    phase = "core reset, write pointer late";
+    log_at_pointer(SKEW_RECORDS);
+    reads_across_core_reset(SKEW_WRITE_POINTER, 2, 2);
+    phase = "ring reset, clear request late";
+    log_at_pointer(SKEW_RECORDS);
+    reads_after_ring_reset(SKEW_RING_REQUEST, 1);
+    phase = "ring reset, read pointer late";
+    log_at_pointer(SKEW_RECORDS);
+    reads_after_ring_reset(SKEW_READ_POINTER, 3);
+    log_at_pointer(SKEW_RECORDS);
+    reg_write(REG_STATUS, 32'd1);
+  endtask
+
   task automatic run_ring_log();
     bit [31:0] data;
     bit [1:0] op;
@@ -2702,6 +2816,7 @@ module flb_tb;
     end
     wait_records(0);
     core_setup(1);
+    log_skew_resets();
     traffic(50, 100);
     wait_drained();
   endtask
@@ -3726,6 +3841,7 @@ module flb_tb;
     ring_quiet = 0;
     irq_en_settling = 0;
     ring_side_latency = 0;
+    log_skew = SKEW_NONE;
     xcheck_armed = 0;
     ring_xcheck_armed = 0;
     judged = 0;
