@@ -6,13 +6,14 @@ Sealane-FLB testbench
 --------
 
 The testbench ``flb_tb`` (tb/flb_tb.sv) places flb_top once, as ``dut``, with
-no parameter override and no reference into its hierarchy. It drives the
-descriptor and link-status pins and the ring on their own clocks, checks every
-decision against a reference model (tb/flb_ref_pkg.sv), and ends with
-``BENCH PASS`` only when every check of the run has held. The first mismatch
-prints one ``ERROR`` line, which names the run, the phase, the time, the cycle,
-the descriptor's tag and signature and the expected value, followed by
-``BENCH FAIL``.
+no parameter override and no reference into its hierarchy. Only the event log
+skew model of section 4.1, a file of its own, is bound inside the design. The
+bench drives the descriptor and link-status pins and the ring on their own
+clocks, checks every decision against a reference model (tb/flb_ref_pkg.sv),
+and ends with ``BENCH PASS`` only when every check of the run has held. The
+first mismatch prints one ``ERROR`` line, which names the run, the phase, the
+time, the cycle, the descriptor's tag and signature and the expected value,
+followed by ``BENCH FAIL``.
 
 The reference model is written from the interface specification alone. It
 computes the key fold, the signature and base hashes, the bank index hash and
@@ -244,7 +245,7 @@ ring_log       reset value of every register, RW read-back, unmapped           R
                bank), log full with CNT_LOG_DROP, a new record in each of the
                cycles around the host's last LOG_HI read (irq high again,
                nothing dropped), a core reset at 0 to 27 ns into an open core
-               access
+               access; then the log skew resets (section 4.1)
 hash_pinned    equal bank seeds, three rows filled with 28 flows each; 64      R6, C1
                more flows of those rows, each decided by the hash on its
                rendezvous port; then the near misses of section 7; then
@@ -259,7 +260,8 @@ table_race     C3 (one five-tuple in two groups), two inserts on one row with  R
                hash-decided flow learned on its rendezvous port once a slot
                of its row ages out (AGE_LIMIT = 3, AGE_PERIOD = 1)
 table_move     three successful move searches with default seeds, each raced   R3, R6
-               by counterexample 1, then counterexamples 3 and 4 (below)
+               by counterexample 1, the victim stream (section 4.1), then
+               counterexamples 3 and 4 (below)
 filter_turn    AGE_LIMIT = 2, equal bank seeds, four rows filled with 28       R4, R6
                flows each; 64 flows of those rows decided by the hash; every
                8,000 cycles the fillers of two rows hit and 32 of the 64
@@ -408,6 +410,67 @@ insert's bank load one cycle before it is first written, so in four states
 the bank choice of an insert became unknown, and the run stopped at cycle
 1495 on a flow learned a second time. Since the field is reset the run
 passes.
+
+4.1 Victim stream and log skew
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two phases check a flow that a move search has taken as its victim, and the
+event log's clear handshakes when one synchronizer of a handshake lands a
+cycle after the other. They are listed below.
+
+=============  ==========  =====================================================
+Phase          Run         Stimulus and checks
+=============  ==========  =====================================================
+victim stream  table_move  A target is drawn on a bank 0 row that the races
+                           left full, such that the victim of attempt 0 (slot
+                           ``sig[2:0]`` mod 7) is bound to a port other than
+                           its rendezvous port. The target's other three rows
+                           are filled, and the target is sent, followed by the
+                           victim back to back from 1, 3 or 4 cycles later (by
+                           seed) until ``CSTATUS[1]`` reads 0, about 60
+                           descriptors. The target must be learn_pending on its
+                           rendezvous port, every descriptor of the victim must
+                           be a hit on the victim's own port, and the LEARN
+                           record must name bank 0, the row and the victim's
+                           slot.
+log skew       ring_log    Eight resets, each of an empty log whose pointers
+                           stand at 3: three new flows are learned and their
+                           LEARN records read just before it, so slot 3 holds a
+                           record read earlier in the run. The five core resets
+                           of the first crossing below, 1 to 3 cycles long,
+                           start 0 to 4 ring cycles into a train of reads of
+                           STATUS, LOG_LO and LOG_HI in turn, one every 5 ring
+                           cycles until 16 ring cycles after the start, so that
+                           over the five a read is sent in every ring cycle
+                           after the reset. A ring reset is followed by six
+                           such reads. Every STATUS read must show no record
+                           and bit 1 clear, and every LOG_LO and LOG_HI read
+                           must return 0. The three flows after each reset must
+                           give exactly three LEARN records.
+=============  ==========  =====================================================
+
+The skew model (tb/flb_log_skew.sv) is bound into flb_evlog. On the bench's
+request it forces one crossing at a time to the output of its own
+synchronizer one cycle of the destination clock late, and it releases the
+force once the clear has ended. At every ring edge of every run it also fails
+the run if the ring side's count is above 64. The crossings and the resets
+that each one is held late for are listed below.
+
+==================  ===================  ============  ================================
+Crossing held late  Synchronizer         Into          Resets
+==================  ===================  ============  ================================
+core clear request  ``u_sync_core_req``  ``ring_clk``  five core resets, swept as above
+write pointer       ``u_sync_wptr``      ``ring_clk``  one core reset of 2 cycles
+ring clear request  ``u_sync_ring_req``  ``clk``       one ring reset of 1 ring cycle
+read pointer        ``u_sync_rptr``      ``clk``       one ring reset of 3 ring cycles
+==================  ===================  ============  ================================
+
+The model reaches inside the design, so the design file's bench list does not
+name it, and the sign-off bench and every netlist run take the same phases
+without skew. A build for the skew lists tb/flb_log_skew.sv after
+tb/flb_tb.sv, and ring_log then prints that the model is bound. The victim
+stream adds 3,277 core cycles to table_move and the log skew 7,866 to
+ring_log with the default seed.
 
 5 Least-loaded tolerance
 ------------------------
@@ -702,6 +765,9 @@ and pinned_aging at its CNT_AGED check (every flow aged, pinned ones too).
 9 Not checked
 -------------
 
+- Synchronizer skew of the event log in the sign-off bench and on netlists,
+  which run the log skew phase without its model (section 4.1). The skew of
+  single bits within a Gray-coded pointer is not modelled.
 - Which kind a miss gets when the table has room is only checked where the
   bench knows the rows and the tracker (all_miss, table_full, table_race,
   table_move). Elsewhere learned, learn_pending and not_learned are accepted
