@@ -165,7 +165,7 @@ because the sign-off command allows twelve entries. table_full is the
 natural host, since both runs fill rows under equal bank seeds and check the
 filter from the ports.
 
-With the default seed the twelve runs simulate 393,361 core cycles in all, of
+With the default seed the twelve runs simulate 404,504 core cycles in all, of
 which table_full and hash_pinned take 57,232, mixed 58,089, all_miss 36,250
 with its aging phases, and all_hit 25,044. The lone AGE records of all_miss
 and the near misses of hash_pinned take 4,759 of the total, and the deep
@@ -174,11 +174,11 @@ most of them in 8,833 full-length hits, because a hit adds at most 16,383 x
 255 to a counter and every counter must pass 2^29. The sweep chase of all_hit
 takes 13,527. On the RTL with the 16-entry filter, table_full and hash_pinned
 both stop at the filter checks of section 7. In the top's bench check of the
-sign-off command at four jobs on an otherwise idle machine, the runs' own
-Verilator wall times added up to 36.0 s (build excluded), of which table_full
-with hash_pinned and core_reset took 5.7 s each. The simulator's time goes
-mostly into the banks on every core cycle, so the cycle count is the figure
-to keep down. The near-miss draws add about 0.3 s of their own. The longest
+sign-off command at four jobs on a machine shared with layout runs, the runs'
+own Verilator wall times added up to 32.1 s (build excluded), of which
+core_reset took 5.0 s and table_full with hash_pinned 4.9 s. The simulator's
+time goes mostly into the banks on every core cycle, so the cycle count is the
+figure to keep down. The near-miss draws add about 0.3 s of their own. The longest
 run is core_reset (60,348 cycles, of which the paired refreshes take about
 15,000). The directed runs spend most of their cycles waiting for register
 accesses over the ring, which is why the fill phases read the log while they
