@@ -55,6 +55,9 @@ SIM_RESET_XCHECK = $(TOOLS_DIR)/sim_reset_xcheck.sh
 # Two-state run past the filter's first turn
 SIM_FILTER_TURN = $(TOOLS_DIR)/sim_filter_turn.sh
 
+# Two-state run of the event log's resets with each crossing held late
+SIM_LOG_SKEW = $(TOOLS_DIR)/sim_log_skew.sh
+
 # --------------------------------------------------------------------
 # Equivalence
 # --------------------------------------------------------------------
