@@ -444,6 +444,11 @@ xcheck:
 filter-turn:
 	FLB_BUILD=$(abspath $(BUILD))/tb/filter_turn $(SIM_FILTER_TURN)
 
+# The event log's resets with each of its crossings held late
+.PHONY: log-skew
+log-skew:
+	FLB_BUILD=$(abspath $(BUILD))/tb/log_skew $(SIM_LOG_SKEW)
+
 # --------------------------------------------------------------------
 # Sign-off
 # --------------------------------------------------------------------
@@ -474,8 +479,8 @@ SIGNOFF_JOBS   ?= 4
 # SIGNOFF_FLAGS=--record writes each level's main figures to runs/signoff.csv,
 # against which later runs' record check compares.
 SIGNOFF_FLAGS  ?=
-OWN_CHECKS     := routed-targets scan-shift flat-timing xcheck filter-turn coverage \
-                  routed-targets-b scan-shift-b flat-timing-b xcheck-b filter-turn-b \
+OWN_CHECKS     := routed-targets scan-shift flat-timing xcheck filter-turn log-skew coverage \
+                  routed-targets-b scan-shift-b flat-timing-b xcheck-b filter-turn-b log-skew-b \
                   compare-steppings
 
 LAYOUT_TARGETS_flb_bank   := final-flb_bank views-flb_bank
@@ -597,7 +602,7 @@ include tb/coverage.mk
 # Every step runs, and a failed one does not stop the rest. A step that
 # hangs is stopped, so the whole stays within three hours. The bench gets
 # the longest time, because its simulator build alone takes minutes.
-CI_STEPS := bench filter-turn coverage \
+CI_STEPS := bench filter-turn log-skew coverage \
             synth-flb_load synth-flb_bank synth-flb_top \
             gpl-flb_bank check-gpl-flb_bank equiv-flb_bank \
             early-flb_bank early-flb_load early-flb_top \
@@ -630,6 +635,7 @@ help:
 	@echo "make handoff | handoff-A | handoff-B    views for chip integration in build/handoff"
 	@echo "make routed-targets | scan-shift | flat-timing | xcheck | coverage   the project's own checks"
 	@echo "make filter-turn | filter-turn-b        the bench's run past the filter's first turn"
+	@echo "make log-skew | log-skew-b              the event log's resets with each crossing held late"
 	@echo "make targets TARGET_LEVEL=.. TARGET_DEF=..   floorplan, scan and spare targets"
 	@echo "make bench | early | signoff | model | ci"
 	@echo "levels: $(LEVELS)"

@@ -172,6 +172,11 @@ filter-turn-b: $(STEPPING_B)/applied
 	FLB_SOURCES=$(STEPPING_B) FLB_BUILD=$(abspath $(BUILD))/tb/filter_turn_b FLB_FILTER_TURN_PLUSARGS=+stepping=b \
 	    $(SIM_FILTER_TURN)
 
+.PHONY: log-skew-b
+log-skew-b: $(STEPPING_B)/applied
+	FLB_SOURCES=$(STEPPING_B) FLB_BUILD=$(abspath $(BUILD))/tb/log_skew_b FLB_LOG_SKEW_PLUSARGS=+stepping=b \
+	    $(SIM_LOG_SKEW)
+
 compare-steppings: $(addprefix compare-steppings-,$(STEPPING_B_LEVELS))
 $(addprefix compare-steppings-,$(STEPPING_B_LEVELS)): compare-steppings-%: $(BUILD)/%_b/final/written
 	$(PYTHON_EXE) scripts/compare_steppings.py --def-a $(call final_of,$*).def --def-b $(call stepping_b_final,$*).def \

@@ -382,3 +382,25 @@ filter-turn-both:
 # Idle flows still match after the second turn since their put
 filter-turn-uncleared:
 	$(call turn_fails,filter_turn_uncleared,^ERROR filter_turn \(idle\): .*learned port [0-9]+. expected port [0-9]+)
+
+# ----------------------------------------------------------------
+# Event log skew
+# ----------------------------------------------------------------
+
+# The bench's event log resets with a crossing held late, on a copy of the
+# event log whose core reset clears the write pointer in the edge that
+# raises the clear request
+CASES += log-skew-reset-pointer
+.PHONY: log-skew-reset-pointer
+
+SKEW_RUN = FLB_BUILD=$(TURN_ROOT)/build/tb/cases/$@ $(TURN_ROOT)/tools/sim_log_skew.sh
+
+log-skew-reset-pointer:
+	@output=$$($(SKEW_RUN) $(abspath $(HERE))/log_skew_reset_pointer 2>&1); status=$$?; \
+	line='^ERROR ring_log \(core reset, clear request late\): .*event log count [0-9]+'; \
+	if [ $$status -ne 0 ] && printf '%s\n' "$$output" | grep -m1 '^ERROR' | grep -qE "$$line"; then \
+	    echo "ok      $@: '$$line' (exit $$status)"; \
+	else \
+	    echo "WRONG   $@: exit $$status, '$$line' not seen"; \
+	    printf '%s\n' "$$output" | tail -20; exit 1; \
+	fi
