@@ -2607,6 +2607,53 @@ module flb_tb;
     log_skew = SKEW_NONE;
   endtask
 
+  // Core resets of 1 and 2 edges start 8 to 13 clk edges after a core read's
+  // frame is driven. Those from 9 to 12 reach the core logic while the read
+  // waits in the bridge unanswered, and the span leaves an edge either side
+  // for the phase of the two clocks.
+  localparam int OPEN_READ_FIRST = 8;
+  localparam int OPEN_READ_LAST  = 13;
+
+  int open_read_nacks;
+  int open_read_answers;
+
+  // The AGE_LIMIT read before each reset leaves 100 as the last read data,
+  // which no answer to ENABLE_LO (all ones) can carry
+  task automatic open_read_reset(int edges, int length);
+    bit [1:0] op;
+    bit [31:0] data;
+    reg_expect(REG_AGE_LIMIT, '1, 32'(AGE_LIMIT_RESET), "AGE_LIMIT before an open core read");
+    ring_take();
+    fork
+      ring_put(frame(OP_READ, RING_ID, REG_ENABLE_LO, $urandom), 0);
+      begin
+        @(negedge ring_clk);
+        repeat (edges) @(negedge clk);
+        core_reset(length);
+      end
+    join
+    ring_wait_response(REG_ENABLE_LO, op, data);
+    ring_give();
+    if (op == OP_OK && data != 32'hFFFF_FFFF)
+      fail($sformatf("ENABLE_LO read, core reset of %0d cycles %0d edges after its frame: RESP_OK with %h%s, expected RESP_NACK",
+                     length, edges, data, data == 32'(AGE_LIMIT_RESET) ? " (the AGE_LIMIT read before it)" : ""));
+    if (op == OP_NACK) open_read_nacks++;
+    else open_read_answers++;
+  endtask
+
+  task automatic open_reads_across_core_reset();
+    open_read_nacks = 0;
+    open_read_answers = 0;
+    log_skew = SKEW_CORE_REQUEST;
+    for (int length = 1; length <= 2; length++)
+      for (int edges = OPEN_READ_FIRST; edges <= OPEN_READ_LAST; edges++) open_read_reset(edges, length);
+    log_skew = SKEW_NONE;
+    $display("NOTE %s: core reads met by a core reset: %0d RESP_NACK, %0d RESP_OK with the value before the reset",
+             test_name, open_read_nacks, open_read_answers);
+    wait_init();
+    core_setup(1);
+  endtask
+
   // Each crossing of the two clear handshakes is held a cycle late in turn
   task automatic log_skew_resets();
     if (log_skew_bound) $display("NOTE %s: event log skew model bound", test_name);
@@ -2616,6 +2663,8 @@ module flb_tb;
       log_at_pointer(SKEW_RECORDS);
       reads_across_core_reset(SKEW_CORE_REQUEST, offset, 1 + offset % 3);
     end
+    phase = "core reset, open core read";
+    open_reads_across_core_reset();
     phase = "core reset, write pointer late";
     log_at_pointer(SKEW_RECORDS);
     reads_across_core_reset(SKEW_WRITE_POINTER, 2, 2);
