@@ -165,7 +165,7 @@ because the sign-off command allows twelve entries. table_full is the
 natural host, since both runs fill rows under equal bank seeds and check the
 filter from the ports.
 
-With the default seed the twelve runs simulate 404,504 core cycles in all, of
+With the default seed the twelve runs simulate 407,236 core cycles in all, of
 which table_full and hash_pinned take 57,232, mixed 58,089, all_miss 36,250
 with its aging phases, and all_hit 25,044. The lone AGE records of all_miss
 and the near misses of hash_pinned take 4,759 of the total, and the deep
@@ -175,8 +175,8 @@ most of them in 8,833 full-length hits, because a hit adds at most 16,383 x
 takes 13,527. On the RTL with the 16-entry filter, table_full and hash_pinned
 both stop at the filter checks of section 7. In the top's bench check of the
 sign-off command at four jobs on a machine shared with layout runs, the runs'
-own Verilator wall times added up to 32.1 s (build excluded), of which
-core_reset took 5.0 s and table_full with hash_pinned 4.9 s. The simulator's
+own Verilator wall times added up to 33.8 s (build excluded), of which
+core_reset and table_full with hash_pinned took 5.0 s each. The simulator's
 time goes mostly into the banks on every core cycle, so the cycle count is the
 figure to keep down. The near-miss draws add about 0.3 s of their own. The longest
 run is core_reset (60,348 cycles, of which the paired refreshes take about
@@ -245,7 +245,8 @@ ring_log       reset value of every register, RW read-back, unmapped           R
                bank), log full with CNT_LOG_DROP, a new record in each of the
                cycles around the host's last LOG_HI read (irq high again,
                nothing dropped), a core reset at 0 to 27 ns into an open core
-               access; then the log skew resets (section 4.1)
+               access; then the log skew resets and the open reads
+               (section 4.1)
 hash_pinned    equal bank seeds, three rows filled with 28 flows each; 64      R6, C1
                more flows of those rows, each decided by the hash on its
                rendezvous port; then the near misses of section 7; then
@@ -414,9 +415,10 @@ passes.
 4.1 Victim stream and log skew
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Two phases check a flow that a move search has taken as its victim, and the
+Three phases check a flow that a move search has taken as its victim, the
 event log's clear handshakes when one synchronizer of a handshake lands a
-cycle after the other. They are listed below.
+cycle after the other, and a core read that the core has not answered when a
+short core reset reaches its logic. They are listed below.
 
 =============  ==========  =====================================================
 Phase          Run         Stimulus and checks
@@ -447,6 +449,13 @@ log skew       ring_log    Eight resets, each of an empty log whose pointers
                            and bit 1 clear, and every LOG_LO and LOG_HI read
                            must return 0. The three flows after each reset must
                            give exactly three LEARN records.
+open reads     ring_log    A READ of ENABLE_LO, sent just after a read of
+                           AGE_LIMIT (100), is met by core resets of 1 and 2
+                           cycles from 8 to 13 clk edges after its frame is
+                           driven, those from 9 to 12 reaching the core logic
+                           while the read is unanswered. Each read must end with
+                           RESP_NACK, or with RESP_OK and all ones where the
+                           core had answered it.
 =============  ==========  =====================================================
 
 The skew model (tb/flb_log_skew.sv) is bound into flb_evlog. On the bench's
@@ -459,7 +468,8 @@ that each one is held late for are listed below.
 ==================  ===================  ============  ================================
 Crossing held late  Synchronizer         Into          Resets
 ==================  ===================  ============  ================================
-core clear request  ``u_sync_core_req``  ``ring_clk``  five core resets, swept as above
+core clear request  ``u_sync_core_req``  ``ring_clk``  five core resets, swept as above,
+                                                       and the twelve open reads
 write pointer       ``u_sync_wptr``      ``ring_clk``  one core reset of 2 cycles
 ring clear request  ``u_sync_ring_req``  ``clk``       one ring reset of 1 ring cycle
 read pointer        ``u_sync_rptr``      ``clk``       one ring reset of 3 ring cycles
@@ -469,8 +479,8 @@ The model reaches inside the design, so the design file's bench list does not
 name it, and the sign-off bench and every netlist run take the same phases
 without skew. A build for the skew lists tb/flb_log_skew.sv after
 tb/flb_tb.sv, and ring_log then prints that the model is bound. The victim
-stream adds 3,277 core cycles to table_move and the log skew 7,866 to
-ring_log with the default seed.
+stream adds 3,277 core cycles to table_move, the log skew 7,866 to ring_log
+and the open reads 2,732, with the default seed.
 
 5 Least-loaded tolerance
 ------------------------
