@@ -389,18 +389,27 @@ filter-turn-uncleared:
 
 # The bench's event log resets with a crossing held late, on a copy of the
 # event log whose core reset clears the write pointer in the edge that
-# raises the clear request
-CASES += log-skew-reset-pointer
-.PHONY: log-skew-reset-pointer
+# raises the clear request, and on a copy of the register bridge that
+# acknowledges a discarded request before the ring has seen the reset
+CASES += log-skew-reset-pointer log-skew-bridge-ack
+.PHONY: log-skew-reset-pointer log-skew-bridge-ack
 
 SKEW_RUN = FLB_BUILD=$(TURN_ROOT)/build/tb/cases/$@ $(TURN_ROOT)/tools/sim_log_skew.sh
 
+# $(call skew_fails,CASE_DIR,LINE) passes only when the run fails and its
+# first error matches LINE (a grep pattern).
+define skew_fails
+@output=$$($(SKEW_RUN) $(abspath $(HERE))/$1 2>&1); status=$$?; \
+if [ $$status -ne 0 ] && printf '%s\n' "$$output" | grep -m1 '^ERROR' | grep -qE '$2'; then \
+    echo "ok      $@: '$2' (exit $$status)"; \
+else \
+    echo "WRONG   $@: exit $$status, '$2' not seen"; \
+    printf '%s\n' "$$output" | tail -20; exit 1; \
+fi
+endef
+
 log-skew-reset-pointer:
-	@output=$$($(SKEW_RUN) $(abspath $(HERE))/log_skew_reset_pointer 2>&1); status=$$?; \
-	line='^ERROR ring_log \(core reset, clear request late\): .*event log count [0-9]+'; \
-	if [ $$status -ne 0 ] && printf '%s\n' "$$output" | grep -m1 '^ERROR' | grep -qE "$$line"; then \
-	    echo "ok      $@: '$$line' (exit $$status)"; \
-	else \
-	    echo "WRONG   $@: exit $$status, '$$line' not seen"; \
-	    printf '%s\n' "$$output" | tail -20; exit 1; \
-	fi
+	$(call skew_fails,log_skew_reset_pointer,^ERROR ring_log \(core reset, clear request late\): .*event log count [0-9]+)
+
+log-skew-bridge-ack:
+	$(call skew_fails,log_skew_bridge_ack,^ERROR ring_log \(core reset, open core read\): .*RESP_OK with [0-9a-f]+ .*expected RESP_NACK)
