@@ -83,19 +83,19 @@ flb_top,bench_move_ok,0
 flb_top,bench_not_learned,0
 flb_top,bench_pinned_learned,64
 flb_top,bench_tracker_peak,10
-flb_top,cell_area_um2,8773.56
+flb_top,cell_area_um2,8792.35
 flb_top,core_area_um2,112147
 flb_top,die_area_um2,113108
 flb_top,excepted_endpoints,516
 flb_top,exceptions,14
-flb_top,hold_slack_ns,0.007785
+flb_top,hold_slack_ns,0.011341
 flb_top,max_delays_ns,1.12
 flb_top,period_ns,1.12
-flb_top,power_mw,201.203
-flb_top,setup_slack_ns,0.077818
-flb_top,synth_cells,42658
+flb_top,power_mw,201.3
+flb_top,setup_slack_ns,0.046287
+flb_top,synth_cells,42737
 flb_top,timed_endpoints,46494
-flb_top,wire_length_um,1.12394e+06
+flb_top,wire_length_um,1.12395e+06
 flb_top_b,bench_aged,57
 flb_top_b,bench_cycles,8303
 flb_top_b,bench_cycles_per_descriptor,1.4999
@@ -108,16 +108,16 @@ flb_top_b,bench_move_ok,0
 flb_top_b,bench_not_learned,0
 flb_top_b,bench_pinned_learned,64
 flb_top_b,bench_tracker_peak,10
-flb_top_b,cell_area_um2,8773.56
+flb_top_b,cell_area_um2,8792.35
 flb_top_b,core_area_um2,112147
 flb_top_b,die_area_um2,113108
 flb_top_b,excepted_endpoints,516
 flb_top_b,exceptions,14
-flb_top_b,hold_slack_ns,0.007785
+flb_top_b,hold_slack_ns,0.011341
 flb_top_b,max_delays_ns,1.12
 flb_top_b,period_ns,1.12
-flb_top_b,power_mw,201.206
-flb_top_b,setup_slack_ns,0.077818
-flb_top_b,synth_cells,42526
+flb_top_b,power_mw,201.302
+flb_top_b,setup_slack_ns,0.046287
+flb_top_b,synth_cells,42528
 flb_top_b,timed_endpoints,46494
-flb_top_b,wire_length_um,1.12394e+06
+flb_top_b,wire_length_um,1.12396e+06
