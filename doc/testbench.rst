@@ -826,9 +826,10 @@ RTL to the reason that no port shows it. For a test, the mutant was made by
 hand in a scratch copy of the RTL, and the run was seen failing on it and
 passing on the RTL, from a start of zeros and from one of ones. The reasons
 are argued from the RTL, and no proof of equivalence was run. The release
-run R8 to R12, on the bench with the new tests, left bank 0, 13, 23 and 99,
-load 98, top 0, 15 and 91, and at B's top only 91; its figures are in the
-README.
+runs R8 to R12, on the bench with the new tests, and R13 to R17, on the
+mended top with the victim stream, the log skew resets and the open reads,
+left bank 0, 13, 23 and 99, load 98, top 0, 15 and 91, and at B's top only
+91; their figures are in the README.
 
 The bank's and the load unit's survivors are listed in the table below.
 

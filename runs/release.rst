@@ -8,11 +8,123 @@
 Release runs
 ==============
 
-Release 1.0.1 is the design of release 1.0 judged with a stronger bench. Its
-runs R8 to R12 are described first; the runs of release 1.0, R3 to R7,
-follow in sections 1 to 6, as they were recorded.
+Release 1.1 mends three faults of the top's RTL and the flat timing run, and
+its runs R13 to R17 are described first. Release 1.0.1, the design of
+release 1.0 judged with a stronger bench, follows with its runs R8 to R12,
+and the runs of release 1.0, R3 to R7, follow in sections 3 to 8, as they
+were recorded.
 
-0 Release 1.0.1: runs R8 to R12
+1 Release 1.1: runs R13 to R17
+==============================
+
+What changed. Three faults of the top's RTL were mended at their causes:
+
+==================  ===========================================  =========================================
+Module              Fault                                        Mend
+==================  ===========================================  =========================================
+``flb_merge``       the tracker port registered with a match     take ``al_port`` only with ``al_valid``
+                    took the allocating descriptor's port
+                    whenever the edge-6 and edge-7 signatures
+                    were equal, also with an empty edge-7
+                    stage, so a victim entry written behind it
+                    was matched with the victim's rendezvous
+                    port and the moved flow left its up port
+``flb_evlog``       a core reset cleared the write pointer in    each side clears its pointer only once it
+                    the edge that raised the clear request; the  sees the other side's acknowledge or
+                    two cross through separate synchronizers,    request, and drops its request a cycle
+                    so the ring side could see 116 or 119        after the cleared pointer stands
+                    records and a slot already read; the ring
+                    reset's read pointer crossed in the same
+                    way
+``flb_reg_bridge``  after a one-edge core reset the bridge       during the core's own clear request the
+                    acknowledged the open request a clk cycle    discard acknowledges only once the ring's
+                    after the clear request rose, so the ring    acknowledge of it is seen
+                    could end an open core read with RESP_OK
+                    and an earlier read's data
+==================  ===========================================  =========================================
+
+The third fault has the second one's cause in another crossing. The flat timing
+run now gives every instance of the three typical-only macros its 10% each
+way (the banks' 24 SRAMs had taken the cells' 5%), fails on a listed macro
+without an instance and on any other macro without the derate (bad-input
+case ``flat-typical-only``).
+
+How each was shown. The victim stream of ``table_move`` fails on the old
+hit merge (``hit port 14, expected port 10``, seeds 1 to 7, with the RTL's
+own assertions off; with them on, ``flb_merge.sv`` line 607 stops it first).
+The two crossing faults need one synchronizer to land a cycle after the
+other, which the simulator never does, so the bench binds a skew model into
+the event log in a build of its own (``make log-skew``). On the old event
+log the first late-request reset read ``event log count 125``; on the old
+bridge the ENABLE_LO read open at a one-edge reset ended with RESP_OK and
+the AGE_LIMIT read's 0x64. Both are kept as bad-input cases
+(``log-skew-reset-pointer``, ``log-skew-bridge-ack``), and the mended RTL
+passes every phase at seeds 1 to 7.
+
+What was run. S29 to S35 were one ``make signoff THREADS=8 SIGNOFF_JOBS=14
+SIGNOFF_FLAGS=--record`` on the working tree at 7018bcd's design (04:55 to
+06:38), which wrote the top's figures to ``runs/signoff.csv``. A change of
+``tools/tools.mk`` in that run redid the late stages of every level before
+B's levels were judged, so B's top found no run of the load unit on the
+load unit's new GDS and failed its levels check (S33), leaving the load
+unit's 6.2 mW out of B's power; the load unit was judged again (S34) and
+B's power recorded again (S35), and the record was committed as 3e297c0.
+The release run was then made on a clean clone of 3e297c0 on an empty build
+folder: every layout of both steppings built from empty at 8 threads, bank
+and load unit side by side, then the top beside B's bank stages, then B's
+top (06:56 to 07:01), then one ``make signoff THREADS=8 SIGNOFF_JOBS=14
+SIGNOFF_FLAGS=--release``, in which every layout stage was found up to date
+(07:01 to 08:45, 1 h 44 min). The pending list was empty throughout.
+
+==========  ======  ================  ===========  =============================
+Level       Run     Verdict           Checks       Record check
+==========  ======  ================  ===========  =============================
+flb_bank    R13     SIGNOFF PASS      29 passed    26 of 26 items
+flb_load    R14     SIGNOFF PASS      28 passed    26 of 26 items
+flb_top     R15     SIGNOFF PASS      30 passed    27 of 27 items
+flb_bank_b  R16     SIGNOFF PASS      30 passed    26 of 26 items
+flb_top_b   R17     SIGNOFF PASS      31 passed    27 of 27 items
+==========  ======  ================  ===========  =============================
+
+Figures. The partitions' layouts rebuilt to the figures of R3, R4 and R6.
+The top's figures changed with its new layout, and they are the same in
+both steppings:
+
+==============================  ==================  ==================
+Figure                          R5 (release 1.0)    R15 and R17
+==============================  ==================  ==================
+Setup at SS                     +77.8 ps            +46.3 ps
+Hold at FF                      +7.8 ps             +11.3 ps
+Shift mode, setup at SS         +0.51 ns            +0.25 ns
+Placed cells                    61,116              61,209
+Synthesized cells (B)           42,658 (42,526)     42,737 (42,528)
+SLVT share                      10.6%               8.1%
+Port-register skew, clk         -13.7 ps            -16.2 ps
+Port-register skew, ring_clk    +16.7 ps            -5.1 ps
+IR drop                         0.58%               0.58%
+Power, estimate                 201.2 mW            201.3 mW
+==============================  ==================  ==================
+
+The shift mode's worst path is now a ring_clk to clk crossing of the
+register bridge, held by its 1120 ps bound. The bench's figures are those
+of R8 to R12 (mutants all/control: bank 90/95%, load 100/95%, top
+93.3/95%, B bank 90/95%, B top 100/95%; the same survivors), and coverage
+at the top is lines 97.4% and branches 95.1%. The top's twelve bench runs
+took 33.1 s at A and 34.3 s at B, below the 40 s that the command advises.
+
+Own checks. Every own check of both steppings passed in the same run:
+routed targets, scan shift through every chain, flat timing with the
+typical-only macros at 10% (A functional: setup +44.5 ps at SS, hold +7.3
+ps at FF; shift +245.9 ps and +7.3 ps; B functional +30.2 ps and +7.3 ps,
+shift +245.9 ps and +7.3 ps), the four-state reset run, ``filter_turn``
+(1,768,919 cycles), ``log-skew`` (ring_log with the skew model, every
+crossing held late in turn, 50,812 cycles), coverage (merged bench: lines
+97.0%, branches 94.6%) and the A to B comparison.
+
+Not run. The hand-off sets were not written again from the new top layouts.
+No gate-level run of the skew phases was made.
+
+2 Release 1.0.1: runs R8 to R12
 ===============================
 
 What changed. Since c04e141 only the bench, its records and the sign-off
@@ -44,7 +156,7 @@ flb_bank_b  R11     SIGNOFF PASS      30 passed    26 of 26 items
 flb_top_b   R12     SIGNOFF PASS      31 passed    27 of 27 items
 ==========  ======  ================  ===========  =============================
 
-Figures. The layouts' figures are those of R3 to R7 in section 3 (setup,
+Figures. The layouts' figures are those of R3 to R7 in section 5 (setup,
 hold, shift, IR drop, power, placed cells; wire length 312,782.56 um at the
 bank, 251,939.93 um at the load unit and 1,123,937.9 um at the top). The
 bench's figures changed:
@@ -74,7 +186,7 @@ Not run. The hand-off sets were not written again: their inputs, the
 layouts, are those of H3 (``runs/handoff.rst``).
 
 
-1 Release 1.0: what was run
+3 Release 1.0: what was run
 ===========================
 
 ``signoff run signoff/LEVEL.toml --release`` judges a level with the release
@@ -103,7 +215,7 @@ the project's own checks of both steppings. The steps were:
 
 The pending list was empty for the whole run.
 
-2 Verdicts
+4 Verdicts
 ==========
 
 ==========  ======  ================  ===========  =============================
@@ -122,7 +234,7 @@ The checks not applicable were the same as in the whole runs before: frozen
 the partitions, and macros at the load unit. The whole ``make signoff`` took
 2 h 4 min on 14 jobs and 8 threads (01:57 to 04:01).
 
-3 Figures
+5 Figures
 =========
 
 =====================================  =========  =========  =========  =========  =========
@@ -147,7 +259,7 @@ load unit's (+38.0 ps; the bank view's is 1,065.7 ps), B's the bank's view at
 unit's 70, and 237 of the top's 1,184, as the command samples a large die. The
 top's power counts each partition at its own run's figure.
 
-4 Own checks in the same run
+6 Own checks in the same run
 ============================
 
 Every own check passed: routed targets, scan shift, flat timing, the
@@ -169,14 +281,14 @@ A to B comparison              n/a                                  54,924 bank 
                                                                     layers 1 to 19 at either level
 =============================  ===================================  ===================================
 
-5 Not run
+7 Not run
 =========
 
 The hand-off sets were written after this run (H3, ``runs/handoff.rst``).
 No design change was made at the release commit or after it; the commits
 that follow change records, documents and the top's picture only.
 
-6 Earlier runs
+8 Earlier runs
 ==============
 
 R1 and R2 were release runs of the load unit and the bank alone, at

@@ -135,6 +135,18 @@ R9     flb_load  e71aafc   release run, SIGNOFF PASS   +44.8      0.0       +7.4
 R10    flb_top   e71aafc   release run, SIGNOFF PASS   +77.8      0.0       +7.8      n/a       0      layout of R5; mutants 93.3/95%
 R11    flb_bank  e71aafc   stepping B, release, PASS   +12.2      0.0       +9.2      n/a       0      layout of R6; mutants 90/95%
 R12    flb_top   e71aafc   stepping B, release, PASS   +77.8      0.0       +7.8      n/a       0      layout of R7; mutants 100/95%
+S29    flb_bank  7018bcd   whole run, --record, PASS   +12.7      0.0       +9.4      n/a       0      layout of R3 rebuilt
+S30    flb_load  7018bcd   whole run, --record, PASS   +44.8      0.0       +7.4      n/a       0      layout of R4 rebuilt
+S31    flb_top   7018bcd   whole run, --record, PASS   +46.3      0.0       +11.3     n/a       0      three RTL mends; 61,209 cells
+S32    flb_bank  7018bcd   stepping B, --record, PASS  +12.2      0.0       +9.2      n/a       0      ECO on S29's layout
+S33    flb_top   7018bcd   stepping B, --record, FAIL  +46.3      0.0       +11.3     n/a       0      levels: load unit GDS redone
+S34    flb_load  7018bcd   whole run, SIGNOFF PASS     +44.8      0.0       +7.4      n/a       0      the redone GDS judged
+S35    flb_top   7018bcd   stepping B, levels, power   n/a        n/a       n/a       n/a       n/a    power 201.3 mW recorded
+R13    flb_bank  3e297c0   release run, SIGNOFF PASS   +12.7      0.0       +9.4      n/a       0      layout of R3; mutants 90/95%
+R14    flb_load  3e297c0   release run, SIGNOFF PASS   +44.8      0.0       +7.4      n/a       0      layout of R4; mutants 100/95%
+R15    flb_top   3e297c0   release run, SIGNOFF PASS   +46.3      0.0       +11.3     n/a       0      layout of S31; mutants 93.3/95%
+R16    flb_bank  3e297c0   stepping B, release, PASS   +12.2      0.0       +9.2      n/a       0      layout of R6; mutants 90/95%
+R17    flb_top   3e297c0   stepping B, release, PASS   +46.3      0.0       +11.3     n/a       0      layout of S33; mutants 100/95%
 =====  ========  ========  ==========================  =========  ========  ========  ========  =====  ==============================
 
 P1 to P5 were run before the stage scripts kept every report, so some of their
@@ -159,9 +171,9 @@ The runs that changed the design have a record of their own:
 * ``first_signoff.rst``: D1 and Q1 to Q6, the misses of the first sign-off
   runs traced and cured, and S4 to S6.
 * ``release.rst``: R1 and R2, the first release runs of the partitions,
-  and R3 to R7 and R8 to R12, the release runs of all five levels, each
-  set in one ``make signoff``,
-  at the release commit.
+  and R3 to R7, R8 to R12 and R13 to R17, the release runs of all five
+  levels, each set in one ``make signoff`` at the release commit, and S29
+  to S35, the record run of the mended top.
 * ``top_grid.rst``: S17 to S27, the top's IR drop once the partitions'
   power was counted, its M7 straps, and its slew after routing.
 * ``top_targets.rst``: T1, E1 and S8 to S13, the top's pins, spare reach and

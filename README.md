@@ -13,73 +13,60 @@ table holds 7,168 flows (four banks of 256 buckets of 7 slots).
 
 ![Routed top level](runs/flb_top_route.png)
 
-The routed top of the release (built at c3cc1aa), 737.532 x 153.360 um: from
+The routed top of release 1.1 (built at 3e297c0), 737.532 x 153.360 um: from
 west to east `u_bank0`, `u_bank1`, `u_load`, `u_bank2`, `u_bank3`, between a
 north strip (key unit, lookup broadcast) and a wider south strip (hit merge,
 tracker, insert controller, decision stage, event log, ring station). Each
 bank holds its SRAMs in one row flush east, with one logic region west of it
 (`runs/flb_bank_cells.png`).
 
-## Release 1.0.1
+## Release 1.1
 
-Release 1.0.1 is the design of release 1.0 with a stronger bench, judged at
-e71aafc. One `make signoff THREADS=8 SIGNOFF_JOBS=14 SIGNOFF_FLAGS=--release`
-on a clean checkout of e71aafc, with every layout built from empty, gave
-SIGNOFF PASS with the release bars at all five levels (runs R8 to R12), and
-every own check of both steppings passed in the same run, `filter_turn` of
-both steppings among them. No file of `rtl/`, `constraints/` or `flow/`
-changed since release 1.0, and the layouts' figures are those of R3 to R7;
-the mutant and coverage figures below come from R8 to R12
-(`runs/release.rst`, section 0). Short excerpts of the five reports of R8
-to R12 are in `runs/signoff_*.txt`.
-
-## Release 1.0
-
-Release 1.0 is commit c04e141. One `make signoff THREADS=8 SIGNOFF_JOBS=14
-SIGNOFF_FLAGS=--release` on a clean checkout of it gave SIGNOFF PASS with the
-release bars at all five levels, `flb_bank`, `flb_load` and `flb_top` of
-stepping A and `flb_bank_b` and `flb_top_b` of stepping B (runs R3 to R7),
-and every own check of both steppings passed in the same run. Nothing is
-open: `signoff/pending` holds no item. The layouts were built from empty in
-a clean clone of c3cc1aa, whose build inputs equal c04e141's, and the
-record of main figures (`runs/signoff.csv`) was written from them before the
-run (`runs/release.rst`). Commits after c04e141 change records, documents,
-pictures and the bench (release 1.0.1 above), and no design input. Short excerpts of the five reports are in
-`runs/signoff_*.txt`.
+Release 1.1 is commit 3e297c0. It mends three faults of the top's RTL and
+the flat timing run, and lays the top of both steppings out again from its
+netlist; the partitions' RTL and layouts are those of release 1.0. One
+`make signoff THREADS=8 SIGNOFF_JOBS=14 SIGNOFF_FLAGS=--release` on a clean
+checkout of 3e297c0, with every layout built from empty, gave SIGNOFF PASS
+with the release bars at all five levels (runs R13 to R17), and every own
+check of both steppings passed in the same run (`runs/release.rst`, section
+1). Short excerpts of the five reports are in `runs/signoff_*.txt`. Earlier
+releases, 1.0 at c04e141 and 1.0.1 at e71aafc, are recorded in the same file.
 
 ## RTL freeze
 
-The RTL is frozen at commit 00d4d7c. The aging sweep's rate and the AGE
-record's port field (0aa8a90) were its last logic changes; the freeze commit
-only makes the simulation checks wait for the synchronized reset, which
-gate-level simulation from a random start asked for. Later changes to `rtl/` go
-through the ECO rules of the requirements. The routed outlines are given in
-the plan, section 15.
-
-The RTL changes made after the freeze are listed below with their reasons.
-Stepping A is not released, so both were made in `rtl/`; the runs from S14 on
-are built from them.
+The RTL was frozen at commit 00d4d7c. Every later change to `rtl/` is listed
+below with its reason. Stepping A is not released to silicon, so each was
+made in `rtl/` and both steppings were laid out again from it; B's ECO runs
+on A's new databases. The routed outlines are given in the plan, section 15.
 
 | Change | Reason |
 |---|---|
 | The tracker's bank field (`trk_bank`) is reset | the four-state reset run failed: the field is counted into the queued commands of its bank one cycle before it is first written, and its unknown value made an insert's bank choice unknown |
 | The 16-entry filter of hash-decided flows is replaced by an aged filter of signature bits (plan, section 4.1) | the review of the table model found that hash-decided flows beyond the filter's 16 entries could change port when they were learned; the testbench run `hash_pinned` shows it on the old filter and passes on the new one |
+| The hit merge takes the allocating descriptor's tracker port only when the edge-7 descriptor allocates an entry (`flb_merge.sv`) | a victim entry written by the move search behind an empty edge-7 stage was matched with the victim's rendezvous port, so a flow being moved was decided away from its up port; the victim stream of `table_move` fails on the old select |
+| Each side of the event log clears its pointer only once the other side holds, and drops its request a cycle later (`flb_evlog.sv`) | a core reset cleared the write pointer in the edge that raised the clear request, so with the request's synchronizer a ring cycle late the ring side read a count above 64 and a slot already read; the ring reset's read pointer crossed in the same way |
+| The register bridge acknowledges requests discarded in a core reset only once the ring has acknowledged the reset (`flb_reg_bridge.sv`) | with the same late synchronizer, an open core read could end with RESP_OK and an earlier read's data |
+
+The two crossing faults need one synchronizer to land a cycle after the
+other, which the simulator never does by itself. The bench shows them in a
+build that binds a skew model into the event log (`make log-skew`,
+`doc/testbench.rst`, section 4.1), which is among the own checks of both
+steppings and in CI.
 
 ## Targets and results
 
-Every figure below comes from the release run at c04e141: the sign-off
-command's reports of R3 to R7 and the project's own checks that the same
-`make signoff` ran after them (`runs/release.rst`), except the coverage and
-mutant rows, which come from R8 to R12 at e71aafc and its own checks. Figures marked as
-estimates rest on the typical-only SRAM views.
+Every figure below comes from the release run at 3e297c0: the sign-off
+command's reports of R13 to R17 and the project's own checks that the same
+`make signoff` ran after them (`runs/release.rst`, section 1). Figures marked
+as estimates rest on the typical-only SRAM views.
 
 | Target | Limit | Stepping A | Stepping B | State |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS at every level, release bars | bank PASS (R3), load unit PASS (R4), top PASS (R5) | bank PASS (R6), top PASS (R7) | met |
-| Core clock at SS, setup | 1.12 ns, slack >= 0 | bank +12.7 ps, load +44.8 ps, top +77.8 ps | bank +12.2 ps, top +77.8 ps | met |
+| Sign-off verdict | SIGNOFF PASS at every level, release bars | bank PASS (R13), load unit PASS (R14), top PASS (R15) | bank PASS (R16), top PASS (R17) | met |
+| Core clock at SS, setup | 1.12 ns, slack >= 0 | bank +12.7 ps, load +44.8 ps, top +46.3 ps | bank +12.2 ps, top +46.3 ps | met |
 | Partition views at the top | minimum period within 1.12 ns | +38.0 ps (load view; bank view 1,065.7 ps) | +13.0 ps (B's bank view 1,107.0 ps) | met |
-| Hold at FF | >= 0 | bank +9.4 ps, load +7.4 ps, top +7.8 ps | bank +9.2 ps, top +7.8 ps | met |
-| Scan shift at 100 MHz | slack >= 0 | setup +2.23 ns (bank), +2.28 ns (load), +0.51 ns (top); shift passes through every chain | bank +2.23 ns, top +0.51 ns; shift passes through every chain | met |
+| Hold at FF | >= 0 | bank +9.4 ps, load +7.4 ps, top +11.3 ps | bank +9.2 ps, top +11.3 ps | met |
+| Scan shift at 100 MHz | slack >= 0 | setup +2.23 ns (bank), +2.28 ns (load), +0.25 ns (top); shift passes through every chain | bank +2.23 ns, top +0.25 ns; shift passes through every chain | met |
 | Throughput | <= 1.5 cycles per descriptor | 1.4999 (workload) | 1.4999 | met |
 | Descriptor to decision | <= 15 cycles, in order | 14 cycles in every run | 14 cycles | met |
 | Static IR drop | 2% per rail (partitions 0.8%, top 1.2%) | bank 0.42%, load 0.26%, top 0.58% | bank 0.42%, top 0.58% | met |
@@ -88,18 +75,19 @@ estimates rest on the typical-only SRAM views.
 | Outline | about 5:1 (4.5 to 5.5) | 737.532 x 153.360 um, 4.81:1 | same outline | met |
 | Die area goals | bank 16,000 to 17,200 um2, load 6,500 to 7,100 um2, top <= 122,000 um2 | 16,282, 6,804 and 113,108 um2 | same | met |
 | Routing layers | partitions M6, top M7 | M6, M7 | M6, M7 | met |
-| SLVT share | <= 35% of cells | bank 3.5%, load 12.5%, top 10.6% | same cells | met |
-| Spare cells | >= 1.5% of cell area, <= 30 um | bank 1.62%, 19.0 um; load 1.84%, 9.0 um; top 1.66%, 16.0 um | the same grid groups, their gates unused; B uses 15 of the 28 spare cells beside the bank's eviction terms, and one grid tie-low at the top | met |
+| SLVT share | <= 35% of cells | bank 3.5%, load 12.5%, top 8.1% | same cells | met |
+| Spare cells | >= 1.5% of cell area, <= 30 um | bank 1.62%, 19.0 um; load 1.84%, 9.0 um; top 1.66%, 16.1 um | the same grid groups, their gates unused; B uses 15 of the 28 spare cells beside the bank's eviction terms, and one grid tie-low at the top | met |
 | Scan | 4 chains a partition, 5 at the top | 4, 4 and 5 chains, no clock mixed, none ending on a synchronizer's first stage | the same chains | met |
-| Port-register skew | +-30 ps of the mean arrival | bank +14.0 ps, load +4.2 ps, top clk -13.7 ps, ring_clk +16.7 ps | bank +14.0 ps, top clk -13.7 ps, ring_clk +16.7 ps | met |
-| Flat timing across the hierarchy | slack >= 0 at SS and FF, both modes | setup +44.5 ps at SS, hold +7.3 ps at FF (functional); shift +511.2 ps, +7.3 ps | setup +30.2 ps, hold +7.3 ps; shift +508.6 ps, +7.3 ps | met |
+| Port-register skew | +-30 ps of the mean arrival | bank +14.0 ps, load +4.2 ps, top clk -16.2 ps, ring_clk -5.1 ps | bank +14.0 ps, top clk -16.2 ps, ring_clk -5.1 ps | met |
+| Flat timing across the hierarchy | slack >= 0 at SS and FF, both modes, typical-only macros at 10% | setup +44.5 ps at SS, hold +7.3 ps at FF (functional); shift +245.9 ps, +7.3 ps | setup +30.2 ps, hold +7.3 ps; shift +245.9 ps, +7.3 ps | met |
 | Four-state reset run | no control output unknown after reset | passes | passes on B's sources | met |
-| Coverage | 90% of lines and branches | lines 97.0%, branches 94.6% (merged bench); sign-off: bank 98.9% and 98.5%, load 100% and 94%, top 97.4% and 95.0% (R8 to R10) | bank 98.9% and 98.5%, top 97.4% and 95.0% (R11, R12) | met |
-| Mutants caught | 85% of 30, 70% of 20 in control | bank 90% / 95%, load 100% / 95%, top 93.3% / 95% (R8 to R10) | bank 90% / 95%, top 100% / 95% (R11, R12) | met |
+| Event log crossings held late | no count above 64, no stale record or read data | `log-skew` passes (eight resets, twelve open reads) | passes on B's sources | met |
+| Coverage | 90% of lines and branches | lines 97.0%, branches 94.6% (merged bench); sign-off: bank 98.9% and 98.5%, load 100% and 94%, top 97.4% and 95.1% | bank 98.9% and 98.5%, top 97.4% and 95.1% | met |
+| Mutants caught | 85% of 30, 70% of 20 in control | bank 90% / 95%, load 100% / 95%, top 93.3% / 95% | bank 90% / 95%, top 100% / 95% | met |
 | DRC | no marker beyond the stock ones | 0 at every level (the deck ran on 36 of the bank's 170 windows, 36 of the load unit's 70 and 237 of the top's 1,184) | 0 | met |
 | A to B comparison | same instances, no change below V1 | | bank and top: no instance added, removed, resized or moved, no XOR on GDS layers 1 to 19 | met |
-| Cells | about 111,000 placed | 149,378 logic cells over all levels; placed 27,454, 26,338 and 61,116 at each level | same placed cells | over the estimate, within the size check |
-| Power | no limit | bank 42.2 mW, load 6.2 mW, top 201.2 mW with each partition counted at its own run's figure, on the workload at TT, estimates | the same | reported |
+| Cells | about 111,000 placed | 149,459 logic cells over all levels; placed 27,454, 26,338 and 61,209 at each level | same placed cells | over the estimate, within the size check |
+| Power | no limit | bank 42.2 mW, load 6.2 mW, top 201.3 mW with each partition counted at its own run's figure, on the workload at TT, estimates | the same | reported |
 
 ## Closed and open
 
@@ -149,16 +137,32 @@ Closed since S13:
   (1,768,919 cycles), among the own checks of both steppings. The partition
   configurations run the top's bench list. Release run R8 to R12 at e71aafc
   passed at every level.
+- Three faults of the top's RTL (a moved flow decided to its rendezvous
+  port while its port was up, the event log read across a core reset, an
+  open core read answered with stale data across a core reset), each shown
+  by a bench phase that fails before the mend, and the flat run's 10% on
+  every typical-only macro. Release run R13 to R17 at 3e297c0 passed at
+  every level.
 
 Open: nothing is open against the targets, and the pending list is empty.
 
-Weaknesses that stand: the mutant survivors of R8 to R12 are not caught
-(`doc/testbench.rst`, section 10): bank 23 (a row-buffer match that the
+Weaknesses that stand: the mutant survivors of R13 to R17, the same as those
+of R8 to R12, are not caught (`doc/testbench.rst`, section 10): bank 23 (a row-buffer match that the
 floods met 0 to 2 times, only for refreshes) is a real miss of the bench;
 bank 0, 13 and 99, load 98 and top 0, 15 and 91 are argued from the RTL to
 be unseen at the ports, and no equivalence proof was run for them; the top's
 18 is caught in 10 of 12 seeds of the deep tracker phase, not in all; the
-top's bench runs took 41 to 42 s, over the 40 s that the command advises;
+the two crossing faults show only in the build with the skew model, which
+the sign-off command's bench cannot hold, so its bench and mutant checks
+run those phases without skew; the skew model delays one synchronizer by
+one destination cycle, one crossing at a time, and no other order of the
+crossings was simulated; the bounds on a tracker entry's life (256 cycles)
+and on a move search (4,096 cycles) in the interface specification, section
+4.2, rest on a worst-case count in the plan, section 5.2, not on a machine
+check or a bench assertion (the longest seen are 27 and 181 cycles), and
+the charge window of section 7.3 (13 to 21 cycles) rests on a count and on
+the bench's 13 and 18; the top's setup slack fell from +77.8 ps to +46.3 ps
+with the new layout;
 the bench's model places each of the filter's turns in a window of 32
 cycles to either side, computed from the turn period and the reset
 synchronizer rather than read from the RTL, and accepts either outcome for
@@ -176,15 +180,16 @@ its windows, as the sign-off command does.
 
 Both steppings are signed off: SIGNOFF PASS with the release bars at
 `flb_bank`, `flb_load` and `flb_top` for A, and `flb_bank_b` and `flb_top_b`
-for B (R8 to R12 at e71aafc), and the project's own scripts pass on both.
+for B (R13 to R17 at 3e297c0), and the project's own scripts pass on both.
+The hand-off sets were not written again from the new top layouts.
 
 ## Building and testing
 
 The test command is `make ci`; CI runs it through `.ci/run`. It runs the
 sign-off command's lock, design, bench and mutants groups on the top, the
-bench's run past the filter's first turn, line and branch coverage from the
-bench, synthesis of
-every level, the flow through global placement of `flb_bank` with a gate for
+bench's run past the filter's first turn, the event log's resets with the
+skew model, line and branch coverage from the bench, synthesis of every
+level, the flow through global placement of `flb_bank` with a gate for
 unconstrained endpoints, unmatched constraints, illegal macros and unconnected
 supplies, the equivalence check of that netlist against the RTL, the early
 sign-off of every level, and the floorplan and scan target checks.
@@ -203,6 +208,7 @@ sign-off of every level, and the floorplan and scan target checks.
 | `make coverage` | line and branch coverage of the RTL from the bench (also in CI) |
 | `make routed-targets`, `make scan-shift`, `make flat-timing`, `make xcheck` | the project's own sign-off scripts |
 | `make filter-turn`, `make filter-turn-b` | the bench's run past the filter's first turn, about two minutes each (`doc/testbench.rst`, section 7); both among `make signoff`'s own checks, A's also in CI |
+| `make log-skew`, `make log-skew-b` | `ring_log` built with the event log's skew model, each crossing held a cycle late in turn (`doc/testbench.rst`, section 4.1); both among `make signoff`'s own checks, A's also in CI |
 | `make -f tests/cases/Makefile` | the bad inputs on which the project's checks must fail |
 
 `build/` is the build folder; a link to a folder on a large disk is usual.
