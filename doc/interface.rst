@@ -241,7 +241,9 @@ A request gets RESP_NACK, and is not executed, in these cases:
 * it addresses a core register (address 0x100 or above) while the core is in
   reset as seen by the ring side,
 * it is a core-register access that the core had not answered when its logic
-  entered reset (see below).
+  entered reset (see below),
+* it addresses a core register while the ring side's log clear after a ring
+  reset is still open (section 9.2).
 
 A request that would get RESP_NACK is dropped without a response when the
 response queue has no room for it. While an access is open, one place of the
@@ -449,8 +451,12 @@ transfer while the logic behind it is in reset.
 ~~~~~~~~~~~~~~~~~~~~
 
 * ``ring_out_valid`` is 0, and frames at ``ring_in`` are neither consumed nor
-  forwarded, while the ring side is in reset. A frame sampled at the first edge
-  after release is handled normally.
+  forwarded, while the ring side is in reset. Frames to ring-side registers and
+  frames for other stations sampled at the first edge after release are handled
+  normally. Frames to core registers sampled within 8 ring cycles and 6 ``clk``
+  cycles after ``ring_rst_n`` rises get RESP_NACK while the ring side's log
+  clear is open, or are executed, for a reset of any length, and later ones are
+  executed. That is within 9 ring cycles at the nominal clock rates.
 * The ring-side registers (``IRQ_EN`` and ``STATUS[0]`` among them) and ``irq``
   return to 0. An open core access is abandoned without a response.
 * The event log is emptied. Records produced while the clear is open may be
@@ -583,6 +589,9 @@ A register access during a core      RESP_NACK, unless the core answered it
 reset                                before its logic entered reset and the
                                      ring side saw the answer first (section
                                      6.2).
+A core-register access just after a  RESP_NACK while the ring side's log clear
+ring reset                           is still open, executed after it (section
+                                     9.2).
 Records arriving as the host drains  Appended behind the records being read.
 the log                              ``irq`` stays or goes high again.
 Records from several sources         Free order between sources, production

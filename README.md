@@ -161,7 +161,9 @@ and on a move search (4,096 cycles) in the interface specification, section
 4.2, rest on a worst-case count in the plan, section 5.2, not on a machine
 check or a bench assertion (the longest seen are 27 and 181 cycles), and
 the charge window of section 7.3 (13 to 21 cycles) rests on a count and on
-the bench's 13 and 18; the top's setup slack fell from +77.8 ps to +46.3 ps
+the bench's 13 and 18, and the window after a ring reset in which a
+core-register frame gets RESP_NACK (section 9.2) rests on a count, with no
+bench assertion on it; the top's setup slack fell from +77.8 ps to +46.3 ps
 with the new layout;
 the bench's model places each of the filter's turns in a window of 32
 cycles to either side, computed from the turn period and the reset
