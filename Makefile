@@ -600,9 +600,11 @@ $(addprefix handoff-,$(STEPPINGS)): handoff-%: FORCE
 include tb/coverage.mk
 
 # Every step runs, and a failed one does not stop the rest. A step that
-# hangs is stopped, so the whole stays within three hours. The bench gets
-# the longest time, because its simulator build alone takes minutes.
-CI_STEPS := bench filter-turn log-skew coverage \
+# hangs is stopped, so the whole stays within three hours. The benches get
+# the longest time, because their simulator builds alone take minutes.
+# Stepping B's bench is a step of its own: B's sweep reads the pin bit,
+# which nothing in A reads, and B rebinds only on a link down.
+CI_STEPS := bench bench-b filter-turn log-skew coverage \
             synth-flb_load synth-flb_bank synth-flb_top \
             gpl-flb_bank check-gpl-flb_bank equiv-flb_bank \
             early-flb_bank early-flb_load early-flb_top \
@@ -613,7 +615,7 @@ ci:
 	@rm -f $(BUILD)/ci.summary; passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 	    echo "== $$step"; \
-	    case $$step in bench) limit=2700 ;; *) limit=720 ;; esac; \
+	    case $$step in bench) limit=2700 ;; bench-b) limit=1800 ;; *) limit=720 ;; esac; \
 	    if timeout $$limit $(MAKE) --no-print-directory $$step; then \
 	        passed=$$((passed + 1)); echo "== $$step: pass"; \
 	    else \

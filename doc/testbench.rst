@@ -772,6 +772,21 @@ On the stepping A RTL, port_down fails under B's rules at its first hit on a
 disabled port (rebound from a port whose link is up), port_disabled likewise,
 and pinned_aging at its CNT_AGED check (every flow aged, pinned ones too).
 
+``make bench-b`` runs B's list through the sign-off command's lock, design
+and bench groups on the patched copy, into a folder of its own
+(``build/bench/flb_top_b``), and is a step of CI beside A's bench. A fault in
+the sweep's ``pinned`` can be shown only there, because nothing in stepping
+A reads it (section 9). With ``pinned`` taken from bit 13 of the binding
+(the top bit of the port) in place of bit 14, made by hand in a scratch
+copy, B's list failed in two entries: all_miss at its first aging phase (an
+unpinned flow held 9,666 cycles against a window of 4,096 to 8,192, since
+its port is above 31) and hash_pinned at its aging phase (31 of 64
+hash-decided flows learned again). pinned_aging run alone failed at its
+CNT_AGED check (40 against 48). An equivalence run of ``flb_age_sweep``
+alone, with and without that change, made once in the same scratch copy and
+not among the project's checks, found A's two modules equal and left one
+unproven point for each slot in B's.
+
 9 Not checked
 -------------
 
@@ -800,7 +815,9 @@ and pinned_aging at its CNT_AGED check (every flow aged, pinned ones too).
   covers one side of it.
 - The ``pin`` bit in stepping A. It is stored with the binding and only the
   stepping B sweep reads it, and the slot's parity is formed with whatever
-  value is stored, so no port shows it.
+  value is stored, so no port shows it. Nor does any port of A show a fault
+  in the sweep's select of it (``pinned`` in ``flb_age_sweep``), which A's
+  eviction term does not read; B's list shows one (section 8).
 - Which tracker entry a flow or a move search's victim takes. The deep
   tracker phase of table_full fills all 12 entries while their flows are hit
   again and move searches take victim entries, but whether a given entry is

@@ -172,6 +172,12 @@ filter-turn-b: $(STEPPING_B)/applied
 	FLB_SOURCES=$(STEPPING_B) FLB_BUILD=$(abspath $(BUILD))/tb/filter_turn_b FLB_FILTER_TURN_PLUSARGS=+stepping=b \
 	    $(SIM_FILTER_TURN)
 
+# B's bench list on the patched copy, through the sign-off command's bench
+# group. Its own folder keeps the whole B run's reports in place.
+.PHONY: bench-b
+bench-b: $(STEPPING_B)/applied
+	signoff run signoff/flb_top_b.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/bench/flb_top_b
+
 .PHONY: log-skew-b
 log-skew-b: $(STEPPING_B)/applied
 	FLB_SOURCES=$(STEPPING_B) FLB_BUILD=$(abspath $(BUILD))/tb/log_skew_b FLB_LOG_SKEW_PLUSARGS=+stepping=b \

@@ -188,8 +188,9 @@ The hand-off sets were not written again from the new top layouts.
 ## Building and testing
 
 The test command is `make ci`; CI runs it through `.ci/run`. It runs the
-sign-off command's lock, design, bench and mutants groups on the top, the
-bench's run past the filter's first turn, the event log's resets with the
+sign-off command's lock, design, bench and mutants groups on the top, its
+lock, design and bench groups on stepping B's top from B's patched sources,
+the bench's run past the filter's first turn, the event log's resets with the
 skew model, line and branch coverage from the bench, synthesis of every
 level, the flow through global placement of `flb_bank` with a gate for
 unconstrained endpoints, unmatched constraints, illegal macros and unconnected
@@ -200,6 +201,7 @@ sign-off of every level, and the floorplan and scan target checks.
 |---|---|
 | `make ci` | the CI steps above |
 | `make bench` | the testbench runs and the mutant check through the sign-off command |
+| `make bench-b` | stepping B's bench list on its patched sources through the sign-off command, about five minutes (`doc/testbench.rst`, section 8; also in CI) |
 | `make model` | the two protocol models (needs the Debian package `rumur`; outside CI) |
 | `make synth`, `make place`, `make route`, `make final`, `make views` | synthesis, placement, routing, the routed ECO stage with GDS, and the partitions' views (`make views-LEVEL` for any level) |
 | `make handoff` | GDS, netlists, abstracts, timing views, parasitics and constraints of each stepping in `build/handoff`, with a pin map and a manifest (`doc/integration.rst`) |
